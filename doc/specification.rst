@@ -1,0 +1,1027 @@
+=========================
+Lukuga-CPE Specification
+=========================
+
+Lukuga-CPE tracks the common phase, the linear phase slope and the
+quadratic phase term (the residual chromatic dispersion) of one optical
+carrier over 128 subbands on each of two polarizations, X and Y. The
+carrier recovery sends one phase-error phasor per subband and polarization
+in every block. Four identical hardened partitions (``cpe_part``) turn the
+phasors into residuals and partial regression sums, and return one phase
+correction per subband to the derotators. The top (``cpe_top``) adds the
+partial sums, fits the three terms for each polarization, closes a fast
+phase loop every block and a slow dispersion loop over many blocks, and
+sends dispersion updates to the CD compensator. The top also carries the
+equalizer's 1,024-bit symbol bus from west to east through two register
+stages.
+
+The block is built on ASAP7 with RVT and LVT cells only and runs at
+1.05 GHz in the SS corner (0.63 V, 100 C). Its ports, registers and the
+outcome of every request that can meet another are given in the Interface
+document. What an integrator needs is in the Integration Notes.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Name
+   * - Levels
+     - ``cpe_part`` (four instances ``u_part0`` to ``u_part3``, west to
+       east) and ``cpe_top``
+   * - Sizing parameter
+     - ``LANES`` in package ``cpe_pkg``. It is 4 at plan and 2 is
+       accepted. Three lanes cannot divide the 64 streams of a partition.
+       It applies to the whole design and is never overridden per instance.
+   * - Derived sizes
+     - ``BLOCK_CYCLES`` = ``LANE_STREAMS`` = 64/LANES (16), ``GROUPS`` =
+       LANE_STREAMS/4 (4), ``BANKS`` = LANE_STREAMS/8 (2)
+   * - Clocks
+     - ``clk`` (core) and ``axi_clk`` (register file)
+   * - Resets
+     - ``rst_n`` (on ``clk``) and ``s_axi_aresetn`` (on ``axi_clk``), both
+       synchronous and active low
+   * - Modes
+     - ``func`` and ``shift``
+   * - Corners
+     - ASAP7 SS (0.63 V, 100 C), TT and FF, in RVT and LVT
+
+Function
+========
+
+Streams and block order
+-----------------------
+
+A block holds one phasor for every subband and polarization, 256 in all.
+Partition *p* owns subbands 32p to 32p+31 of both polarizations, which
+are its 64 streams. Block cycles are counted in valid cycles from
+``pe_sob``. In block cycle *c* (0 to BLOCK_CYCLES-1) lane *l* of every
+partition takes stream j = c·LANES + l. Stream *j* belongs to polarization
+X when j < 32 and to Y otherwise, and its subband is k = 32p + (j mod 32).
+A block therefore takes 16 valid cycles at LANES = 4 and 32 at LANES = 2.
+``pe_valid`` may drop between any two cycles, and there is no
+backpressure.
+
+Every subband has the frequency term f = 2k - 127 (odd, -127 to 127) and
+its square f2. A partition takes *p* from its tie-off port ``part_id``, so
+the four instances are identical.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Phasor
+     - {I[15:0], Q[15:0]}, two's complement, I in the upper half
+   * - Phase (theta, r, corrections)
+     - 16 bits, 2^16 = 2 pi, wrapping
+   * - Residual e
+     - 17-bit signed
+   * - f, f2
+     - 8-bit signed, 14-bit unsigned (at most 16,129)
+   * - Phi
+     - 24-bit Q16.8 phase, wrapping modulo 2^24
+   * - B
+     - 24-bit signed, 2^-14 phase LSB per unit of f
+   * - C
+     - 24-bit signed, 2^-20 phase LSB per unit of f2
+   * - nu (loop integrator)
+     - 24-bit signed Q16.8, clamped rather than wrapped
+   * - History entry h
+     - 16-bit signed, h = sat16(e)
+   * - Running sum M(s), offset o(s)
+     - 23-bit signed, 16-bit signed
+
+The unwrap and the corrections evaluate the polynomial of a coefficient set
+(Phi, B, C) in exact integer arithmetic::
+
+    acc  = (Phi << 12) + ((B * f) << 6) + C * f2
+    P(f) = ((acc + 2^19) >>> 20) mod 2^16
+
+Only the low 36 bits of ``acc`` reach the result, because the phase wraps
+at 16 bits.
+
+Block framing
+-------------
+
+Each partition frames blocks on its own ``pe_valid`` and ``pe_sob`` bits.
+After reset, and after a complete block, no block is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 46
+
+   * - pe_valid
+     - pe_sob
+     - State
+     - Action
+   * - 1
+     - 1
+     - any
+     - Opens a new block with count 1. If a block was open with a count of
+       1 to BLOCK_CYCLES-1, that block is short: its sums are dropped and
+       ``frame_err`` pulses for one cycle.
+   * - 1
+     - 0
+     - block open
+     - The phasor is taken and the count rises by 1. At count
+       BLOCK_CYCLES the block is complete and closes.
+   * - 1
+     - 0
+     - no block open
+     - The phasor is stray. It is ignored and ``frame_err`` pulses.
+   * - 0
+     - any
+     - any
+     - Nothing happens.
+
+Block cycle *c* is the count minus 1. Lane *l* takes slice *l* of
+``pe_data``.
+
+CORDIC arctangent
+-----------------
+
+Every lane turns its phasor into a phase with the following procedure,
+which the model and the RTL follow bit for bit::
+
+    x = |I|, y = |Q|                  non-negative, |-32768| = 32768
+    swap = y > x
+    if swap: x, y = y, x
+    z = 0                             units of 2^-18 turn
+    for i in 0..13:                   simultaneous update, >>> is floor
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+    a = (z + 2) >>> 2                 0 to 0x2000
+    if swap:  a = 0x4000 - a
+    if I < 0: a = 0x8000 - a
+    if Q < 0: a = -a
+    theta = a mod 2^16
+
+T[i] = round(atan(2^-i) / (2 pi) · 2^18), which gives 32768, 19344, 10221,
+5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10 and 5. The values x and y
+fit in 20-bit signed registers. For (I, Q) = (0, 0) the output is what the
+procedure gives.
+
+The fold and the 14 iterations take 11 cycles at three iterations per two
+cycles. Two iterations per cycle (8 cycles) are allowed only if placed
+timing of the trial netlist shows at least 60 ps of slack on them, because
+two dependent 20-bit add/subtracts take about 670 ps at SS on LVT.
+
+Unwrap and residual
+-------------------
+
+At the edge that samples a block's ``pe_sob`` phasor, each lane latches
+the partition's coefficient register as it stood before that edge: Phi, B
+and C of both polarizations, ``offset_en`` and ``hist_hold``. Every phasor
+of the block is unwrapped against this set, so one block never mixes two
+coefficient sets. A second evaluator in each lane forms P(f) in stream
+order by forward differences along f, and needs no multiplier. For stream
+*s*::
+
+    o(s) = (offset_en and window_full) ? (M(s) >>> 7) : 0
+    pu   = (P(f) + o(s)) mod 2^16
+    r    = wrap16(theta - pu)
+    e    = r + o(s)
+
+``window_full`` holds in a lane once 128 blocks have been written to its
+history. The residual *e* is the phase error against the polynomial alone,
+so the polynomial takes all of the polynomial phase and o(s) keeps only
+what the polynomial cannot fit.
+
+Weights and partial sums
+------------------------
+
+Each lane adds e, f·e and f2·e into the sums S0, S1 and S2 of the
+stream's polarization over the block. The widths below are wide enough
+that every sum is exact and nothing saturates, at LANES = 4 and at
+LANES = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Sum
+     - Lane
+     - Partition
+     - Top
+   * - S0
+     - 20 bits
+     - 22 bits
+     - 24 bits
+   * - S1
+     - 28 bits
+     - 30 bits
+     - 32 bits
+   * - S2
+     - 34 bits
+     - 36 bits
+     - 38 bits
+
+A partition adds its lane sums and sends the six results (S0, S1, S2 for X
+and Y) with a one-cycle ``sum_valid`` once per complete block, also when
+the history is held. The sums of a short block are dropped.
+
+History and running mean
+------------------------
+
+Each lane keeps, for each of its streams, a ring of the last 128 history
+entries and their running sum M(s). One 64-bit word holds one block's
+entries of four consecutive block cycles c = 4g to 4g+3 (group *g*), with
+the entry of c = 4g in bits 15:0. The word address in the lane's ring is
+slot·GROUPS + g, for slot 0 to 127. The split into banks and macro
+addresses is left to the RTL.
+
+A word is written only when all four phasors of its group have been taken.
+In the cycle of the write, M(s) of its four streams changes by
+h_new - h_leaving. The leaving entry is the old word's entry when the lane
+has written 128 blocks, or when the same word has already been written in
+the current slot. In every other case it counts as zero, so unwritten or
+stale memory never reaches a result.
+
+The slot pointer and the count of blocks written (saturating at 128)
+advance when a block completes. A short block does not advance them, and
+the next block reuses the same slot. A flag per group marks the words
+already written in the current slot, and the flags clear when the slot
+advances. When the block's latched ``hist_hold`` is 1, no word is written,
+M(s) does not change and the slot does not advance, but the block still
+sends its sums.
+
+``rst_n`` clears M(s), the block count, the slot pointer and the flags.
+The SRAM contents are never reset.
+
+Note that a short block can arrive while the window is still filling. Its
+complete groups are written, and M(s) takes their entries. The next block
+writes the same words of the same slot again, and the flags make it
+subtract the short block's entries even though the window is not yet full.
+Without the flags those entries would stay in M(s) for good.
+
+The timing of the history is fixed, and the model uses the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edge
+   * - o(s) used for a phasor sampled at edge t
+     - o(s) as it stands after t+11
+   * - Word write and M(s) update for a group whose last phasor is
+       sampled at t
+     - t+15
+   * - Slot pointer and block count advance for a block whose last
+       phasor is sampled at tL
+     - tL+15
+
+Corrections
+-----------
+
+One evaluator per lane works through the lane's streams in a free-running
+rotation, one stream a cycle. At rotation index i (0 to BLOCK_CYCLES-1) it
+produces the correction of stream j = i·LANES + l::
+
+    pc = (P(f) + o(s)) mod 2^16
+
+Here P uses the newest coefficient register of the stream's polarization,
+and o(s) uses ``offset_en`` from that register, not from the latched set.
+The correction that leaves after edge t is built from the coefficient
+register and the o(s) state as they stood after edge t-4. ``corr_first``
+marks rotation index 0, and ``corr_valid`` is 1 in every cycle once the
+partition is out of reset.
+
+Partition reset
+---------------
+
+The partition's ``rst_n`` port carries the top's core reset. It sets the
+coefficient register, the latched sets and every copy of nu, Phi, B and C
+to zero, with ``offset_en`` = 1 and ``hist_hold`` = 1. The top sends the
+real values with its first ``coef_valid``. It also clears the history
+state and closes the framing. The correction pipeline is reset as well, so
+the corrections after partition edges 0 to 3 are zero and no correction
+is built from a value that was not reset.
+
+Combine
+-------
+
+Partitions 0 and 1 are added in a pair register near their shared channel,
+and partitions 2 and 3 near theirs, at edge E18 (see the pipeline table).
+The combine at E19 takes a block only when all four partitions reported
+``sum_valid`` in the same cycle. The top sums are exact. When some but not
+all partitions report ``sum_valid`` in one cycle, the top flags a
+mismatch, and that block gives no loop update and no block count. The
+check compares only the cycle in which the partitions complete. Slices
+that frame different blocks which happen to complete in the same cycle
+are not detected.
+
+Fixed solve
+-----------
+
+Because f is symmetric about zero, the normal matrix of the fit
+a + b·f + c·f2 over the 128 subbands is constant. With N = 128,
+F2 = 699,008, F4 = 6,870,549,632 and D = N·F4 - F2^2 = 390,818,168,832, the
+top computes for each polarization::
+
+    a_q8  = (S0 * 1208082462 - S2 * 122910)     >>> 28
+    b_q14 = (S1 * 25167360)                     >>> 30
+    c_q20 = (S2 * 184376 - S0 * 1006878780)     >>> 29
+
+The constants are round(F4·2^36/D), round(F2·2^36/D), round(2^44/F2),
+round(N·2^49/D) and round(F2·2^49/D). ``a_q8`` is the common phase error in
+Q.8 phase LSB, ``b_q14`` and ``c_q20`` are in the units of B and C.
+
+Fast loop
+---------
+
+At every combined block, each polarization runs the loop filter with the
+block's shadow settings (see Register file below)::
+
+    if not FAST_EN:  nu = Phi = B = C = 0, held
+    elif FREEZE:     all held
+    else:
+        nu'  = clamp(nu + (a_q8 >>> KI), NU_LIMIT)
+        Phi' = (Phi + (a_q8 >>> KP) + nu') mod 2^24
+        B'   = clamp(B + (b_q14 >>> KB), B_LIMIT)
+        C'   = clamp(C + (c_q20 >>> KC), C_LIMIT)
+
+clamp(v, L) = min(max(v, -L), L), with L a 23-bit unsigned limit. The
+intermediate sums are wide enough never to wrap before the clamp. A clamp
+that changes a value sets its sticky flag (NU_SAT, B_SAT or C_SAT) and
+counts one SAT event for the block. A block counts at most once, whatever
+the number of clamps in both polarizations.
+
+The new Phi, B and C of both polarizations leave on the coefficient
+broadcast with ``coef_valid``, together with ``offset_en`` from the shadow
+settings and ``hist_hold``.
+
+History hold around a freeze
+----------------------------
+
+The loop is running when FAST_EN = 1 and FREEZE = 0. While it is not
+running, Phi, B and C stand still and the carrier phase keeps moving, so
+e carries the drift. If the history took it in, o(s) and the polynomial
+would both correct the same phase once the loop ran again. The top
+therefore sends::
+
+    hist_hold = not running or offset_settle != 0
+
+``offset_settle`` is loaded with OFFSET_SETTLE when the core reset ends and
+whenever running goes from 0 to 1 (evaluated at block starts). It falls by
+1 at every combined block while the loop runs and the count is not zero.
+The history is held while the loop is disabled or frozen, and for
+OFFSET_SETTLE blocks after it runs again.
+
+Slow loop
+---------
+
+The slow loop keeps a window of the last 512 values of C for each
+polarization, sign-extended to 32 bits, two to a 64-bit word (odd block in
+bits 63:32, even block in bits 31:0), in one ``fakeram_256x64`` per
+polarization. The macro has no write mask, so the even block's C waits in
+a register, and at the odd block the leaving word is read and both entries
+are written. The first entry after the window empties is an even one. The
+running sums Mx and My are 33-bit signed, and ``fill`` counts the entries
+in the window (0 to 512). As in the partitions, the leaving entry counts as
+zero until ``fill`` has reached 512 once since the window last emptied.
+
+One entry per polarization is written at each combined block, but only
+while SLOW_EN = 1, the loop is running and ``settle`` is zero. Whenever
+SLOW_EN = 0 or the loop is not running, the window is emptied: ``fill``,
+Mx and My go to zero and the waiting even entry is dropped.
+
+``settle`` is loaded with CD_SETTLE, and the window is emptied, when the
+core reset ends, at every handshake on ``cd_upd_``, when running goes from
+0 to 1 and when SLOW_EN goes from 0 to 1. It falls by 1 at every combined
+block while it is not zero, and window writes resume when it reaches zero.
+A freeze, a disable or a reset in the middle of a settle therefore
+restarts the full count, and the window stays empty until it ends. The
+settle is longer than the compensator's latency and the fast loop's
+settling, so a step is never measured and sent twice.
+
+An update is computed when ``fill`` is 512, at least CD_INTERVAL combined
+blocks have passed since the last handshake or core reset, no update is
+pending and SLOW_EN = 1::
+
+    mean = (Mx + My) >>> 10                     C units
+    step = clamp(mean >>> KCD, CD_STEP_LIMIT)   sets CD_SAT when clamped
+    cd_upd_data = {mean[31:0], step[31:0]}      both sign-extended
+
+The block count since the handshake saturates at 16 bits. ``cd_upd_valid``
+then stays at 1 and ``cd_upd_data`` stays stable until ``cd_upd_ready`` is
+seen high. While the update is pending, no new update is computed, and the
+window keeps filling and sliding. At the handshake CD_UPDATES counts one,
+``settle`` reloads and the window empties.
+
+A block lasts 16 × 0.952 ns = 15.2 ns at plan. With the reset values
+(CD_SETTLE = 1,024, a full window of 512 entries) an update can follow the
+previous handshake after 1,536 blocks at the earliest, about 23.4 us.
+CD_INTERVAL (512 at reset) only matters when it is set above 1,536.
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave on ``axi_clk``. It holds the
+enables, gains, limits, interval and settle counts, and reads back status,
+event counts and a snapshot of the loop state. The register map and the
+protocol are in the Interface document.
+
+The ``clk`` domain takes a shadow copy of the settings at every top block
+start (E19), from the registers as they stand after edge E18, so one block
+always runs on one set. Sticky status flags and event counters live in the
+``clk`` domain and are read as levels, because a one-cycle ``clk`` event
+can fall between two ``axi_clk`` edges. An AXI write lasts one ``axi_clk``
+cycle, which is two ``clk`` cycles, and acts exactly once in the ``clk``
+domain, on the first of them.
+
+Pass-through
+------------
+
+``sym_in_valid`` and ``sym_in_data`` reach ``sym_out_valid`` and
+``sym_out_data`` through exactly two register stages. The data registers
+of each stage load only when the incoming valid bit is 1, through a clock
+gate, and the valid bits load every cycle. Nothing in the pass-through is
+reset, so the equalizer's bus never sees a tracker reset, and the valid
+bits are known two cycles after the sender drives ``sym_in_valid``. Stage 1
+is placed in the west third of the top strip and stage 2 in the east
+third.
+
+Pipeline and fast-loop budget
+=============================
+
+The fast loop is measured from the edge that samples the last phasor of a
+block at ``pe_data`` (E0) to the edge at which the receiver samples the
+first correction built on that block's update. The bound is 32 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Edge
+     - Stage
+     - Level
+     - Cycles
+   * - E0
+     - Input register
+     - part
+     - 1
+   * - E1 to E11
+     - CORDIC, theta registered at E11
+     - part
+     - 11
+   * - E12
+     - Unwrap (r)
+     - part
+     - 1
+   * - E13, E14
+     - Weight multiplies
+     - part
+     - 2
+   * - E15
+     - Lane accumulate, the block's sums are complete
+     - part
+     - 1
+   * - E16
+     - Lane reduction
+     - part
+     - 1
+   * - E17
+     - Output register at the south edge, ``sum_valid`` leaves
+     - part
+     - 1
+   * - E18
+     - Pair registers near the channels, absorbing the wire
+     - top
+     - 1
+   * - E19
+     - Combine and settings shadow copy (top block start)
+     - top
+     - 1
+   * - E20 to E22
+     - Fixed solve
+     - top
+     - 3
+   * - E23, E24
+     - Loop filter and clamps, loop state registered at E24
+     - top
+     - 2
+   * - E25
+     - Coefficient broadcast register, ``coef_valid`` for one cycle
+     - top
+     - 1
+   * - E26
+     - Coefficient register at the partition's south edge
+     - part
+     - 1
+   * - E27 to E29
+     - Correction evaluation
+     - part
+     - 3
+   * - E30
+     - Correction output register at the north edge, absorbing the
+       crossing
+     - part
+     - 1
+   * - E31
+     - The receiver samples the first correction built on the update
+     -
+     -
+   * - Total
+     -
+     -
+     - 31
+
+The loop takes 31 of its 32 cycles, so one cycle is the only margin (four
+if the CORDIC runs two iterations per cycle). A stage that needs more must
+take it from another stage of the table, for example by merging the weight
+multiplies and the lane accumulate into one carry-save multiply-accumulate.
+Each stage has the period less the setup uncertainty, 952 - 30 = 922 ps,
+before the 5% derate. The testbench's workload run measures the total.
+
+Memories
+========
+
+All 34 memories are ``fakeram_256x64`` macros (256 words of 64 bits,
+16.72 × 42.0 um), each behind the wrapper ``sram_256x64``. The wrapper is a
+single-port memory with a one-cycle read latency, and its read data is
+used only in the cycle after a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Use
+     - Macros
+     - Access
+   * - Partition history
+     - 8 per partition, 32 in all
+     - A lane's ring has GROUPS × 128 words, two macros at LANES = 4 and
+       four at LANES = 2. Per block the lane reads every leaving word and
+       writes the new one at the same address, 2 × GROUPS accesses. That
+       is 8 of the 32 macro cycles of a lane's pair in a 16-cycle block at
+       LANES = 4, and 16 of 128 at LANES = 2.
+   * - Slow-loop window
+     - 2 at the top
+     - One per polarization, 256 words of two entries. One read and one
+       write per macro every second combined block.
+
+The macro views are typical only. The clock-to-output time is 218 ps in
+that view, sign-off derates the macros by 10%, and every timing figure
+through a macro is an estimate. Each macro is assumed to draw 3 mW for
+the IR-drop analysis, 102 mW for all 34.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 0.952 ns (1.05 GHz)
+     - Core clock, input port of ``cpe_top`` and ``cpe_part``
+   * - ``axi_clk``
+     - 1.904 ns (525 MHz)
+     - Generated from ``clk`` by the chip clock controller, rising on every
+       other ``clk`` rising edge. Input port of ``cpe_top`` only.
+   * - Both, in ``shift``
+     - 10 ns (100 MHz)
+     - Scan shift
+
+The two clocks are synchronous. Every transfer between them is timed at
+one ``clk`` period, and no synchronizer is built. Because both roots are
+ports, the ``axi_clk`` tree is balanced against the ``clk`` tree at the
+register file. The integration must also hold the arrival of each
+``axi_clk`` rising edge at the port within 20 ps of the ``clk`` rising
+edge it coincides with, early or late. The constraints add these 20 ps to
+the setup and hold uncertainty of every path between ``clk`` and
+``axi_clk``, which gives 50 ps for setup and 30 ps for hold.
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and
+both clocks run at 10 ns.
+
+Resets
+======
+
+Both resets are synchronous and active low. Each one clears only its own
+domain. Datapath registers behind a valid bit have no reset, and every
+other register has a synchronous one, except the two valid bits of the
+pass-through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Reset
+     - Minimum
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+     - Every ``clk`` register of the top and the partitions except the
+       pass-through, through a four-stage delay line
+     - The register file and its AXI state, the pass-through
+   * - ``s_axi_aresetn``
+     - 2 ``axi_clk`` cycles (4 ``clk`` cycles)
+     - The register file (to its reset values) and the AXI channels
+     - Everything in the ``clk`` domain, including status flags, counters
+       and loop state
+
+Core reset
+----------
+
+``rst_n`` passes a line of four registers (rq1 to rq4) on ``clk``, and the
+core reset is rq4. When ``rst_n`` is first sampled low at edge t0, the core
+is reset from edge t0+4. When it is first sampled high at edge t1, the
+core runs from edge t1+4, which is called partition edge 0. The partitions
+take ``pe_`` from partition edge 0, ``corr_valid`` is 1 after it, and the
+output after partition edge k has rotation index k mod BLOCK_CYCLES.
+
+Every core register resets at the first edge that samples rq4 low, so one
+cycle would clear the core. The minimum of two cycles makes sure that an
+``axi_clk`` edge, which comes on every other ``clk`` edge, sees the reset
+line low.
+
+During the core reset the partitions ignore ``pe_``, ``corr_valid`` and
+``cd_upd_valid`` are 0, and the loop state, status flags and counters are
+zero. A pending update is withdrawn and never sent again, and the slow
+loop restarts with its settle count. The top's ``offset_settle`` and
+``settle`` follow OFFSET_SETTLE and CD_SETTLE while the core is in reset,
+so they hold the register file's values when it ends. The register file
+keeps its values, and the pass-through keeps running.
+
+AXI ready (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) is low
+while any of rq1 to rq4 is low. Ready therefore drops one cycle after
+``rst_n`` is first sampled low, before the core reset, and rises only after
+the core reset has ended. A transfer accepted at the last ``axi_clk`` edge
+that still sees rq1 high acts in the ``clk`` domain before t0+4, so no
+transfer acts on logic in reset and none is lost.
+
+Register file reset
+-------------------
+
+``s_axi_aresetn`` returns the register file to its reset values and the
+AXI channels to idle, with ready low while it lasts. Every register it
+clears is reset at the first ``axi_clk`` edge that samples it low, and the
+second cycle is margin. The core keeps running and takes the reset values
+at its next block start, through the shadow copy. A write accepted before
+the reset has already acted in the ``clk`` domain, because it acts on the
+first ``clk`` cycle after it is accepted and the reset can be sampled no
+earlier than the next ``axi_clk`` edge.
+
+Implementation rules
+====================
+
+Threshold voltage
+-----------------
+
+No SLVT cell is used at any level. Synthesis and repair draw on LVT and
+RVT only, from a run-time copy of the kit that the flow's setup step makes
+without any SLVT library, LEF or GDS, and that is otherwise unchanged.
+Hold buffers and the clock tree also use only RVT and LVT. After timing, a
+recovery step swaps non-critical LVT cells to RVT until RVT is at least
+30% of the cells at each level, for the leakage budget. A census counts
+every instance by threshold voltage at each level.
+
+Scan
+----
+
+The design is fully scanned with mux-D scan flops, which are swapped in
+after the floorplan and stitched by location after global placement. Each
+partition has 8 chains. The top adds 8 chains on ``clk`` and 1 on
+``axi_clk``, so ``cpe_top`` has 41 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Chain
+   * - [8p+7:8p]
+     - The 8 chains of partition p
+   * - [39:32]
+     - Top chains on ``clk``
+   * - [40]
+     - Top chain on ``axi_clk``
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``clock_gate``, with the test enable on ``scan_en`` so that every gate is
+open while shifting. The pass-through stages are gated by their valid
+bits.
+
+Clock tree
+----------
+
+``clk`` enters at the south centre. A trunk along the top strip taps each
+partition's clock pin at its south edge, and the top's registers are
+delayed to match the partitions' own insertion delay. The SRAM clock pins
+hang on the register tree. ``axi_clk`` also enters at the south centre
+and is balanced against ``clk`` at the register file.
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle with its long edge east-west. Its width comes
+from the four partitions in a row along the north edge::
+
+    4 × 128 um  partitions
+    3 × 6 um    channels (at most 12 um allowed)
+    2 × 4 um    to the die edges
+    = 538 um, rounded to a 540 × 270 um die
+
+Each partition is about 128 × 179 um and faces its own ``pe_`` and
+``corr_`` slice directly above it. Below the partitions 270 - 4 - 179 = 87 um
+remain, which hold a channel of about 6 um and the top strip of about
+80 um along the south edge.
+
+Top strip height
+----------------
+
+ASAP7's M7 is vertical and the partitions own M1 to M6, so the 1,024-bit
+bus cannot run east-west over them. It runs through the top strip on M4
+and M6 (and on M2 where there are no cells), beside the wiring between the
+partitions and the top. That track demand, not the top logic's area, sets
+the strip height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Wires crossing the centre cut
+     - Count
+   * - Pass-through bus (1,024 data and valid)
+     - 1,025
+   * - Partition sums after pair combining
+     - about 400
+   * - Coefficient broadcast
+     - about 150
+   * - ``cd_upd_`` (64 data, valid, ready)
+     - 66
+   * - Total
+     - about 1,650
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 tracks per
+micron. The router's layer adjustment leaves 75%, or 27.3 tracks per
+micron, so the wires alone need 1,650 / 27.3 = 60 um. The remaining 20 um
+of the 80 um strip carry the centre logic's own wiring. Pre-combining the
+partition pairs near their channels halves the sums at the centre cut, and
+the top SRAMs stand away from that cut because they block M1 to M4.
+
+Utilization
+-----------
+
+Areas are counted with scan flops (a scan flop is about 25% larger, some
+12% of the cell area). A partition core is sized to 63% utilization, with
+cells, taps and macros over the core area. The top logic is placed at 60%
+density inside the strip, and the rest of the strip is the bus corridor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Partition
+     - Area
+   * - Outline, 128 × 179 um
+     - 22,912 um²
+   * - At 63%
+     - 14,435 um²
+   * - Eight macros, 8 × 702 um²
+     - 5,618 um²
+   * - Left for cells and taps
+     - 8,817 um²
+   * - Per cell, at the estimate of 65,000 cells
+     - about 0.136 um²
+
+The first synthesis gives the real areas, and the outline is frozen at RTL
+freeze. The top's 30,000 cells at the same mean size and 60% density take
+about 6,800 um² of the 43,200 um² strip, and the two macros take 1,404 um²,
+so the strip's overall utilization stays low. The first synthesis also
+counts cells against the estimates, and LANES is set to the accepted value
+nearest to them.
+
+Macros and pins
+---------------
+
+Inside a partition the eight SRAMs stand in two columns of four against the
+west and east edges, 4 × 42 = 168 um tall. Their pins, all on the macro's
+west edge on M4, face the logic, so the west column is mirrored (MY) and
+the east column is unrotated (R0). The lanes run north to south between the
+columns. The two top SRAMs lie at the south edge of the strip beside the
+slow loop, rotated (R270) so that their pins face north into the strip,
+and away from the busiest cut. The ``cd_upd_`` port has a register slice
+near the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Pins
+   * - ``cpe_part`` north
+     - ``pe_`` and ``corr_``
+   * - ``cpe_part`` south
+     - ``sum_``, ``frame_err``, ``hist_full``, ``coef_``, ``part_id``,
+       ``clk``, ``rst_n`` and scan
+   * - ``cpe_top`` north
+     - ``pe_`` and ``corr_``, slice p above partition p
+   * - ``cpe_top`` west
+     - ``sym_in_`` and ``cd_upd_``
+   * - ``cpe_top`` east
+     - ``sym_out_``
+   * - ``cpe_top`` south
+     - ``s_axi_`` with ``s_axi_aresetn``, scan, and ``clk``, ``axi_clk``
+       and ``rst_n`` at the centre
+
+Power plan
+==========
+
+A partition has M1/M2 rails along the rows, M5 and M6 straps, and its
+supply pins on M6. The top adds M7 straps, which pick up the partitions'
+M6 pins, and an M8/M9 mesh. The mesh is fed from bump sites on M9, which
+are given to sign-off as pad areas rather than points.
+
+The static IR-drop budget is 3% of the supply per rail, split 0.5% for the
+partition and 2.5% for the top, because the two levels' drops add. The
+SRAM columns of neighbouring partitions face each other across the
+channels, which puts 8 × 3 mW = 24 mW in a seam of about 40 × 168 um, some
+3.6 W/mm². The bumps over the three seams therefore stand at a pitch of
+35 um or less. Every IR-drop figure rests on the assumed 3 mW per macro and is an
+estimate.
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Signals
+     - Power
+   * - ``cpe_part``
+     - M1 to M6
+     - M1, M2, M5, M6
+   * - ``cpe_top``
+     - M1 to M7
+     - M7, M8, M9
+
+Timing budgets
+==============
+
+Every clock has 30 ps of setup and 10 ps of hold uncertainty, and paths
+between ``clk`` and ``axi_clk`` have 20 ps more (see Clocks and modes).
+Cells and nets are derated by 5% early and late, and the typical-only
+macros by 10%. Port budgets count from the mean clock arrival at the
+registers. Every port's minimum outside delay is 0, so hold at a port is
+checked with no help from outside.
+
+Ports of cpe_top in func mode
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - Ports
+     - Clock
+     - Budget
+     - Reason
+   * - ``pe_valid``, ``pe_sob``, ``pe_data``
+     - ``clk``
+     - 430 ps in
+     - Limit
+   * - ``corr_valid``, ``corr_first``, ``corr_data``
+     - ``clk``
+     - 480 ps out
+     - Limit
+   * - ``sym_in_valid``, ``sym_in_data``
+     - ``clk``
+     - 380 ps in
+     - Limit
+   * - ``sym_out_valid``, ``sym_out_data``
+     - ``clk``
+     - 420 ps out
+     - Limit
+   * - ``cd_upd_valid``, ``cd_upd_data``
+     - ``clk``
+     - 520 ps out
+     - Limit
+   * - ``cd_upd_ready``
+     - ``clk``
+     - 520 ps in
+     - The compensator drives ready with the same interface timing as it
+       receives valid and data. Ready is used in the same cycle at the
+       west register slice, which leaves 952 - 520 - 30 = 402 ps inside.
+   * - ``s_axi_*``, ``s_axi_aresetn``
+     - ``axi_clk``
+     - 860 ps in and out
+     - Limit. The reset comes from the same controller as the rest of the
+       port.
+   * - ``rst_n``
+     - ``clk``
+     - 476 ps in
+     - Half the period. It feeds only the first stage of the reset line at
+       the south centre.
+   * - ``scan_en``
+     - none
+     - held at 0
+     - The functional mode never shifts.
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, ``axi_clk`` for bit 40
+     - 0 ps in and out
+     - No functional data crosses them, and the last flop of a chain can
+       stand anywhere in a partition, so the whole period is left inside.
+
+In ``shift`` mode every port of ``cpe_top``, the functional ones included,
+has 5 ns (half the 10 ns period) as input and output delay on its own
+clock. Only the scan chains carry data while shifting, and the half
+period leaves the tester and the chains the same share.
+
+Ports of cpe_part in func mode
+------------------------------
+
+The partition's budgets split each cycle between the partition and the
+top, so that the partition can close on its own and the flat timing of the
+top still meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Ports
+     - Budget
+     - Reason
+   * - ``pe_valid``, ``pe_sob``, ``pe_data``
+     - 450 ps in
+     - The top's 430 ps plus 20 ps for the feed from the north die edge,
+       4 um away.
+   * - ``corr_valid``, ``corr_first``, ``corr_data``
+     - 500 ps out
+     - The top's 480 ps plus 20 ps for the same feed.
+   * - ``sum_valid``, ``sum_*``, ``frame_err``, ``hist_full``
+     - 666 ps out (70%)
+     - Launched from the output register at the south edge. The top needs
+       the rest of the cycle for the wire to the pair register.
+   * - ``coef_valid``, ``coef_*``
+     - 666 ps in (70%)
+     - Captured by the coefficient register at the south edge. The
+       broadcast crosses up to about 250 um of strip from the centre.
+   * - ``rst_n``
+     - 476 ps in (50%)
+     - Half for the top to bring rq4 to the partition, half for the
+       partition's own reset tree.
+   * - ``part_id``
+     - 476 ps in (50%)
+     - It is tied to a constant at the top. The figure keeps the port
+       timed without an exception.
+   * - ``scan_en``
+     - held at 0
+     - The functional mode never shifts.
+   * - ``scan_in``, ``scan_out``
+     - 0 ps in and out
+     - As at the top.
+
+In ``shift`` mode every port of ``cpe_part`` has 5 ns, as at the top.
+
+Figures to be measured
+======================
+
+No figure below has been measured yet. Each is named with the run that
+will fill it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Filled by
+   * - Cells per partition and at the top, with scan flops
+     - The first synthesis
+   * - Placed utilization of a partition and density of the top logic
+     - The first placement of each level
+   * - Horizontal overflow at the centre cut
+     - The first global route of the top
+   * - Slack of the CORDIC stages at SS
+     - Placed timing of the trial partition netlist (estimate, macros by
+       their typical view)
+   * - Setup and hold slack per mode and corner
+     - The first routed run of each level (estimate where a path crosses
+       a macro)
+   * - Static IR drop of each level, and their sum
+     - The sign-off IR check of each level (estimate, 3 mW per macro)
+   * - Fast-loop cycles and throughput
+     - The testbench's workload run
+   * - Scan chain lengths
+     - Scan stitching after the first global placement
+   * - Cell count by threshold voltage
+     - The census after each routed run

@@ -32,9 +32,8 @@ package cpe_pkg;
   localparam int LANE_S1_W = PART_S1_W - $clog2(LANES);
   localparam int LANE_S2_W = PART_S2_W - $clog2(LANES);
 
-  // block cycle, count and history slot
+  // block cycle and history slot
   localparam int CYCLE_W = $clog2(BLOCK_CYCLES);
-  localparam int COUNT_W = $clog2(BLOCK_CYCLES + 1);
   localparam int SLOT_W = $clog2(HISTORY_BLOCKS);
 
   // partition latencies in edges after the edge that samples a phasor

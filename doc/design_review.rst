@@ -1,0 +1,199 @@
+========================
+Lukuga-CPE Design Review
+========================
+
+The plan was reviewed on the requirements and the plan alone, before any
+design work, by reviewers who had no part in it. They worked concrete
+cases through the plan step by step and recomputed its budgets, and each
+fault below was shown with a failing case (R1 to R14). A second reading of
+the plan on the same terms found five more cases (S1 to S5). The plan was
+fixed for every finding, and the Specification follows the fixes.
+
+Names in the last column are testbench runs unless a layout run or a
+sign-off check is named. None of these runs had been made when this table
+was written, and their results are kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sums taken on r = theta - P - o(s) leave a neutral mode between C
+       and the quadratic part of o(s). With 10,000 LSB of quadratic phase
+       the slow loop stops with about 2,200 LSB (22%) left in o(s).
+     - serious
+     - Sums are taken on e = r + o(s), the error against the polynomial
+       alone.
+     - ``dispersion``, with a static quadratic phase. The dispersion sent
+       converges to the injected value, and o(s) holds no quadratic part.
+   * - R2
+     - The correction rotation runs freely, so the coefficient table
+       changes at any phase of a block. At phase 2, streams 0 and 1 of
+       every lane are unwrapped against the older set, and a steady offset
+       of 1,000 LSB per block leaks -139 LSB into B and +42 into C.
+     - serious
+     - Each lane latches the coefficient set at ``pe_sob`` and unwraps the
+       whole block against it with a second evaluator. Corrections use
+       the newest set.
+     - ``freq_gaps``, a frequency offset with ``pe_valid`` gaps at every
+       phase. B and C stay at their true values.
+   * - R3
+     - The slow window restarted at the handshake and measured the step it
+       had just sent, 2.3% of it again with no compensator latency and
+       nearly all of it with 500 blocks of latency.
+     - minor
+     - The window stays empty for CD_SETTLE blocks after a handshake.
+     - ``dispersion``, with a modelled compensator latency. No update
+       repeats an earlier step.
+   * - R4
+     - The top writes one 32-bit entry a block into 64-bit words with no
+       write mask, so block 2m+1 overwrites block 2m.
+     - minor
+     - The even entry waits in a register, and both entries are written
+       every second block.
+     - ``dispersion``, the mean sent over full windows against the model.
+   * - R5
+     - The partitions' coefficient copies had no reset while corrections
+       are valid from reset. For about 40 cycles corrections and unwraps
+       use unknown values, Phi stays unknown in four-state simulation,
+       and gate-level simulation from a random start fails.
+     - serious
+     - ``rst_n`` sets the coefficient copies, latched sets and prediction
+       state to the top's reset state.
+     - ``resets``, the four-state reset simulation and gate-level
+       simulation from random start states.
+   * - R6
+     - M(s) took in unwritten memory while the window filled. From an
+       all-ones start o(s) is 1 LSB off for good, from a random start
+       about 1,670 LSB at one sigma.
+     - serious
+     - ``rst_n`` clears M(s) and the fill count, and the leaving entry
+       counts as zero until the window has been filled once. The top's
+       window follows the same rule.
+     - ``history``, from all-ones and random memory over at least 130
+       blocks, against the model.
+   * - R7
+     - One-cycle ``clk`` events were lost in ``axi_clk`` status registers.
+       With 16-cycle blocks every event can land on an edge that
+       ``axi_clk`` skips, so a clamp never sets its flag, and a two-cycle
+       AXI strobe clears an event twice.
+     - serious
+     - Sticky flags and counters live in the ``clk`` domain and are read
+       as levels. Each AXI write acts once in the ``clk`` domain.
+     - ``axi_races``, events on both ``clk`` phases and a clear racing an
+       event. ``settings_mid_block`` for writes that act once.
+   * - R8
+     - The AXI port accepted transfers during ``rst_n`` alone, while the
+       status and loop state behind it were in reset.
+     - serious
+     - The port accepts nothing while either reset is active, and
+       ``rst_n`` lasts at least two ``clk`` cycles.
+     - ``resets``. An access during ``rst_n`` alone is not accepted, and
+       one in the first cycle after it ends completes.
+   * - R9
+     - The slow loop kept sending while C was frozen. With C = 4,096 and
+       KCD = 3 the compensator had received 12 × 512 after 100 us, twelve
+       times the one correction measured.
+     - serious
+     - The window is written only while C is updated, held empty while
+       the loop is frozen or disabled, and refilled from the unfreeze.
+     - ``freeze``, with the slow loop enabled. No update is sent until a
+       settle and a full window after the unfreeze.
+   * - R10
+     - ``rst_n`` in mid-traffic dropped pass-through symbols and withdrew
+       a pending update without a stated rule.
+     - minor
+     - The pass-through is independent of ``rst_n``, and the withdrawn
+       update is specified.
+     - ``resets`` in mid-traffic. Every symbol leaves after exactly two
+       cycles.
+   * - R11
+     - The top strip was short of horizontal tracks. About 1,645 wires
+       cross the centre cut, and a 55 um strip gives about 1,240 usable
+       tracks on M4 and M6 after the SRAM shadow and the router's layer
+       adjustment. The west edge also lacked pin slots.
+     - serious
+     - An 80 um strip in a 540 × 270 um die, partition pairs combined
+       near their channels, and the top SRAMs away from the busiest cut.
+     - Placement and global route of the top, with no overflow, and the
+       congestion at the centre cut.
+   * - R12
+     - Facing SRAM columns put 24 mW in a 40 × 168 um seam (3.6 W/mm²).
+       Scaled from a measured case, the top alone drops 2.3 to 4.8%
+       against a 2% share, while the partition needs only about 0.2% of
+       its 1%.
+     - serious
+     - The budget is split 0.5% for the partition and 2.5% for the top,
+       and bumps stand at 35 um or less over the seams, given to sign-off
+       as pad areas.
+     - The IR check of each level and the sum of the two levels' drops.
+   * - R13
+     - Two CORDIC iterations per cycle leave about 80 ps for wire and
+       placement (two dependent 18 to 20-bit add/subtracts take 670 ps at
+       SS on LVT). Falling back to one per cycle breaks the 32-cycle
+       bound.
+     - serious
+     - Three iterations per two cycles (11 cycles, loop 31). Two per cycle
+       only with 60 ps of placed slack.
+     - Placed timing of the trial partition netlist at SS with scan,
+       derates and uncertainty, and the fast-loop figure of ``workload``.
+   * - R14
+     - Scan area was left out of the 63% and 60% sizing, and the swap to
+       scan flops raises placed utilization to 67 or 68%.
+     - minor
+     - Areas are counted with scan flops.
+     - First placement of each level, placed utilization against the
+       floorplan.
+   * - S1
+     - Both clock roots are ports, and nothing bounded the difference in
+       their arrival. A path between ``clk`` and ``axi_clk`` with less
+       than 20 ps of hold slack fails when ``axi_clk`` arrives 20 ps late,
+       because the constraints assumed equal arrival.
+     - serious
+     - The integration holds the two arrivals within 20 ps either way, and
+       the constraints add 20 ps to the setup and hold uncertainty of every
+       path between the clocks.
+     - Sign-off timing of the top in ``func`` mode at the slow and fast
+       corners, and ``axi_races``.
+   * - S2
+     - While the loop is disabled or frozen, Phi, B and C stand still and
+       e carries the carrier drift into the history. After the loop runs
+       again the polynomial takes up the same drift while o(s) still
+       holds it, so the phase is corrected twice until the window has
+       slid past.
+     - serious
+     - ``hist_hold`` is 1 while the loop is disabled or frozen and for
+       OFFSET_SETTLE blocks after it runs again.
+     - ``freeze``
+   * - S3
+     - A freeze or reset during the settle that only paused the count lets
+       the window fill right after the fast loop restarts, while it is
+       still settling, and the slow loop measures that transient.
+     - minor
+     - ``rst_n`` and every unfreeze or re-enable reload the full CD_SETTLE
+       count, and the window stays empty until it ends.
+     - ``freeze``, ``resets``
+   * - S4
+     - ``rst_n`` reaches the core through a four-stage delay line. With AXI
+       ready following ``rst_n`` itself, the port accepts transfers in the
+       four cycles after the release while the core is still in reset, and
+       a counter clear or W1C accepted then is lost.
+     - serious
+     - Ready drops from the first stage of the line, before the core
+       reset, and rises only after the core reset has ended.
+     - ``resets``, an access in the first cycle after each reset ends.
+   * - S5
+     - A short block while the history fills writes its complete groups,
+       and the next block rewrites the same words of the same slot. With
+       the leaving entry counted as zero during the fill, the short
+       block's entries stay in M(s) for good.
+     - serious
+     - M(s) changes only with its word's write, the slot is reused, and
+       entries already written in the current slot are subtracted, also
+       during the fill.
+     - ``framing``, short blocks during the fill, and ``history``.

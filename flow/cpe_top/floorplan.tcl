@@ -1,0 +1,122 @@
+# cpe_top floorplan
+source [file join [file dirname [info script]] open.tcl]
+
+# Read the kit, the partition abstract and the netlist
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit/lef/fakeram_256x64.lef
+read_lef $::env(PART_LEF)
+read_libraries
+read_verilog $build/synth.v
+link_design cpe_top
+read_sdc $::env(SDC)
+source $kit/setRC.tcl
+
+# Size the outline
+# 992 rows of 9960 sites with 1.08 um to the die edge give a 540 x 270 um die.
+initialize_floorplan -site asap7sc7p5t -rows 992 -sites 9960 -core_space 1.08
+source $kit/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set row_height 0.27
+set site_width 0.054
+
+# Round down to a grid, allowing for float error
+proc snap_down {value pitch} {
+    expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
+proc snap_up {value pitch} {
+    expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+
+# Find the partitions and the SRAMs by their masters
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "cpe_part"} {
+        lappend partitions [$inst getName]
+    } elseif {$master eq "fakeram_256x64"} {
+        lappend srams [$inst getName]
+    }
+}
+set partitions [lsort -dictionary $partitions]
+set srams [lsort -dictionary $srams]
+if {[llength $partitions] != 4 || [llength $srams] != 2} {
+    error "floorplan: expected 4 partitions and 2 SRAMs, found [llength $partitions] and [llength $srams]"
+}
+
+# Place the partitions in a row along the north edge, u_part0 to the west
+# Origins sit on a 0.576 um grid in x and 0.192 um in y, so the partitions' M3 to M7 tracks line up with the top's.
+set master [[$block findInst [lindex $partitions 0]] getMaster]
+set part_width [expr {[$master getWidth] / double($dbu)}]
+set part_height [expr {[$master getHeight] / double($dbu)}]
+set part_pitch [snap_up [expr {$part_width + 6.0}] 0.576]
+set channel [expr {$part_pitch - $part_width}]
+set span [expr {3 * $part_pitch + $part_width}]
+set part_x0 [snap_down [expr {($die_width - $span) / 2}] 0.576]
+set part_y [snap_down [expr {$die_height - 4.0 - $part_height}] 0.192]
+if {$part_x0 < 4.0 || $die_width - $part_x0 - $span < 4.0 || $channel > 12.0} {
+    error "floorplan: partitions do not fit with 4 um to the edges and channels of at most 12 um"
+}
+set part_x {}
+foreach name $partitions index {0 1 2 3} {
+    set x [expr {$part_x0 + $index * $part_pitch}]
+    lappend part_x $x
+    place_macro -macro_name $name -location [list $x $part_y] -orientation R0 -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+puts "floorplan: partitions [format %.3f $part_width] x [format %.3f $part_height] um at y [format %.3f $part_y], channels [format %.3f $channel] um"
+
+# Keep rows only in the top strip below the partitions
+# The channels and edge margins stay plain, and 2.16 um under the partitions is left for their south pins.
+set strip_top [snap_down [expr {$part_y - 2.16}] $row_height]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > round($strip_top * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+set strip_height [expr {$strip_top - $core_lly}]
+puts "floorplan: top strip [format %.2f $strip_height] um tall"
+
+# Place the SRAMs side by side at the south edge, east of the centre cut
+# Turned R270, their M4 pins face north into the strip and lie on M5 tracks.
+set sram_gap 30.0
+set sram_x [snap_up [expr {$die_width / 2 + $sram_gap}] 0.576]
+set sram_low $sram_x
+foreach name $srams {
+    place_macro -macro_name $name -location [list $sram_x $core_lly] -orientation R270 -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    set sram_x [expr {[[[$block findInst $name] getBBox] xMax] / double($dbu)}]
+}
+set sram_high $sram_x
+set sram_top [expr {[[[$block findInst [lindex $srams 0]] getBBox] yMax] / double($dbu)}]
+
+# Cut rows round the SRAMs and add taps
+set halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Place the pins
+source [file join [file dirname [info script]] pins.tcl]
+
+# Swap in scan flops before the areas are counted
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Fence registers that the floorplan places
+source [file join [file dirname [info script]] fences.tcl]
+
+report_design_area
+save_stage 2_floorplan

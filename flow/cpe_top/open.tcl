@@ -1,0 +1,88 @@
+# Stage set-up for cpe_top
+
+set kit $::env(KIT_DIR)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the SS corner, LVT and RVT only, then the macros and the partition
+proc read_libraries {} {
+    foreach vt {LVT RVT} {
+        foreach lib [lsort [glob $::kit/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+            read_liberty $lib
+        }
+    }
+    read_liberty $::kit/lib/NLDM/fakeram_256x64.lib
+    read_liberty $::env(PART_LIB)
+}
+
+# Continue from the database of an earlier stage
+proc open_stage {previous} {
+    read_libraries
+    read_db $::build/$previous.odb
+    read_sdc $::env(SDC)
+    source $::kit/setRC.tcl
+    set_dont_use $::env(DONT_USE)
+}
+
+# Keep a database for the next stage and a DEF for other tools
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    puts "stage $name saved"
+}
+
+# Registers reached from some nets through logic, forward or backward
+# Buffers that synthesis or repair put on a port stand between the port and its register.
+proc nearest_registers {nets direction} {
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set found [dict create]
+    set seen [dict create]
+    set queue $nets
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {!$wanted} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $registers [$inst getName]]} {
+                dict set found [$inst getName] $inst
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set onward [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                if {$onward} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Nets of the ports whose names match a pattern
+proc port_nets {pattern} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    return $nets
+}

@@ -1,0 +1,135 @@
+# cpe_top pins
+
+# Ports whose names match a pattern, lowest bit first
+proc port_names {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name]} {
+            set bit 0
+            regexp {\[(\d+)\]$} $name -> bit
+            lappend found [list [regsub {\[\d+\]$} $name {}] $bit $name]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
+}
+
+# Horizontal pin places between two heights, every second track of M4 and M6, bottom first
+proc edge_slots {count low high} {
+    set m4 {}
+    for {set y [expr {0.012 + ceil(($low - 0.012) / 0.096) * 0.096}]} {$y <= $high} {set y [expr {$y + 0.096}]} {
+        lappend m4 [list M4 $y]
+    }
+    set m6 {}
+    for {set y [expr {0.016 + ceil(($low - 0.016) / 0.128) * 0.128}]} {$y <= $high} {set y [expr {$y + 0.128}]} {
+        lappend m6 [list M6 $y]
+    }
+    set room [expr {[llength $m4] + [llength $m6]}]
+    if {$count > $room} {
+        error "pins: $count pins do not fit between $low and $high um ($room places)"
+    }
+    set on_m4 [expr {round($count * [llength $m4] / double($room))}]
+    set slots {}
+    foreach layer [list $m4 $m6] wanted [list $on_m4 [expr {$count - $on_m4}]] {
+        for {set index 0} {$index < $wanted} {incr index} {
+            lappend slots [lindex $layer [expr {int($index * [llength $layer] / double($wanted))}]]
+        }
+    }
+    return [lsort -real -index 1 $slots]
+}
+
+# Put each pe_ and corr_ pin straight above the partition pin that it feeds
+set north 0
+foreach name [concat [port_names pe_*] [port_names corr_*]] {
+    set net [[$block findBTerm $name] getNet]
+    set target ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "cpe_part"} {
+            set target $iterm
+        }
+    }
+    if {$target eq ""} {
+        error "pins: $name reaches no partition pin"
+    }
+    set box [$target getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    incr north
+}
+puts "pins: $north on the north edge above their partitions"
+
+# Run the pass-through in the strip above the SRAMs, bit for bit at the same height on both edges
+set bus_low [expr {$sram_top + 2.5}]
+set bus_high [expr {$strip_top - 4.0}]
+set inputs [port_names sym_in_*]
+set outputs [port_names sym_out_*]
+foreach input $inputs output $outputs slot [edge_slots [llength $inputs] $bus_low $bus_high] {
+    lassign $slot layer y
+    place_pin -pin_name $input -layer $layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name $output -layer $layer -location [list $die_width $y] -force_to_die_boundary
+}
+puts "pins: [llength $inputs] pass-through bits between [format %.2f $bus_low] and [format %.2f $bus_high] um"
+
+# Put the dispersion update low on the west edge, beside its register slice
+set update [port_names cd_upd_*]
+set update_low [expr {$core_lly + 2.0}]
+set update_high $sram_top
+foreach name $update slot [edge_slots [llength $update] $update_low $update_high] {
+    lassign $slot layer y
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+}
+
+# Bring the clocks and the core reset in at the south centre
+set centre [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list $centre 0] -force_to_die_boundary
+place_pin -pin_name axi_clk -layer M5 -location [list [expr {$centre - 1.152}] 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 1.152}] 0] -force_to_die_boundary
+
+# Keep the AXI4-Lite port and the top's own chains west of the centre
+set axi_low [expr {$centre - 74.0}]
+set axi_high [expr {$centre - 8.0}]
+set top_chains [lrange [port_names scan_in*] 32 end]
+lappend top_chains {*}[lrange [port_names scan_out*] 32 end] scan_en
+set_io_pin_constraint -pin_names [concat [port_names s_axi_*] $top_chains] -region bottom:$axi_low-$axi_high
+
+# Put each partition's chains under it, clear of the SRAMs and the AXI4-Lite stretch
+set blocked [list [list $axi_low [expr {$centre + 8.0}]] [list [expr {$sram_low - 4.0}] [expr {$sram_high + 4.0}]]]
+foreach x $part_x index {0 1 2 3} {
+    set pieces [list [list [expr {$x + 8.0}] [expr {$x + $part_width - 8.0}]]]
+    foreach cut $blocked {
+        lassign $cut cut_low cut_high
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$cut_high <= $low || $cut_low >= $high} {
+                lappend kept $piece
+                continue
+            }
+            if {$cut_low > $low} {
+                lappend kept [list $low $cut_low]
+            }
+            if {$cut_high < $high} {
+                lappend kept [list $cut_high $high]
+            }
+        }
+        set pieces $kept
+    }
+    set widest 0
+    foreach piece $pieces {
+        if {[lindex $piece 1] - [lindex $piece 0] > $widest} {
+            lassign $piece low high
+            set widest [expr {$high - $low}]
+        }
+    }
+    set chains [concat [lrange [port_names scan_in*] [expr {8 * $index}] [expr {8 * $index + 7}]] \
+        [lrange [port_names scan_out*] [expr {8 * $index}] [expr {8 * $index + 7}]]]
+    set_io_pin_constraint -pin_names $chains -region bottom:[format %.3f $low]-[format %.3f $high]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Refuse a port left without a place
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "pins: port [$bterm getName] has no place"
+    }
+}

@@ -58,13 +58,11 @@ module cordic_atan (
     logic                   up0;
     logic signed [XY_W-1:0] x1;
     logic signed [XY_W-1:0] y1;
-    logic signed [Z_W-1:0]  z1;
     vector_t                result;
 
     assign up0 = !stage[s].y[XY_W-1];
     assign x1 = up0 ? stage[s].x + (stage[s].y >>> I0) : stage[s].x - (stage[s].y >>> I0);
     assign y1 = up0 ? stage[s].y - (stage[s].x >>> I0) : stage[s].y + (stage[s].x >>> I0);
-    assign z1 = up0 ? stage[s].z + Z_W'(ANGLE[I0]) : stage[s].z - Z_W'(ANGLE[I0]);
 
     if (COUNT[s] == 2) begin : g_double
       logic                  up1;
@@ -88,7 +86,7 @@ module cordic_atan (
         result = stage[s];
         result.x = x1;
         result.y = y1;
-        result.z = z1;
+        result.z = up0 ? stage[s].z + Z_W'(ANGLE[I0]) : stage[s].z - Z_W'(ANGLE[I0]);
       end
     end
 

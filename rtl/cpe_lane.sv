@@ -1,0 +1,243 @@
+// Estimate lane
+
+module cpe_lane
+  import cpe_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [1:0]         part_id,
+  input  logic [31:0]        phasor,
+
+  // unwrap set, tags and stream index by stage
+  input  logic [CYCLE_W-1:0] cycle_e1,
+  input  logic [23:0]        unwrap_phi,
+  input  logic signed [23:0] unwrap_slope,
+  input  logic signed [23:0] unwrap_curve,
+  input  logic               offset_gate_e11,
+  input  logic [CYCLE_W-1:0] cycle_e11,
+  input  logic               taken_e12,
+  input  logic [CYCLE_W-1:0] cycle_e12,
+  input  logic               taken_e14,
+  input  logic [CYCLE_W-1:0] cycle_e14,
+
+  // history
+  input  logic               capture_group,
+  input  logic [CYCLE_W-1:0] capture_cycle,
+  input  logic               write_group,
+  input  logic               count_leaving,
+  input  logic [BANKS-1:0]   bank_ce,
+  input  logic               bank_we,
+  input  logic [7:0]         bank_addr,
+
+  // correction set and rotation
+  input  logic [CYCLE_W-1:0] rotation,
+  input  logic               correction_gate,
+  input  logic [23:0]        correction_phi,
+  input  logic signed [23:0] correction_slope,
+  input  logic signed [23:0] correction_curve,
+
+  output logic signed [LANE_S0_W-1:0] sum_x0,
+  output logic signed [LANE_S1_W-1:0] sum_x1,
+  output logic signed [LANE_S2_W-1:0] sum_x2,
+  output logic signed [LANE_S0_W-1:0] sum_y0,
+  output logic signed [LANE_S1_W-1:0] sum_y1,
+  output logic signed [LANE_S2_W-1:0] sum_y2,
+  output logic [PHASE_W-1:0] correction
+);
+
+  localparam int LANE_W = $clog2(LANES);
+
+  // Frequency term of the stream in block cycle or rotation index c: the
+  // lane's subband is 32 * part_id + (c * LANES + LANE) mod 32.
+  function automatic logic signed [7:0] frequency_of(input logic [1:0] part, input logic [CYCLE_W-1:0] index);
+    logic [6:0] subband;
+    subband = {part, index[CYCLE_W-2:0], LANE_W'(LANE)};
+    return $signed({subband, 1'b0}) - 8'sd127;
+  endfunction
+
+  function automatic logic [13:0] square_of(input logic signed [7:0] value);
+    logic [6:0] magnitude;
+    magnitude = value[7] ? 7'(-value) : value[6:0];
+    return magnitude * magnitude;
+  endfunction
+
+  // extract the phase
+  logic [PHASE_W-1:0] theta;
+
+  cordic_atan u_cordic (
+    .clk    (clk),
+    .phasor (phasor),
+    .theta  (theta)
+  );
+
+  // predict the phase with the block's unwrap set
+  logic signed [7:0]  unwrap_frequency;
+  logic [13:0]        unwrap_frequency_sq;
+  logic [PHASE_W-1:0] prediction;
+
+  always_ff @(posedge clk) begin
+    unwrap_frequency <= frequency_of(part_id, cycle_e1);
+    unwrap_frequency_sq <= square_of(frequency_of(part_id, cycle_e1));
+  end
+
+  poly_eval u_unwrap_eval (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .phi          (unwrap_phi),
+    .slope        (unwrap_slope),
+    .curve        (unwrap_curve),
+    .frequency    (unwrap_frequency),
+    .frequency_sq (unwrap_frequency_sq),
+    .phase        (prediction)
+  );
+
+  // align the prediction with theta
+  localparam int PREDICTION_DELAY = THETA_LATENCY - 4;
+
+  logic [PHASE_W-1:0] prediction_delay [PREDICTION_DELAY];
+
+  always_ff @(posedge clk) begin
+    prediction_delay[0] <= prediction;
+    for (int k = 1; k < PREDICTION_DELAY; k++) begin
+      prediction_delay[k] <= prediction_delay[k-1];
+    end
+  end
+
+  // unwrap against prediction plus offset and restore the offset
+  logic signed [PHASE_W-1:0]    unwrap_mean;
+  logic signed [PHASE_W-1:0]    unwrap_offset;
+  logic [PHASE_W-1:0]           difference;
+  logic signed [PHASE_W:0]      distance;
+  logic signed [RESIDUAL_W-1:0] residual;
+
+  assign unwrap_offset = offset_gate_e11 ? unwrap_mean : '0;
+  assign difference = theta - prediction_delay[PREDICTION_DELAY-1];
+  assign distance = $signed({difference[PHASE_W-1], difference}) - $signed({unwrap_offset[PHASE_W-1], unwrap_offset});
+
+  // The residual keeps the 16 bits of theta minus prediction. Only its sign
+  // bit moves when theta minus prediction minus offset leaves 16 bits.
+  always_ff @(posedge clk) begin
+    residual <= {difference[PHASE_W-1] ^ distance[PHASE_W] ^ distance[PHASE_W-1], difference};
+  end
+
+  // weight the residual
+  logic signed [7:0]  weight_frequency;
+  logic signed [7:0]  product_frequency;
+  logic signed [RESIDUAL_W-1:0] residual_e13;
+  logic signed [RESIDUAL_W-1:0] residual_e14;
+  logic signed [24:0] linear_e13;
+  logic signed [24:0] linear_e14;
+  logic signed [31:0] quadratic_e14;
+
+  always_ff @(posedge clk) begin
+    weight_frequency <= frequency_of(part_id, cycle_e11);
+    product_frequency <= weight_frequency;
+    residual_e13 <= residual;
+    linear_e13 <= weight_frequency * residual;
+    residual_e14 <= residual_e13;
+    linear_e14 <= linear_e13;
+    quadratic_e14 <= product_frequency * linear_e13;
+  end
+
+  // accumulate per polarization
+  logic load;
+  logic polarization_y;
+
+  assign load = cycle_e14[CYCLE_W-2:0] == '0;
+  assign polarization_y = cycle_e14[CYCLE_W-1];
+
+  always_ff @(posedge clk) begin
+    if (taken_e14 && !polarization_y) begin
+      if (load) begin
+        sum_x0 <= LANE_S0_W'(residual_e14);
+        sum_x1 <= LANE_S1_W'(linear_e14);
+        sum_x2 <= LANE_S2_W'(quadratic_e14);
+      end else begin
+        sum_x0 <= sum_x0 + LANE_S0_W'(residual_e14);
+        sum_x1 <= sum_x1 + LANE_S1_W'(linear_e14);
+        sum_x2 <= sum_x2 + LANE_S2_W'(quadratic_e14);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken_e14 && polarization_y) begin
+      if (load) begin
+        sum_y0 <= LANE_S0_W'(residual_e14);
+        sum_y1 <= LANE_S1_W'(linear_e14);
+        sum_y2 <= LANE_S2_W'(quadratic_e14);
+      end else begin
+        sum_y0 <= sum_y0 + LANE_S0_W'(residual_e14);
+        sum_y1 <= sum_y1 + LANE_S1_W'(linear_e14);
+        sum_y2 <= sum_y2 + LANE_S2_W'(quadratic_e14);
+      end
+    end
+  end
+
+  // keep the history and running means
+  logic signed [PHASE_W-1:0] correction_mean;
+
+  lane_history u_history (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .entry_valid       (taken_e12),
+    .entry_cycle       (cycle_e12),
+    .entry             (residual),
+    .capture_group     (capture_group),
+    .capture_cycle     (capture_cycle),
+    .write_group       (write_group),
+    .write_cycle       (cycle_e14),
+    .count_leaving     (count_leaving),
+    .bank_ce           (bank_ce),
+    .bank_we           (bank_we),
+    .bank_addr         (bank_addr),
+    .unwrap_stream     (cycle_e11),
+    .correction_stream (rotation),
+    .unwrap_offset     (unwrap_mean),
+    .correction_offset (correction_mean)
+  );
+
+  // evaluate the correction in rotation order
+  logic signed [7:0]         rotation_frequency;
+  logic [13:0]               rotation_frequency_sq;
+  logic signed [PHASE_W-1:0] correction_offset [3];
+  logic [PHASE_W-1:0]        correction_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation_frequency <= '0;
+      rotation_frequency_sq <= '0;
+      correction_offset[0] <= '0;
+      correction_offset[1] <= '0;
+      correction_offset[2] <= '0;
+    end else begin
+      rotation_frequency <= frequency_of(part_id, rotation);
+      rotation_frequency_sq <= square_of(frequency_of(part_id, rotation));
+      correction_offset[0] <= correction_gate ? correction_mean : '0;
+      correction_offset[1] <= correction_offset[0];
+      correction_offset[2] <= correction_offset[1];
+    end
+  end
+
+  poly_eval u_correction_eval (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .phi          (correction_phi),
+    .slope        (correction_slope),
+    .curve        (correction_curve),
+    .frequency    (rotation_frequency),
+    .frequency_sq (rotation_frequency_sq),
+    .phase        (correction_phase)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      correction <= '0;
+    end else begin
+      correction <= correction_phase + correction_offset[2];
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Lane history and running means
+
+module lane_history
+  import cpe_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     entry_valid,
+  input  logic [CYCLE_W-1:0]       entry_cycle,
+  input  logic signed [RESIDUAL_W-1:0] entry,
+  input  logic                     capture_group,
+  input  logic [CYCLE_W-1:0]       capture_cycle,
+  input  logic                     write_group,
+  input  logic [CYCLE_W-1:0]       write_cycle,
+  input  logic                     count_leaving,
+  input  logic [BANKS-1:0]         bank_ce,
+  input  logic                     bank_we,
+  input  logic [7:0]               bank_addr,
+  input  logic [CYCLE_W-1:0]       unwrap_stream,
+  input  logic [CYCLE_W-1:0]       correction_stream,
+  output logic signed [PHASE_W-1:0] unwrap_offset,
+  output logic signed [PHASE_W-1:0] correction_offset
+);
+
+  localparam int GROUP_W = CYCLE_W - 2;
+  localparam int BANK_W = GROUP_W - 1;
+
+  // saturate the residual to a history entry
+  logic signed [15:0] saturated;
+
+  always_comb begin
+    if (entry[RESIDUAL_W-1] != entry[RESIDUAL_W-2]) begin
+      saturated = entry[RESIDUAL_W-1] ? 16'sh8000 : 16'sh7FFF;
+    end else begin
+      saturated = entry[15:0];
+    end
+  end
+
+  // collect the four entries of a group
+  logic [3:0][15:0] collect;
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      collect[entry_cycle[1:0]] <= saturated;
+    end
+  end
+
+  // hold the new word and the word that leaves the window
+  logic [BANKS-1:0][63:0] bank_rdata;
+  logic [3:0][15:0]       new_word;
+  logic [3:0][15:0]       old_word;
+
+  always_ff @(posedge clk) begin
+    if (capture_group) begin
+      new_word <= collect;
+      old_word <= bank_rdata[capture_cycle[BANK_W+1:2]];
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (bank_ce[b]),
+      .we    (bank_we),
+      .addr  (bank_addr),
+      .wdata (new_word),
+      .rdata (bank_rdata[b])
+    );
+  end
+
+  // update the running sums of the group
+  logic signed [MEAN_W-1:0] mean_sum [LANE_STREAMS];
+  logic [GROUP_W-1:0]       write_index;
+
+  assign write_index = write_cycle[CYCLE_W-1:2];
+
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic signed [MEAN_W-1:0] current;
+    logic signed [MEAN_W-1:0] leaving;
+    logic signed [MEAN_W-1:0] updated;
+
+    assign current = mean_sum[{write_index, 2'(k)}];
+    assign leaving = count_leaving ? MEAN_W'($signed(old_word[k])) : '0;
+    assign updated = current + MEAN_W'($signed(new_word[k])) - leaving;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          mean_sum[4*g+k] <= '0;
+        end else if (write_group && write_index == GROUP_W'(g)) begin
+          mean_sum[4*g+k] <= updated;
+        end
+      end
+    end
+  end
+
+  // read the offsets
+  assign unwrap_offset = mean_sum[unwrap_stream][MEAN_W-1:7];
+  assign correction_offset = mean_sum[correction_stream][MEAN_W-1:7];
+
+endmodule

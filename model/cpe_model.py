@@ -274,6 +274,7 @@ class Top:
         self.empty_window()
         self.pending = False
         self.pending_edge = None
+        self.restart_edge = None
         self.update_data = 0
         self.flags = 0
         self.counters = {address: 0 for address in COUNTERS}
@@ -384,7 +385,7 @@ class Top:
         record["settle"] = self.settle
 
     def check_update(self, edge, shadow):
-        if self.pending or not shadow.slow_en:
+        if self.pending or not shadow.slow_en or edge == self.restart_edge:
             return
         if self.window_fill() != WINDOW_ENTRIES or self.blocks_since_handshake < shadow.cd_interval:
             return
@@ -404,6 +405,11 @@ class Top:
             return
         self.pending = False
         self.model.updates[-1]["handshake"] = edge
+        self.restart_edge = edge + latency.HANDSHAKE_LAG
+        self.model.schedule(self.restart_edge, PHASE_HANDSHAKE, self.restart_window)
+
+    # Restart the slow loop after the handshake, after any block work at the same edge
+    def restart_window(self, edge):
         self.model.event(edge, "cd_update")
         self.settle = self.shadow.cd_settle
         self.empty_window()

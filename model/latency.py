@@ -15,7 +15,12 @@ LOOP_STATE_EDGE = 24
 BROADCAST_EDGE = 25
 PARTITION_COEF_EDGE = 26
 SLOW_LOOP_EDGE = 25
-UPDATE_EDGE = 26
+
+# The update decision waits for the window sums and the mean, and cd_upd_valid rises after this edge
+UPDATE_EDGE = 32
+
+# The slow loop restarts one edge after the handshake on cd_upd_
+HANDSHAKE_LAG = 1
 
 # Corrections leave after edge t built from the state after edge t - CORRECTION_LAG
 CORRECTION_LAG = 4

@@ -113,7 +113,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source [file join [file dirname [info script]] pins.tcl]
 
 # Swap in scan flops before the areas are counted
-source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+swap_scan_flops
 
 # Fence registers that the floorplan places
 source [file join [file dirname [info script]] fences.tcl]

@@ -1,0 +1,116 @@
+# cpe_top power grid
+source [file join [file dirname [info script]] open.tcl]
+open_stage 2_floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Build the strip's rails and M5 straps, M7 straps everywhere, and the M8/M9 mesh
+# Only vertical straps stand below M8, so the M4 and M6 tracks of the bus corridor stay free. The M5 straps
+# therefore reach the mesh through via stacks up to M8, which leave small landing pads on M6 and M7.
+define_pdn_grid -name top
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Pick up the partitions' M6 straps with the M7 straps
+# The default V6 arrays stand closer than the deck's cut spacing, hence the wider cut pitch.
+define_pdn_grid -name partitions -macro -cells cpe_part
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Cross the turned SRAMs' rails with M6 straps
+# Turned R270, the SRAMs' M4 rails run north to south, parallel to M5, so M6 picks them up.
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# Check the grid, which the bumps feed rather than pins
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+# Find the partition seams, where facing SRAM columns put the most power
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "cpe_part"} {
+        set box [$inst getBBox]
+        lappend partitions [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set partitions [lsort -real -index 0 $partitions]
+set columns {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    lappend columns [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+}
+foreach part $partitions {
+    lappend columns [expr {([lindex $part 0] + [lindex $part 1]) / 2}]
+}
+
+# Set bump sites in columns over the seams and the partition centres
+# Bumps alternate VDD and VSS every 17.28 um, so each rail has a bump every 34.56 um along a seam.
+set die [$block getDieArea]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set pad 10.0
+set step 17.28
+set sources {VDD {} VSS {}}
+set bumps 0
+set column 0
+foreach x [lsort -real $columns] {
+    set y [expr {$pad / 2 + 2.0 + ($column % 2) * $step / 2}]
+    set index 0
+    while {$y + $pad / 2 < $die_height - 2.0} {
+        set net [expr {($index + $column) % 2 ? "VSS" : "VDD"}]
+
+        # Feed the bump at every M9 strap of its net under the pad, every 2 um
+        set feeds 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+                    continue
+                }
+                set centre [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+                if {abs($centre - $x) > $pad / 2} {
+                    continue
+                }
+                for {set dy [expr {-$pad / 2}]} {$dy <= $pad / 2} {set dy [expr {$dy + 2.0}]} {
+                    dict lappend sources $net [list M9 [format %.3f $centre] [format %.3f [expr {$y + $dy}]]]
+                    incr feeds
+                }
+            }
+        }
+        if {!$feeds} {
+            error "pdn: the $net bump at [format %.2f $x] [format %.2f $y] has no M9 strap under it"
+        }
+        set y [expr {$y + $step}]
+        incr index
+        incr bumps
+    }
+    incr column
+}
+
+# Write the feed points for sign-off
+set file [open $build/power_sources.toml w]
+puts $file "\[power\]"
+foreach net {VDD VSS} {
+    set points [lmap point [dict get $sources $net] {format {["%s", %s, %s]} {*}$point}]
+    puts $file "sources.$net = \[[join $points {, }]\]"
+}
+close $file
+puts "pdn: $bumps bumps, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points in $build/power_sources.toml"
+
+save_stage 3_pdn

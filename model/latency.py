@@ -1,7 +1,6 @@
 # Pipeline edges of the model
 
 # Partition, counted from the edge that samples a phasor
-CORDIC_EDGE = 11
 OFFSET_READ_EDGE = 11
 HISTORY_WRITE_EDGE = 15
 SLOT_ADVANCE_EDGE = HISTORY_WRITE_EDGE

@@ -152,3 +152,28 @@ def test_fast_loop_and_reestimation():
     assert model.fast_loop_cycles() == {31}
     assert model.reestimate_cycles() == 16
     assert latency.HISTORY_WRITE_EDGE <= latency.OFFSET_READ_EDGE + 13
+
+
+# Run two lanes per partition
+def test_two_lanes():
+    scenario = Scenario(2, noise=200, slope=3, curvature=1000)
+    builder = CaseBuilder(scenario, lanes=2)
+    builder.blocks_run(8)
+    builder.idle(40)
+    model = cm.Model(lanes=2)
+    corrections = model.run(builder.lines)
+    print(f"two lanes: {len(model.blocks)} blocks, re-estimation {model.reestimate_cycles()}")
+    assert len(model.blocks) == 8
+    assert model.reestimate_cycles() == 32
+    assert model.fast_loop_cycles() == {31}
+    assert all(len(line[part]) == 2 for line in corrections for part in range(4))
+
+
+# Generate a case twice from its seeds
+def test_cases_are_deterministic():
+    import cases
+    first = cases.history()
+    second = cases.history()
+    assert first.builder.lines == second.builder.lines
+    assert first.corrections == second.corrections
+    assert first.final == second.final

@@ -1,0 +1,91 @@
+# Synthesis and layout targets for cpe_part and cpe_top
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+THREADS ?= 4
+PLACE_THREADS ?= 8
+
+KIT_DIR := $(BUILD)/kit/asap7
+KIT_STAMP := $(BUILD)/kit/asap7.ready
+RTL := rtl/cpe_pkg.sv $(sort $(filter-out rtl/cpe_pkg.sv,$(wildcard rtl/*.sv)))
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Per-level settings
+SYNTH_BLACKBOXES_cpe_part :=
+SYNTH_BLACKBOXES_cpe_top := cpe_part
+SYNTH_MACRO_LIBS_cpe_part :=
+SYNTH_MACRO_LIBS_cpe_top :=
+
+# Run one step and note its time
+# $(1): log file, $(2): command
+define timed
+	@mkdir -p $(dir $(1))
+	@echo "run: $(notdir $(1:.log=)) in $(dir $(1))"
+	@start=$$(date +%s); \
+	if $(2) > $(1) 2>&1; then status=0; else status=$$?; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(notdir $(1:.log=)) $$seconds s exit $$status" >> $(dir $(1))times.txt; \
+	echo "$(notdir $(1:.log=)): $$seconds s, exit $$status"; \
+	if [ $$status -ne 0 ]; then tail -20 $(1); exit $$status; fi
+endef
+
+LAYOUT_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$* THREADS=$(PLACE_THREADS) \
+	SDC=constraints/$*.func.sdc DONT_USE="$(LAYOUT_DONT_USE)"
+
+.PHONY: kit synth-part floorplan-part place-part synth-top floorplan-top place-top census early check-floorplan
+
+kit: $(KIT_STAMP)
+
+$(KIT_STAMP): scripts/setup_kit.sh
+	bash scripts/setup_kit.sh $(KIT_DIR)
+	touch $@
+
+# Synthesis
+$(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(KIT_STAMP)
+	$(call timed,$(BUILD)/$*/synth.log,env KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
+		SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$*.func.sdc \
+		SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
+		$(GATESYN) tools/synth.tcl $* $(BUILD)/$*)
+
+# Layout stages, each from the database of the one before
+$(BUILD)/%/2_floorplan.odb: flow/%/floorplan.tcl flow/%/open.tcl flow/%/scan.tcl $(BUILD)/%/synth.v constraints/%.func.sdc
+	$(call timed,$(BUILD)/$*/2_floorplan.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
+
+$(BUILD)/%/3_pdn.odb: flow/%/pdn.tcl $(BUILD)/%/2_floorplan.odb
+	$(call timed,$(BUILD)/$*/3_pdn.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
+
+$(BUILD)/%/4_place.odb: flow/%/place.tcl flow/%/scan.tcl $(BUILD)/%/3_pdn.odb
+	$(call timed,$(BUILD)/$*/4_place.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
+
+$(BUILD)/%/5_vt.odb: flow/%/vt_recover.tcl $(BUILD)/%/4_place.odb
+	$(call timed,$(BUILD)/$*/5_vt.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
+
+# Keep every stage's database, so a stage restarts from the one before
+.PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb $(BUILD)/%/5_vt.odb
+
+# Level aliases
+synth-part: $(BUILD)/cpe_part/synth.v
+floorplan-part: $(BUILD)/cpe_part/3_pdn.odb
+place-part: $(BUILD)/cpe_part/5_vt.odb
+synth-top: $(BUILD)/cpe_top/synth.v
+floorplan-top: $(BUILD)/cpe_top/3_pdn.odb
+place-top: $(BUILD)/cpe_top/5_vt.odb
+
+# Threshold-voltage census of every level laid out so far
+census:
+	@status=0; for level in cpe_part cpe_top; do \
+		def=$$(ls -t $(BUILD)/$$level/[0-9]_*.def 2>/dev/null | head -1); \
+		if [ -z "$$def" ]; then echo "census: $$level has no layout yet"; status=1; continue; fi; \
+		$(PYTHON) scripts/vt_census.py --level $$level $$def || status=1; \
+	done; exit $$status
+
+# Floorplan and scan targets of the placed partition
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --level cpe_part --def $(BUILD)/cpe_part/5_vt.def \
+		--lef $(KIT_DIR)/lef --flow flow/cpe_part
+
+# Sign-off's early checks on the placed partition and the synthesized top
+early: $(BUILD)/cpe_part/5_vt.def
+	signoff run signoff/cpe_part.toml --early $(BUILD)/cpe_part/5_vt.def
+	signoff run signoff/cpe_top.toml --early $(BUILD)/cpe_top/synth.v

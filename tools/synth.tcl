@@ -1,0 +1,47 @@
+# Synthesis of one level
+
+lassign $argv top out_dir
+set kit $::env(KIT_DIR)
+file mkdir $out_dir
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+
+# Read the SS corner, LVT and RVT only, macros last
+foreach vt {LVT RVT} {
+    foreach lib [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+        read_liberty $lib
+    }
+}
+read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $lib
+}
+
+# Bar cells that layout or scan replace later
+# Flops other than DFFHQN have no scan twin, and the small xp cells crowd the pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# Read the RTL, macros and partitions as boxes
+set boxes {}
+foreach box $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $box
+}
+read_rtl -top $top -include rtl -ignore_assertions {*}$boxes {*}$::env(SYNTH_RTL)
+
+# Keep every register of the RTL by name
+# The rtl check of sign-off pairs registers by name, so none may be merged or dropped as constant.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_clock_gating -off
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+synthesize -stages $out_dir/stages
+
+# Write the netlist and reports
+write_netlist $out_dir/synth.v
+report_results > $out_dir/synth_results.rpt
+report_cell_usage > $out_dir/synth_cells.rpt
+report_design_area > $out_dir/synth_area.rpt
+report_checks -path_count 20 -group_path_count 5 > $out_dir/synth_paths.rpt
+report_wns > $out_dir/synth_wns.rpt

@@ -1,0 +1,34 @@
+# cpe_part placement
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+open_stage 3_pdn
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Place for timing
+global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+
+# Stitch the chains on the first placement
+stitch_scan_chains 8
+
+# Buffer the ports and repair slew, load and fan-out
+# This also builds the tree on scan_en, which reaches every scan flop and clock gate.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Repair setup on the ideal clock
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report timing at SS with derates and uncertainty
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_place_drv.rpt
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+save_stage 4_place

@@ -6,16 +6,16 @@ module cordic_atan (
   output logic [15:0] theta
 );
 
-  localparam int XY_W = 20;
-  localparam int Z_W = 19;
+  localparam int XY_W = 18;
+  localparam int Z_W = 18;
   localparam int STAGES = 9;
 
   // arctangent of 2^-i in units of 2^-18 turn
   localparam int ANGLE [14] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5};
 
-  // iterations per register stage, three every two cycles
-  localparam int FIRST [STAGES] = '{0, 2, 3, 5, 6, 8, 9, 11, 12};
-  localparam int COUNT [STAGES] = '{2, 1, 2, 1, 2, 1, 2, 1, 2};
+  // iterations 1 to 11 over nine register stages
+  localparam int FIRST [STAGES] = '{1, 2, 3, 4, 6, 7, 8, 10, 11};
+  localparam int COUNT [STAGES] = '{1, 1, 1, 2, 1, 1, 2, 1, 1};
 
   typedef struct packed {
     logic signed [XY_W-1:0] x;
@@ -26,43 +26,62 @@ module cordic_atan (
     logic                   negative_q;
   } vector_t;
 
-  vector_t stage [STAGES+1];
-
-  // fold into the first octant
+  // fold into the first octant and take iteration 0
   logic signed [15:0] in_i;
   logic signed [15:0] in_q;
   logic        [16:0] magnitude_i;
   logic        [16:0] magnitude_q;
-  logic               fold_swap;
+  logic signed [17:0] i_minus_q;
+  logic signed [17:0] q_minus_i;
 
   assign in_i = phasor[31:16];
   assign in_q = phasor[15:0];
   assign magnitude_i = in_i[15] ? 17'd0 - {in_i[15], in_i} : {1'b0, in_i};
   assign magnitude_q = in_q[15] ? 17'd0 - {in_q[15], in_q} : {1'b0, in_q};
-  assign fold_swap = magnitude_q > magnitude_i;
+  assign i_minus_q = $signed({1'b0, magnitude_i}) - $signed({1'b0, magnitude_q});
+  assign q_minus_i = $signed({1'b0, magnitude_q}) - $signed({1'b0, magnitude_i});
+
+  // After the fold y is never negative, so iteration 0 always turns the same
+  // way: x becomes |I| + |Q| and y becomes minus the difference of the two.
+  logic signed [XY_W-1:0] fold_x;
+  logic signed [XY_W-1:0] fold_y;
+  logic                   fold_swap;
+  logic                   fold_negative_i;
+  logic                   fold_negative_q;
 
   always_ff @(posedge clk) begin
-    stage[0].x <= XY_W'(fold_swap ? magnitude_q : magnitude_i);
-    stage[0].y <= XY_W'(fold_swap ? magnitude_i : magnitude_q);
-    stage[0].z <= '0;
-    stage[0].swap <= fold_swap;
-    stage[0].negative_i <= in_i[15];
-    stage[0].negative_q <= in_q[15];
+    fold_x <= XY_W'(magnitude_i) + XY_W'(magnitude_q);
+    fold_y <= i_minus_q[17] ? XY_W'(i_minus_q) : XY_W'(q_minus_i);
+    fold_swap <= i_minus_q[17];
+    fold_negative_i <= in_i[15];
+    fold_negative_q <= in_q[15];
   end
 
   // rotate towards the x axis
+  vector_t folded;
+  vector_t stage [1:STAGES];
+
+  assign folded = '{fold_x, fold_y, Z_W'(ANGLE[0]), fold_swap, fold_negative_i, fold_negative_q};
+
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int I0 = FIRST[s];
     localparam int I1 = FIRST[s] + 1;
 
+    vector_t                current;
     logic                   up0;
     logic signed [XY_W-1:0] x1;
     logic signed [XY_W-1:0] y1;
     vector_t                result;
 
-    assign up0 = !stage[s].y[XY_W-1];
-    assign x1 = up0 ? stage[s].x + (stage[s].y >>> I0) : stage[s].x - (stage[s].y >>> I0);
-    assign y1 = up0 ? stage[s].y - (stage[s].x >>> I0) : stage[s].y + (stage[s].x >>> I0);
+    if (s == 0) begin : g_first
+      assign current = folded;
+    end else begin : g_next
+      assign current = stage[s];
+    end
+
+    assign up0 = !current.y[XY_W-1];
+    assign x1 = up0 ? current.x + (current.y >>> I0) : current.x - (current.y >>> I0);
+    assign y1 = up0 ? current.y - (current.x >>> I0) : current.y + (current.x >>> I0);
 
     if (COUNT[s] == 2) begin : g_double
       logic                  up1;
@@ -72,21 +91,21 @@ module cordic_atan (
       // Form both angle sums beside the x and y adders, so that the second
       // direction only selects one of them.
       assign up1 = !y1[XY_W-1];
-      assign z_up = stage[s].z + (up0 ? Z_W'(ANGLE[I0] + ANGLE[I1]) : Z_W'(ANGLE[I1] - ANGLE[I0]));
-      assign z_down = stage[s].z + (up0 ? Z_W'(ANGLE[I0] - ANGLE[I1]) : Z_W'(-ANGLE[I0] - ANGLE[I1]));
+      assign z_up = current.z + (up0 ? Z_W'(ANGLE[I0] + ANGLE[I1]) : Z_W'(ANGLE[I1] - ANGLE[I0]));
+      assign z_down = current.z + (up0 ? Z_W'(ANGLE[I0] - ANGLE[I1]) : Z_W'(-ANGLE[I0] - ANGLE[I1]));
 
       always_comb begin
-        result = stage[s];
+        result = current;
         result.x = up1 ? x1 + (y1 >>> I1) : x1 - (y1 >>> I1);
         result.y = up1 ? y1 - (x1 >>> I1) : y1 + (x1 >>> I1);
         result.z = up1 ? z_up : z_down;
       end
     end else begin : g_single
       always_comb begin
-        result = stage[s];
+        result = current;
         result.x = x1;
         result.y = y1;
-        result.z = up0 ? stage[s].z + Z_W'(ANGLE[I0]) : stage[s].z - Z_W'(ANGLE[I0]);
+        result.z = up0 ? current.z + Z_W'(ANGLE[I0]) : current.z - Z_W'(ANGLE[I0]);
       end
     end
 
@@ -95,18 +114,22 @@ module cordic_atan (
     end
   end
 
-  // round to 16 bits and unfold the octant
-  logic [Z_W-1:0] rounded;
-  logic [15:0]    octant_angle;
-  logic           negate;
-  logic [15:0]    offset;
+  // take iterations 12 and 13, round and unfold
+  vector_t            last;
+  logic               up12;
+  logic signed [XY_W-1:0] y13;
+  logic               negate;
+  logic [15:0]        offset;
+  logic [15:0]        theta_up;
+  logic [15:0]        theta_down;
 
-  assign rounded = stage[STAGES].z + Z_W'(2);
-  assign octant_angle = rounded[17:2];
-  assign negate = stage[STAGES].swap ^ stage[STAGES].negative_i ^ stage[STAGES].negative_q;
+  assign last = stage[STAGES];
+  assign up12 = !last.y[XY_W-1];
+  assign y13 = up12 ? last.y - (last.x >>> 12) : last.y + (last.x >>> 12);
+  assign negate = last.swap ^ last.negative_i ^ last.negative_q;
 
   always_comb begin
-    case ({stage[STAGES].negative_q, stage[STAGES].negative_i, stage[STAGES].swap})
+    case ({last.negative_q, last.negative_i, last.swap})
       3'b000:  offset = 16'h0000;
       3'b001:  offset = 16'h4000;
       3'b010:  offset = 16'h8000;
@@ -118,8 +141,19 @@ module cordic_atan (
     endcase
   end
 
+  // Round both candidates for the direction of iteration 13 while its
+  // y adder settles.
+  function automatic logic [15:0] unfold(input logic [Z_W-1:0] angle, input logic flip, input logic [15:0] base);
+    logic [Z_W-1:0] rounded;
+    rounded = angle + Z_W'(2);
+    return (rounded[17:2] ^ {16{flip}}) + base + 16'(flip);
+  endfunction
+
+  assign theta_up = unfold(last.z + (up12 ? Z_W'(ANGLE[12] + ANGLE[13]) : Z_W'(ANGLE[13] - ANGLE[12])), negate, offset);
+  assign theta_down = unfold(last.z + (up12 ? Z_W'(ANGLE[12] - ANGLE[13]) : Z_W'(-ANGLE[12] - ANGLE[13])), negate, offset);
+
   always_ff @(posedge clk) begin
-    theta <= (octant_angle ^ {16{negate}}) + offset + 16'(negate);
+    theta <= y13[XY_W-1] ? theta_down : theta_up;
   end
 
 endmodule

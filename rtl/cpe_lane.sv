@@ -12,6 +12,7 @@ module cpe_lane
 
   // unwrap set, tags and stream index by stage
   input  logic [CYCLE_W-1:0] cycle_e1,
+  input  logic [CYCLE_W-1:0] cycle_e2,
   input  logic [23:0]        unwrap_phi,
   input  logic signed [23:0] unwrap_slope,
   input  logic signed [23:0] unwrap_curve,
@@ -19,6 +20,7 @@ module cpe_lane
   input  logic [CYCLE_W-1:0] cycle_e11,
   input  logic               taken_e12,
   input  logic [CYCLE_W-1:0] cycle_e12,
+  input  logic [CYCLE_W-1:0] cycle_e13,
   input  logic               taken_e14,
   input  logic [CYCLE_W-1:0] cycle_e14,
 
@@ -49,18 +51,23 @@ module cpe_lane
 
   localparam int LANE_W = $clog2(LANES);
 
-  // Frequency term of the stream in block cycle or rotation index c: the
-  // lane's subband is 32 * part_id + (c * LANES + LANE) mod 32.
-  function automatic logic signed [7:0] frequency_of(input logic [1:0] part, input logic [CYCLE_W-1:0] index);
+  // The lane's subband for block cycle or rotation index c is
+  // 32 * part_id + (c * LANES + LANE) mod 32. Its frequency term 2k - 127 is
+  // odd and its square is 1 modulo 8, so registers hold only the upper bits.
+  function automatic logic signed [6:0] half_frequency_of(input logic [1:0] part, input logic [CYCLE_W-1:0] index);
     logic [6:0] subband;
     subband = {part, index[CYCLE_W-2:0], LANE_W'(LANE)};
-    return $signed({subband, 1'b0}) - 8'sd127;
+    return {~subband[6], subband[5:0]};
   endfunction
 
-  function automatic logic [13:0] square_of(input logic signed [7:0] value);
-    logic [6:0] magnitude;
-    magnitude = value[7] ? 7'(-value) : value[6:0];
-    return magnitude * magnitude;
+  function automatic logic [10:0] square_high_of(input logic signed [6:0] half);
+    logic signed [7:0] frequency;
+    logic        [6:0] magnitude;
+    logic       [13:0] square;
+    frequency = {half, 1'b1};
+    magnitude = frequency[7] ? 7'(-frequency) : frequency[6:0];
+    square = magnitude * magnitude;
+    return square[13:3];
   endfunction
 
   // extract the phase
@@ -73,13 +80,11 @@ module cpe_lane
   );
 
   // predict the phase with the block's unwrap set
-  logic signed [7:0]  unwrap_frequency;
-  logic [13:0]        unwrap_frequency_sq;
+  logic [10:0]        unwrap_frequency_sq;
   logic [PHASE_W-1:0] prediction;
 
   always_ff @(posedge clk) begin
-    unwrap_frequency <= frequency_of(part_id, cycle_e1);
-    unwrap_frequency_sq <= square_of(frequency_of(part_id, cycle_e1));
+    unwrap_frequency_sq <= square_high_of(half_frequency_of(part_id, cycle_e1));
   end
 
   poly_eval u_unwrap_eval (
@@ -88,8 +93,8 @@ module cpe_lane
     .phi          (unwrap_phi),
     .slope        (unwrap_slope),
     .curve        (unwrap_curve),
-    .frequency    (unwrap_frequency),
-    .frequency_sq (unwrap_frequency_sq),
+    .frequency    ({half_frequency_of(part_id, cycle_e2), 1'b1}),
+    .frequency_sq ({unwrap_frequency_sq, 3'b001}),
     .phase        (prediction)
   );
 
@@ -123,8 +128,6 @@ module cpe_lane
   end
 
   // weight the residual
-  logic signed [7:0]  weight_frequency;
-  logic signed [7:0]  product_frequency;
   logic signed [RESIDUAL_W-1:0] residual_e13;
   logic signed [RESIDUAL_W-1:0] residual_e14;
   logic signed [24:0] linear_e13;
@@ -132,13 +135,11 @@ module cpe_lane
   logic signed [31:0] quadratic_e14;
 
   always_ff @(posedge clk) begin
-    weight_frequency <= frequency_of(part_id, cycle_e11);
-    product_frequency <= weight_frequency;
     residual_e13 <= residual;
-    linear_e13 <= weight_frequency * residual;
+    linear_e13 <= $signed({half_frequency_of(part_id, cycle_e12), 1'b1}) * residual;
     residual_e14 <= residual_e13;
     linear_e14 <= linear_e13;
-    quadratic_e14 <= product_frequency * linear_e13;
+    quadratic_e14 <= $signed({half_frequency_of(part_id, cycle_e13), 1'b1}) * linear_e13;
   end
 
   // accumulate per polarization
@@ -200,24 +201,20 @@ module cpe_lane
   );
 
   // evaluate the correction in rotation order
-  logic signed [7:0]         rotation_frequency;
-  logic [13:0]               rotation_frequency_sq;
-  logic signed [PHASE_W-1:0] correction_offset [3];
+  logic [10:0]               rotation_frequency_sq;
+  logic signed [PHASE_W-1:0] correction_offset [2];
   logic [PHASE_W-1:0]        correction_phase;
+  logic [PHASE_W-1:0]        correction_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotation_frequency <= '0;
       rotation_frequency_sq <= '0;
       correction_offset[0] <= '0;
       correction_offset[1] <= '0;
-      correction_offset[2] <= '0;
     end else begin
-      rotation_frequency <= frequency_of(part_id, rotation);
-      rotation_frequency_sq <= square_of(frequency_of(part_id, rotation));
+      rotation_frequency_sq <= square_high_of(half_frequency_of(part_id, rotation + CYCLE_W'(1)));
       correction_offset[0] <= correction_gate ? correction_mean : '0;
       correction_offset[1] <= correction_offset[0];
-      correction_offset[2] <= correction_offset[1];
     end
   end
 
@@ -227,16 +224,19 @@ module cpe_lane
     .phi          (correction_phi),
     .slope        (correction_slope),
     .curve        (correction_curve),
-    .frequency    (rotation_frequency),
-    .frequency_sq (rotation_frequency_sq),
+    .frequency    ({half_frequency_of(part_id, rotation), 1'b1}),
+    .frequency_sq ({rotation_frequency_sq, 3'b001}),
     .phase        (correction_phase)
   );
 
+  // The last register only carries the correction to the output pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      correction_sum <= '0;
       correction <= '0;
     end else begin
-      correction <= correction_phase + correction_offset[2];
+      correction_sum <= correction_phase + correction_offset[1];
+      correction <= correction_sum;
     end
   end
 

@@ -207,6 +207,7 @@ module cpe_part
     .rst_n         (rst_n),
     .read_group    (group_read),
     .read_cycle    (cycle_tag[READ_STAGE]),
+    .capture_cycle (cycle_tag[CAPTURE_STAGE]),
     .write_group   (group_write),
     .write_cycle   (cycle_tag[WRITE_STAGE]),
     .block_done    (block_write),
@@ -226,18 +227,20 @@ module cpe_part
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rotation <= CYCLE_W'(CORRECTION_LATENCY - 1);
-      correction_set <= '0;
       corr_valid <= 1'b0;
       corr_first <= 1'b0;
     end else begin
       rotation <= rotation + CYCLE_W'(1);
-      if (rotation[CYCLE_W-1]) begin
-        correction_set <= '{coef.phi_y, coef.b_y, coef.c_y};
-      end else begin
-        correction_set <= '{coef.phi_x, coef.b_x, coef.c_x};
-      end
       corr_valid <= 1'b1;
       corr_first <= rotation == CYCLE_W'(CORRECTION_LATENCY - 1);
+    end
+  end
+
+  always_comb begin
+    if (rotation[CYCLE_W-1]) begin
+      correction_set = '{coef.phi_y, coef.b_y, coef.c_y};
+    end else begin
+      correction_set = '{coef.phi_x, coef.b_x, coef.c_x};
     end
   end
 
@@ -258,6 +261,7 @@ module cpe_part
       .part_id          (part_id),
       .phasor           (in_data[32*l +: 32]),
       .cycle_e1         (cycle_tag[1]),
+      .cycle_e2         (cycle_tag[2]),
       .unwrap_phi       (unwrap_e2.phi),
       .unwrap_slope     (unwrap_e2.b),
       .unwrap_curve     (unwrap_e2.c),
@@ -265,6 +269,7 @@ module cpe_part
       .cycle_e11        (cycle_tag[OFFSET_READ_LATENCY]),
       .taken_e12        (taken_tag[12]),
       .cycle_e12        (cycle_tag[12]),
+      .cycle_e13        (cycle_tag[13]),
       .taken_e14        (taken_tag[14]),
       .cycle_e14        (cycle_tag[14]),
       .capture_group    (group_capture),

@@ -7,6 +7,7 @@ module history_control
   input  logic               rst_n,
   input  logic               read_group,
   input  logic [CYCLE_W-1:0] read_cycle,
+  input  logic [CYCLE_W-1:0] capture_cycle,
   input  logic               write_group,
   input  logic [CYCLE_W-1:0] write_cycle,
   input  logic               block_done,
@@ -30,7 +31,9 @@ module history_control
   assign read_index = read_cycle[CYCLE_W-1:2];
   assign write_index = write_cycle[CYCLE_W-1:2];
   assign window_full = blocks_written[SLOT_W];
-  assign count_leaving = window_full || written[write_index];
+  // Decide one cycle before the write whether the leaving entry counts. No
+  // other group of the lane writes in between, so the flags cannot change.
+  assign count_leaving = window_full || written[capture_cycle[CYCLE_W-1:2]];
 
   // Reads and writes of one lane never meet, because complete groups are at
   // least four cycles apart and a group reads two cycles before it writes.

@@ -45,15 +45,24 @@ module lane_history
     end
   end
 
-  // hold the new word and the word that leaves the window
+  // hold the new word and each entry's change against the leaving word
   logic [BANKS-1:0][63:0] bank_rdata;
+  logic [3:0][15:0]       leaving_word;
   logic [3:0][15:0]       new_word;
-  logic [3:0][15:0]       old_word;
+  logic signed [16:0]     change [4];
+
+  assign leaving_word = bank_rdata[capture_cycle[BANK_W+1:2]];
 
   always_ff @(posedge clk) begin
     if (capture_group) begin
       new_word <= collect;
-      old_word <= bank_rdata[capture_cycle[BANK_W+1:2]];
+      for (int k = 0; k < 4; k++) begin
+        if (count_leaving) begin
+          change[k] <= 17'($signed(collect[k])) - 17'($signed(leaving_word[k]));
+        end else begin
+          change[k] <= 17'($signed(collect[k]));
+        end
+      end
     end
   end
 
@@ -76,12 +85,10 @@ module lane_history
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic signed [MEAN_W-1:0] current;
-    logic signed [MEAN_W-1:0] leaving;
     logic signed [MEAN_W-1:0] updated;
 
     assign current = mean_sum[{write_index, 2'(k)}];
-    assign leaving = count_leaving ? MEAN_W'($signed(old_word[k])) : '0;
-    assign updated = current + MEAN_W'($signed(new_word[k])) - leaving;
+    assign updated = current + MEAN_W'(change[k]);
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       always_ff @(posedge clk) begin

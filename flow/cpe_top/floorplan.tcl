@@ -80,11 +80,14 @@ foreach name $partitions index {0 1 2 3} {
 }
 puts "floorplan: partitions [format %.3f $part_width] x [format %.3f $part_height] um at y [format %.3f $part_y], channels [format %.3f $channel] um"
 
-# Keep rows only in the top strip below the partitions
-# The channels and edge margins stay plain, and 2.16 um under the partitions is left for their south pins.
+# Keep rows in the top strip and in the north margin, none beside the partitions
+# The channels and edge margins stay plain. The north rows take only the port buffers of pe_ and corr_,
+# and 2.16 um under the partitions is left for their south pins.
 set strip_top [snap_down [expr {$part_y - 2.16}] $row_height]
+set north_rows [expr {$part_y + $part_height + 1.08}]
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > round($strip_top * $dbu)} {
+    set box [$row getBBox]
+    if {[$box yMax] > round($strip_top * $dbu) && [$box yMin] < round($north_rows * $dbu)} {
         odb::dbRow_destroy $row
     }
 }

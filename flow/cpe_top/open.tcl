@@ -34,10 +34,6 @@ proc save_stage {name} {
 # Registers reached from some nets through logic, forward or backward
 # Buffers that synthesis or repair put on a port stand between the port and its register.
 proc nearest_registers {nets direction} {
-    set registers [dict create]
-    foreach cell [all_registers -cells] {
-        dict set registers [get_full_name $cell] 1
-    }
     set found [dict create]
     set seen [dict create]
     set queue $nets
@@ -54,11 +50,11 @@ proc nearest_registers {nets direction} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[dict exists $registers [$inst getName]]} {
-                dict set found [$inst getName] $inst
+            if {[[$inst getMaster] isBlock]} {
                 continue
             }
-            if {[[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] isSequential]} {
+                dict set found [$inst getName] $inst
                 continue
             }
             foreach other [$inst getITerms] {

@@ -46,6 +46,45 @@ proc driven_net {iterm} {
     return $net
 }
 
+# True of a net that feeds nothing
+proc unloaded {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return [expr {![llength [$net getBTerms]]}]
+}
+
+# Remove the tie cells and buffers that hold a net constant
+proc sweep_constant {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} {
+            error "scan: [$net getName] is driven by [$inst getName] ($master), not by a tie cell"
+        }
+        set inputs {}
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend inputs [$other getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            if {[unloaded $input]} {
+                sweep_constant $input
+            }
+        }
+    }
+    if {[unloaded $net]} {
+        odb::dbNet_destroy $net
+    }
+}
+
 # Link one chain from a scan input port to a scan output port
 # The output port is tied low in the RTL. Its tie cell is removed and the port joins the last flop's output.
 proc link_chain {index flops} {
@@ -64,14 +103,7 @@ proc link_chain {index flops} {
     set tied [$scan_out getNet]
     $scan_out disconnect
     if {$tied ne "NULL"} {
-        foreach iterm [$tied getITerms] {
-            set inst [$iterm getInst]
-            if {![string match TIE* [[$inst getMaster] getName]]} {
-                error "scan: scan_out\[$index\] is driven by [$inst getName], not by a tie cell"
-            }
-            odb::dbInst_destroy $inst
-        }
-        odb::dbNet_destroy $tied
+        sweep_constant $tied
     }
     $scan_out connect $previous
     puts "scan: chain $index has [llength $flops] flops"
@@ -106,7 +138,8 @@ proc stitch_scan_chains {} {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
-        if {[dict exists $axi [$inst getName]]} {
+        # The database escapes the brackets of bus names, which the timer's names leave plain
+        if {[dict exists $axi [string map {\\ {}} [$inst getName]]]} {
             lappend axi_flops $inst
         } else {
             lappend core_flops [list [lindex [$inst getLocation] 0] $inst]
@@ -127,7 +160,7 @@ proc stitch_scan_chains {} {
         }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
-            if {![string match scan_* $pin]} {
+            if {![string match scan_in* $pin] && ![string match scan_out* $pin]} {
                 continue
             }
             set net [$iterm getNet]

@@ -1,0 +1,43 @@
+# cpe_top placement
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+open_stage 3_pdn
+set reports $build/reports
+file mkdir $reports
+
+# Spread the strip's logic at the planned density
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Stitch the chains by location
+stitch_scan_chains
+
+# Buffer the ports and repair slew and load
+# scan_en is held by case analysis, which buffer_ports skips, so repair_design buffers it with -case_ports.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# Recover setup on what remains
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner with derates
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+
+# Route globally to judge the bus corridor
+# The adjustment leaves 75% of each layer's tracks to signals, as the strip height was derived.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -verbose -guide_file $reports/4_place.guide \
+    -congestion_report_file $reports/4_place_congestion.rpt
+report_design_area
+
+save_stage 4_place

@@ -27,7 +27,6 @@ module cpe_lane
   // history
   input  logic               capture_group,
   input  logic [CYCLE_W-1:0] capture_cycle,
-  input  logic               write_group,
   input  logic               count_leaving,
   input  logic [BANKS-1:0]   bank_ce,
   input  logic               bank_we,
@@ -188,8 +187,6 @@ module cpe_lane
     .entry             (residual),
     .capture_group     (capture_group),
     .capture_cycle     (capture_cycle),
-    .write_group       (write_group),
-    .write_cycle       (cycle_e14),
     .count_leaving     (count_leaving),
     .bank_ce           (bank_ce),
     .bank_we           (bank_we),

@@ -7,6 +7,7 @@ module history_control
   input  logic               rst_n,
   input  logic               read_group,
   input  logic [CYCLE_W-1:0] read_cycle,
+  input  logic               capture_group,
   input  logic [CYCLE_W-1:0] capture_cycle,
   input  logic               write_group,
   input  logic [CYCLE_W-1:0] write_cycle,
@@ -48,6 +49,19 @@ module history_control
     end
   end
 
+  // decode the group written at the next edge
+  logic [GROUPS-1:0] write_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        write_enable[g] <= capture_group && capture_cycle[CYCLE_W-1:2] == GROUP_W'(g);
+      end
+    end
+  end
+
   // advance the slot after each complete block
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,8 +74,8 @@ module history_control
       if (!window_full) begin
         blocks_written <= blocks_written + (SLOT_W+1)'(1);
       end
-    end else if (write_group) begin
-      written[write_index] <= 1'b1;
+    end else begin
+      written <= written | write_enable;
     end
   end
 

@@ -10,8 +10,6 @@ module lane_history
   input  logic signed [RESIDUAL_W-1:0] entry,
   input  logic                     capture_group,
   input  logic [CYCLE_W-1:0]       capture_cycle,
-  input  logic                     write_group,
-  input  logic [CYCLE_W-1:0]       write_cycle,
   input  logic                     count_leaving,
   input  logic [BANKS-1:0]         bank_ce,
   input  logic                     bank_we,
@@ -77,24 +75,43 @@ module lane_history
     );
   end
 
+  // Decode the group written at the next edge one cycle early, so that each
+  // lane drives its own enables of the running sums.
+  logic [GROUPS-1:0] write_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        write_enable[g] <= capture_group && capture_cycle[CYCLE_W-1:2] == GROUP_W'(g);
+      end
+    end
+  end
+
   // update the running sums of the group
   logic signed [MEAN_W-1:0] mean_sum [LANE_STREAMS];
-  logic [GROUP_W-1:0]       write_index;
-
-  assign write_index = write_cycle[CYCLE_W-1:2];
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic signed [MEAN_W-1:0] current;
     logic signed [MEAN_W-1:0] updated;
 
-    assign current = mean_sum[{write_index, 2'(k)}];
+    always_comb begin
+      current = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (write_enable[g]) begin
+          current = current | mean_sum[4*g+k];
+        end
+      end
+    end
+
     assign updated = current + MEAN_W'(change[k]);
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           mean_sum[4*g+k] <= '0;
-        end else if (write_group && write_index == GROUP_W'(g)) begin
+        end else if (write_enable[g]) begin
           mean_sum[4*g+k] <= updated;
         end
       end

@@ -14,10 +14,10 @@ proc port_names {pattern} {
     return [lmap entry [lsort -dictionary -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
 }
 
-# Horizontal pin places between two heights, every second track of M4 and M6, bottom first
-proc edge_slots {count low high} {
+# Horizontal pin places between two heights, bottom first, on every M4 track given and every second M6 track
+proc edge_slots {count low high {m4_step 0.096}} {
     set m4 {}
-    for {set y [expr {0.012 + ceil(($low - 0.012) / 0.096) * 0.096}]} {$y <= $high} {set y [expr {$y + 0.096}]} {
+    for {set y [expr {0.012 + ceil(($low - 0.012) / $m4_step) * $m4_step}]} {$y <= $high} {set y [expr {$y + $m4_step}]} {
         lappend m4 [list M4 $y]
     }
     set m6 {}
@@ -59,11 +59,13 @@ foreach name [concat [port_names pe_*] [port_names corr_*]] {
 puts "pins: $north on the north edge above their partitions"
 
 # Run the pass-through in the strip above the SRAMs, bit for bit at the same height on both edges
+# The top 20 um of the strip stay free for the wiring between the partitions' south pins and the pair and
+# broadcast registers, so the bus takes every M4 track of its band.
 set bus_low [expr {$sram_top + 2.5}]
-set bus_high [expr {$strip_top - 4.0}]
+set bus_high [expr {$strip_top - 20.0}]
 set inputs [port_names sym_in_*]
 set outputs [port_names sym_out_*]
-foreach input $inputs output $outputs slot [edge_slots [llength $inputs] $bus_low $bus_high] {
+foreach input $inputs output $outputs slot [edge_slots [llength $inputs] $bus_low $bus_high 0.048] {
     lassign $slot layer y
     place_pin -pin_name $input -layer $layer -location [list 0 $y] -force_to_die_boundary
     place_pin -pin_name $output -layer $layer -location [list $die_width $y] -force_to_die_boundary

@@ -20,7 +20,8 @@ detailed_placement
 check_placement -verbose
 
 # Recover setup on what remains
-repair_timing -setup -skip_pin_swap
+# Remapping lets repair rebuild the ripple adders of the combine and solve stages, which sizing alone left 100 ps short.
+repair_timing -setup -remap
 detailed_placement
 check_placement -verbose
 

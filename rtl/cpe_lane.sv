@@ -25,6 +25,7 @@ module cpe_lane
   input  logic [CYCLE_W-1:0] cycle_e14,
 
   // history
+  input  logic               read_group,
   input  logic               capture_group,
   input  logic [CYCLE_W-1:0] capture_cycle,
   input  logic               count_leaving,
@@ -34,6 +35,7 @@ module cpe_lane
 
   // correction set and rotation
   input  logic [CYCLE_W-1:0] rotation,
+  input  logic [CYCLE_W-1:0] rotation_s1,
   input  logic               correction_gate,
   input  logic [23:0]        correction_phi,
   input  logic signed [23:0] correction_slope,
@@ -185,6 +187,8 @@ module cpe_lane
     .entry_valid       (taken_e12),
     .entry_cycle       (cycle_e12),
     .entry             (residual),
+    .read_group        (read_group),
+    .read_cycle        (cycle_e11),
     .capture_group     (capture_group),
     .capture_cycle     (capture_cycle),
     .count_leaving     (count_leaving),
@@ -198,30 +202,30 @@ module cpe_lane
   );
 
   // evaluate the correction in rotation order
-  logic [10:0]               rotation_frequency_sq;
-  logic signed [PHASE_W-1:0] correction_offset [2];
-  logic [PHASE_W-1:0]        correction_phase;
-  logic [PHASE_W-1:0]        correction_sum;
+  logic [10:0]        rotation_frequency_sq;
+  logic [23:0]        correction_base;
+  logic [PHASE_W-1:0] correction_phase;
 
+  // Add the offset to Phi in Q16.8 as the set is taken, so that the
+  // evaluator returns the whole correction. The offset never reaches the
+  // rounding bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rotation_frequency_sq <= '0;
-      correction_offset[0] <= '0;
-      correction_offset[1] <= '0;
+      correction_base <= '0;
     end else begin
-      rotation_frequency_sq <= square_high_of(half_frequency_of(part_id, rotation + CYCLE_W'(1)));
-      correction_offset[0] <= correction_gate ? correction_mean : '0;
-      correction_offset[1] <= correction_offset[0];
+      rotation_frequency_sq <= square_high_of(half_frequency_of(part_id, rotation));
+      correction_base <= correction_phi + {correction_gate ? correction_mean : 16'sd0, 8'b0};
     end
   end
 
   poly_eval u_correction_eval (
     .clk          (clk),
     .rst_n        (rst_n),
-    .phi          (correction_phi),
+    .phi          (correction_base),
     .slope        (correction_slope),
     .curve        (correction_curve),
-    .frequency    ({half_frequency_of(part_id, rotation), 1'b1}),
+    .frequency    ({half_frequency_of(part_id, rotation_s1), 1'b1}),
     .frequency_sq ({rotation_frequency_sq, 3'b001}),
     .phase        (correction_phase)
   );
@@ -229,11 +233,9 @@ module cpe_lane
   // The last register only carries the correction to the output pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      correction_sum <= '0;
       correction <= '0;
     end else begin
-      correction_sum <= correction_phase + correction_offset[1];
-      correction <= correction_sum;
+      correction <= correction_phase;
     end
   end
 

@@ -181,7 +181,7 @@ module cpe_part
   end
 
   // schedule the history
-  localparam int READ_STAGE = HISTORY_WRITE_LATENCY - 3;
+  localparam int READ_STAGE = HISTORY_WRITE_LATENCY - 4;
   localparam int CAPTURE_STAGE = HISTORY_WRITE_LATENCY - 2;
   localparam int WRITE_STAGE = HISTORY_WRITE_LATENCY - 1;
 
@@ -223,25 +223,31 @@ module cpe_part
 
   // count the correction rotation four edges ahead of the output
   logic [CYCLE_W-1:0] rotation;
+  logic [CYCLE_W-1:0] rotation_s1;
   poly_t              correction_set;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rotation <= CYCLE_W'(CORRECTION_LATENCY - 1);
-      corr_valid <= 1'b0;
-      corr_first <= 1'b0;
-    end else begin
-      rotation <= rotation + CYCLE_W'(1);
-      corr_valid <= 1'b1;
-      corr_first <= rotation == CYCLE_W'(CORRECTION_LATENCY - 1);
-    end
-  end
+  poly_t              correction_s1;
 
   always_comb begin
     if (rotation[CYCLE_W-1]) begin
       correction_set = '{coef.phi_y, coef.b_y, coef.c_y};
     end else begin
       correction_set = '{coef.phi_x, coef.b_x, coef.c_x};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation <= CYCLE_W'(CORRECTION_LATENCY - 1);
+      rotation_s1 <= '0;
+      correction_s1 <= '0;
+      corr_valid <= 1'b0;
+      corr_first <= 1'b0;
+    end else begin
+      rotation <= rotation + CYCLE_W'(1);
+      rotation_s1 <= rotation;
+      correction_s1 <= correction_set;
+      corr_valid <= 1'b1;
+      corr_first <= rotation == CYCLE_W'(CORRECTION_LATENCY - 1);
     end
   end
 
@@ -273,6 +279,7 @@ module cpe_part
       .cycle_e13        (cycle_tag[13]),
       .taken_e14        (taken_tag[14]),
       .cycle_e14        (cycle_tag[14]),
+      .read_group       (group_read),
       .capture_group    (group_capture),
       .capture_cycle    (cycle_tag[CAPTURE_STAGE]),
       .count_leaving    (count_leaving),
@@ -280,10 +287,11 @@ module cpe_part
       .bank_we          (bank_we),
       .bank_addr        (bank_addr),
       .rotation         (rotation),
+      .rotation_s1      (rotation_s1),
       .correction_gate  (coef.offset_en && window_full),
       .correction_phi   (correction_set.phi),
-      .correction_slope (correction_set.b),
-      .correction_curve (correction_set.c),
+      .correction_slope (correction_s1.b),
+      .correction_curve (correction_s1.c),
       .sum_x0           (lane_x0[l]),
       .sum_x1           (lane_x1[l]),
       .sum_x2           (lane_x2[l]),

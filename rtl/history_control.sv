@@ -32,13 +32,16 @@ module history_control
   assign read_index = read_cycle[CYCLE_W-1:2];
   assign write_index = write_cycle[CYCLE_W-1:2];
   assign window_full = blocks_written[SLOT_W];
-  // Decide one cycle before the write whether the leaving entry counts. No
-  // other group of the lane writes in between, so the flags cannot change.
-  assign count_leaving = window_full || written[capture_cycle[CYCLE_W-1:2]];
+  // Decide at the read whether the leaving entry counts. No other group of
+  // the lane writes before this group does, so the flags cannot change.
+  assign count_leaving = window_full || written[read_index];
 
   // Reads and writes of one lane never meet, because complete groups are at
-  // least four cycles apart and a group reads two cycles before it writes.
+  // least four cycles apart and a group reads three cycles before it writes.
+  // The read also sees the previous write of its own word for the same reason.
   assign access_index = write_group ? write_index : read_index;
+
+  single_port: assert property (@(posedge clk) disable iff (!rst_n) !(read_group && write_group));
   assign bank_we = write_group;
   assign bank_addr = {slot, access_index[GROUP_W-1]};
 

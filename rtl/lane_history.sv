@@ -8,6 +8,8 @@ module lane_history
   input  logic                     entry_valid,
   input  logic [CYCLE_W-1:0]       entry_cycle,
   input  logic signed [RESIDUAL_W-1:0] entry,
+  input  logic                     read_group,
+  input  logic [CYCLE_W-1:0]       read_cycle,
   input  logic                     capture_group,
   input  logic [CYCLE_W-1:0]       capture_cycle,
   input  logic                     count_leaving,
@@ -49,13 +51,39 @@ module lane_history
   logic [3:0][15:0]       new_word;
   logic signed [16:0]     change [4];
 
-  assign leaving_word = bank_rdata[capture_cycle[BANK_W+1:2]];
+  // note which bank is read and whether its entries leave the window
+  logic [BANKS-1:0] read_bank;
+  logic             leaving_read;
+  logic             leaving_counts;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_bank <= '0;
+      leaving_read <= 1'b0;
+      leaving_counts <= 1'b0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        read_bank[b] <= read_group && read_cycle[BANK_W+1:2] == BANK_W'(b);
+      end
+      leaving_read <= count_leaving;
+      leaving_counts <= leaving_read;
+    end
+  end
+
+  // register the leaving word as it leaves the SRAM
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (read_bank[b]) begin
+        leaving_word <= bank_rdata[b];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (capture_group) begin
       new_word <= collect;
       for (int k = 0; k < 4; k++) begin
-        if (count_leaving) begin
+        if (leaving_counts) begin
           change[k] <= 17'($signed(collect[k])) - 17'($signed(leaving_word[k]));
         end else begin
           change[k] <= 17'($signed(collect[k]));

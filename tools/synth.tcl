@@ -12,6 +12,10 @@ foreach vt {LVT RVT} {
     }
 }
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit/lef/fakeram_256x64.lef
 foreach lib $::env(SYNTH_MACRO_LIBS) {
     read_liberty $lib
 }
@@ -36,6 +40,10 @@ set_design_rules -same_polarity
 set_clock_gating -off
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Count port budgets from the registers' clock
+# The constraints measure them from the mean register arrival, so inputs must not gain the tree's depth.
+set_clock_latency 0 [all_clocks]
 synthesize -stages $out_dir/stages
 
 # Write the netlist and reports

@@ -198,9 +198,18 @@ module cpe_part
 
   assign group_read = taken_tag[READ_STAGE] && cycle_tag[READ_STAGE][1:0] == 2'd3 && !hold_tag[READ_STAGE];
   assign group_capture = taken_tag[CAPTURE_STAGE] && cycle_tag[CAPTURE_STAGE][1:0] == 2'd3 && !hold_tag[CAPTURE_STAGE];
-  assign group_write = taken_tag[WRITE_STAGE] && cycle_tag[WRITE_STAGE][1:0] == 2'd3 && !hold_tag[WRITE_STAGE];
-  assign block_write = taken_tag[WRITE_STAGE] && cycle_tag[WRITE_STAGE] == CYCLE_W'(BLOCK_CYCLES - 1) && !hold_tag[WRITE_STAGE];
   assign block_done = taken_tag[LAST_STAGE] && cycle_tag[LAST_STAGE] == CYCLE_W'(BLOCK_CYCLES - 1);
+
+  // decode the write stage a cycle early for the SRAM and slot controls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_write <= 1'b0;
+      block_write <= 1'b0;
+    end else begin
+      group_write <= group_capture;
+      block_write <= group_capture && cycle_tag[CAPTURE_STAGE] == CYCLE_W'(BLOCK_CYCLES - 1);
+    end
+  end
 
   history_control u_history_control (
     .clk           (clk),

@@ -7,12 +7,13 @@ foreach lef [list $kit/lef/asap7_tech_1x_201209.lef $kit/lef/asap7sc7p5t_28_R_1x
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and macros with power and signal wires left out
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Pins/*" visible true
-gui::set_display_controls "Misc/Regions" visible true
-save_image -resolution 0.5 $::env(IMAGE_PNG)
+# Drop the power grid from this session, so the cells and macros show
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
+save_image -resolution 0.25 $::env(IMAGE_PNG)
 puts "picture $::env(IMAGE_PNG) written"

@@ -55,8 +55,9 @@ set_input_delay {*}$outside -max 476 [get_ports {rst_n part_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n part_id[*]}]
 
 # Scan ports
-# No functional data crosses them and a chain can end anywhere in the partition, so the whole cycle stays inside.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# No functional data crosses them and a chain can end anywhere in the partition, so they keep 5% of the cycle
+# outside and the rest inside. Sign-off refuses a budget of 0.
+set_input_delay {*}$outside -max 48 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 48 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -6,6 +6,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan enabled
+# Hold the enable high, so every flop takes its scan input while shifting.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

@@ -84,21 +84,57 @@ module cordic_atan (
     assign y1 = up0 ? current.y - (current.x >>> I0) : current.y + (current.x >>> I0);
 
     if (COUNT[s] == 2) begin : g_double
-      logic                  up1;
-      logic signed [Z_W-1:0] z_up;
-      logic signed [Z_W-1:0] z_down;
+      logic signed [XY_W-1:0] y_step;
+      logic signed [XY_W-1:0] x_step;
+      logic signed [XY_W-1:0] y_part;
+      logic signed [XY_W-1:0] x_part;
+      logic signed [XY_W-1:0] x_shift;
+      logic signed [XY_W-1:0] y_shift;
+      logic signed [XY_W-1:0] x_tail;
+      logic signed [XY_W-1:0] y_tail;
+      logic [XY_W-1:0]        first_carry;
+      logic [XY_W-1:0]        x_carry;
+      logic [XY_W-1:0]        y_carry;
+      logic [I1:0]            x_low_sum;
+      logic [I1:0]            y_low_sum;
+      logic                   up1;
+      logic signed [Z_W-1:0]  z_up;
+      logic signed [Z_W-1:0]  z_down;
+
+      // Split each shifted first-iteration result into shifted operands and
+      // the carry out of the bits shifted away, so that the second iteration
+      // sums all of them at once and its direction only selects a sum.
+      assign y_step = current.y >>> I0;
+      assign x_step = current.x >>> I0;
+      assign y_part = up0 ? y_step : ~y_step;
+      assign x_part = up0 ? ~x_step : x_step;
+      assign first_carry = XY_W'(!up0);
+      assign x_shift = current.x >>> I1;
+      assign y_shift = current.y >>> I1;
+      assign x_tail = y_part >>> I1;
+      assign y_tail = x_part >>> I1;
+      assign x_low_sum = {1'b0, current.x[I1-1:0]} + {1'b0, y_part[I1-1:0]} + (I1+1)'(!up0);
+      assign y_low_sum = {1'b0, current.y[I1-1:0]} + {1'b0, x_part[I1-1:0]} + (I1+1)'(up0);
+      assign x_carry = XY_W'(x_low_sum[I1]);
+      assign y_carry = XY_W'(y_low_sum[I1]);
+      assign up1 = !y1[XY_W-1];
 
       // Form both angle sums beside the x and y adders, so that the second
       // direction only selects one of them.
-      assign up1 = !y1[XY_W-1];
       assign z_up = current.z + (up0 ? Z_W'(ANGLE[I0] + ANGLE[I1]) : Z_W'(ANGLE[I1] - ANGLE[I0]));
       assign z_down = current.z + (up0 ? Z_W'(ANGLE[I0] - ANGLE[I1]) : Z_W'(-ANGLE[I0] - ANGLE[I1]));
 
       always_comb begin
         result = current;
-        result.x = up1 ? x1 + (y1 >>> I1) : x1 - (y1 >>> I1);
-        result.y = up1 ? y1 - (x1 >>> I1) : y1 + (x1 >>> I1);
-        result.z = up1 ? z_up : z_down;
+        if (up1) begin
+          result.x = current.x + y_part + first_carry + y_shift + y_tail + y_carry;
+          result.y = current.y + x_part + XY_W'(up0) - x_shift - x_tail - x_carry;
+          result.z = z_up;
+        end else begin
+          result.x = current.x + y_part + first_carry - y_shift - y_tail - y_carry;
+          result.y = current.y + x_part + XY_W'(up0) + x_shift + x_tail + x_carry;
+          result.z = z_down;
+        end
       end
     end else begin : g_single
       always_comb begin

@@ -69,7 +69,6 @@ module cordic_atan (
 
     vector_t                current;
     logic                   up0;
-    logic signed [XY_W-1:0] x1;
     logic signed [XY_W-1:0] y1;
     vector_t                result;
 
@@ -80,7 +79,6 @@ module cordic_atan (
     end
 
     assign up0 = !current.y[XY_W-1];
-    assign x1 = up0 ? current.x + (current.y >>> I0) : current.x - (current.y >>> I0);
     assign y1 = up0 ? current.y - (current.x >>> I0) : current.y + (current.x >>> I0);
 
     if (COUNT[s] == 2) begin : g_double
@@ -139,7 +137,7 @@ module cordic_atan (
     end else begin : g_single
       always_comb begin
         result = current;
-        result.x = x1;
+        result.x = up0 ? current.x + (current.y >>> I0) : current.x - (current.y >>> I0);
         result.y = y1;
         result.z = up0 ? current.z + Z_W'(ANGLE[I0]) : current.z - Z_W'(ANGLE[I0]);
       end

@@ -1,3 +1,7 @@
 run,level,stage,commit,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells
 top-place-1,cpe_top,4_place,de453d6,-155.1,-16769.7,2.0,773,,,
 top-place-2,cpe_top,4_place,228f8c9,-133.5,-10500.2,0.0,246,,4961.2,34860
+part-place-1,cpe_part,5_vt,68c2524,-157.0,-45597.3,13.9,,,13466,
+part-place-2,cpe_part,5_vt,629f780,-54.9,-12301.3,12.9,,,13757,
+part-diag-1,cpe_part,4_place,629f780,0.0,0.0,14.7,,,13499,50630
+part-place-3,cpe_part,5_vt,f6499b3,-43.8,-7380.8,13.5,,,13760,53175

@@ -11,5 +11,5 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Layers/M1 Layers/M2 Layers/M3 Layers/M6 Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5} {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(IMAGE_PNG)
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}] {*}$hidden $::env(IMAGE_PNG)
 puts "picture $::env(IMAGE_PNG) written"

@@ -41,7 +41,7 @@ module history_control
   // The read also sees the previous write of its own word for the same reason.
   assign access_index = write_group ? write_index : read_index;
 
-  single_port: assert property (@(posedge clk) disable iff (!rst_n) !(read_group && write_group));
+  single_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_group && write_group));
   assign bank_we = write_group;
   assign bank_addr = {slot, access_index[GROUP_W-1]};
 

@@ -83,12 +83,16 @@ set_output_delay {*}$axi -max 860 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan ports
-# No functional data crosses them, so they leave the whole period inside. Bit 40 is the axi_clk chain.
+# No functional data crosses them, so each side of the boundary takes half the period. Bit 40 is the axi_clk chain.
 set scan_axi_in [get_ports {scan_in[40]}]
 set scan_axi_out [get_ports {scan_out[40]}]
 set scan_core_in [get_ports -filter "full_name != scan_in\[40\]" scan_in*]
 set scan_core_out [get_ports -filter "full_name != scan_out\[40\]" scan_out*]
-set_input_delay {*}$core 0 $scan_core_in
-set_output_delay {*}$core 0 $scan_core_out
-set_input_delay {*}$axi 0 $scan_axi_in
-set_output_delay {*}$axi 0 $scan_axi_out
+set_input_delay {*}$core -max 476 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 476 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$axi -max 476 $scan_axi_in
+set_input_delay {*}$axi -min 0 $scan_axi_in
+set_output_delay {*}$axi -max 476 $scan_axi_out
+set_output_delay {*}$axi -min 0 $scan_axi_out

@@ -2,7 +2,7 @@
 
 # The partition's abstract and slow-corner timing view
 PART_LEF ?= $(BUILD)/cpe_part/cpe_part.lef
-PART_LIB ?= $(BUILD)/cpe_part/cpe_part_slow.lib
+PART_LIB ?= $(BUILD)/cpe_part/cpe_part_ss.lib
 
 $(BUILD)/cpe_top/%.odb: export PART_LEF := $(PART_LEF)
 $(BUILD)/cpe_top/%.odb: export PART_LIB := $(PART_LIB)

@@ -33,7 +33,7 @@ endef
 LAYOUT_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$* THREADS=$(PLACE_THREADS) \
 	SDC=constraints/$*.func.sdc DONT_USE="$(LAYOUT_DONT_USE)"
 
-.PHONY: kit synth-part floorplan-part place-part synth-top floorplan-top place-top census early check-floorplan
+.PHONY: kit synth-part floorplan-part place-part views-part image-part synth-top floorplan-top place-top census early check-floorplan
 
 kit: $(KIT_STAMP)
 
@@ -61,6 +61,13 @@ $(BUILD)/%/4_place.odb: flow/%/place.tcl flow/%/scan.tcl $(BUILD)/%/3_pdn.odb
 $(BUILD)/%/5_vt.odb: flow/%/vt_recover.tcl $(BUILD)/%/4_place.odb
 	$(call timed,$(BUILD)/$*/5_vt.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
 
+# Partition views for the top: the abstract comes with the grid, the timing view from placement
+$(BUILD)/cpe_part/cpe_part.lef: $(BUILD)/cpe_part/3_pdn.odb
+	@test -f $@
+
+$(BUILD)/cpe_part/cpe_part_ss.lib: flow/cpe_part/views.tcl $(BUILD)/cpe_part/5_vt.odb
+	$(call timed,$(BUILD)/cpe_part/views.log,env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part THREADS=$(THREADS) SDC=constraints/cpe_part.func.sdc DONT_USE="$(LAYOUT_DONT_USE)" $(LAYPNR) -exit $<)
+
 # Keep every stage's database, so a stage restarts from the one before
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb $(BUILD)/%/5_vt.odb
 
@@ -68,9 +75,15 @@ $(BUILD)/%/5_vt.odb: flow/%/vt_recover.tcl $(BUILD)/%/4_place.odb
 synth-part: $(BUILD)/cpe_part/synth.v
 floorplan-part: $(BUILD)/cpe_part/3_pdn.odb
 place-part: $(BUILD)/cpe_part/5_vt.odb
+views-part: $(BUILD)/cpe_part/cpe_part.lef $(BUILD)/cpe_part/cpe_part_ss.lib
 synth-top: $(BUILD)/cpe_top/synth.v
 floorplan-top: $(BUILD)/cpe_top/3_pdn.odb
 place-top: $(BUILD)/cpe_top/5_vt.odb
+
+# Picture of the placed partition
+image-part: $(BUILD)/cpe_part/5_vt.odb
+	env KIT_DIR=$(KIT_DIR) IMAGE_DEF=$(BUILD)/cpe_part/5_vt.def IMAGE_PNG=$(BUILD)/cpe_part/layout.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/cpe_part/image.tcl
 
 # Threshold-voltage census of every level laid out so far
 census:

@@ -44,7 +44,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Count port budgets from the registers' clock
 # The constraints measure them from the mean register arrival, so inputs must not gain the tree's depth.
 set_clock_latency 0 [all_clocks]
-synthesize -stages $out_dir/stages
+# Build at high effort
+# The lane arithmetic fills the period, and the medium effort placed some 35 ps worse.
+synthesize -effort high -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/synth.v

@@ -153,7 +153,7 @@ proc stitch_scan_chains {} {
     }
     link_chain 40 [strip_order $axi_flops]
 
-    # Check that every partition chain reaches the top's ports
+    # Check that every partition chain reaches the top's ports, through buffers that placement may add
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "cpe_part"} {
             continue
@@ -163,10 +163,38 @@ proc stitch_scan_chains {} {
             if {![string match scan_in* $pin] && ![string match scan_out* $pin]} {
                 continue
             }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+            if {![reaches_port [$iterm getNet] [expr {[string match scan_in* $pin] ? "backward" : "forward"}]]} {
                 error "scan: [$inst getName]/$pin does not reach a port"
             }
         }
     }
+}
+
+# True of a net that reaches a port directly or through buffers and inverters
+proc reaches_port {net direction} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            set master [[$iterm getInst] getMaster]
+            if {!$wanted || ![regexp {^(BUF|INV)} [$master getName]]} {
+                continue
+            }
+            foreach other [[$iterm getInst] getITerms] {
+                set onward [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                if {$onward} {
+                    lappend queue [$other getNet]
+                }
+            }
+        }
+    }
+    return 0
 }

@@ -31,7 +31,7 @@ flow then gave -28.7 ps.
      - -43.8
      - -7,381
      - 53,175
-   * - same flow, RTL at cdb3d27
+   * - same flow, newer RTL
      - medium
      - -64.1
      - -16,357

@@ -49,7 +49,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [

@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",

@@ -61,6 +61,18 @@ module cpe_part
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // Sample the tie-off through a register so that the frequency terms start
+  // from a flop. The first phasor after reset reaches them one edge later.
+  logic [1:0]           part_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_index <= '0;
+    end else begin
+      part_index <= part_id;
+    end
+  end
+
   // register the inputs
   logic                 in_valid;
   logic                 in_sob;
@@ -274,7 +286,7 @@ module cpe_part
     ) u_lane (
       .clk              (clk),
       .rst_n            (rst_n),
-      .part_id          (part_id),
+      .part_id          (part_index),
       .phasor           (in_data[32*l +: 32]),
       .cycle_e1         (cycle_tag[1]),
       .cycle_e2         (cycle_tag[2]),

@@ -6,7 +6,9 @@ module cordic_atan (
   output logic [15:0] theta
 );
 
-  localparam int XY_W = 18;
+  localparam int GUARD = 4;
+  localparam int FOLD_W = 18;
+  localparam int XY_W = FOLD_W + GUARD;
   localparam int Z_W = 18;
   localparam int STAGES = 9;
 
@@ -43,15 +45,16 @@ module cordic_atan (
 
   // After the fold y is never negative, so iteration 0 always turns the same
   // way: x becomes |I| + |Q| and y becomes minus the difference of the two.
-  logic signed [XY_W-1:0] fold_x;
-  logic signed [XY_W-1:0] fold_y;
-  logic                   fold_swap;
-  logic                   fold_negative_i;
-  logic                   fold_negative_q;
+  // The guard bits are zero here, so they are appended after the register.
+  logic signed [FOLD_W-1:0] fold_x;
+  logic signed [FOLD_W-1:0] fold_y;
+  logic                     fold_swap;
+  logic                     fold_negative_i;
+  logic                     fold_negative_q;
 
   always_ff @(posedge clk) begin
-    fold_x <= XY_W'(magnitude_i) + XY_W'(magnitude_q);
-    fold_y <= i_minus_q[17] ? XY_W'(i_minus_q) : XY_W'(q_minus_i);
+    fold_x <= FOLD_W'(magnitude_i) + FOLD_W'(magnitude_q);
+    fold_y <= i_minus_q[17] ? i_minus_q : q_minus_i;
     fold_swap <= i_minus_q[17];
     fold_negative_i <= in_i[15];
     fold_negative_q <= in_q[15];
@@ -61,7 +64,7 @@ module cordic_atan (
   vector_t folded;
   vector_t stage [1:STAGES];
 
-  assign folded = '{fold_x, fold_y, Z_W'(ANGLE[0]), fold_swap, fold_negative_i, fold_negative_q};
+  assign folded = '{{fold_x, GUARD'(0)}, {fold_y, GUARD'(0)}, Z_W'(ANGLE[0]), fold_swap, fold_negative_i, fold_negative_q};
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int I0 = FIRST[s];

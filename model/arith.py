@@ -19,6 +19,7 @@ C_S2 = 184376
 C_S0 = 1006878780
 
 CORDIC_ITERATIONS = 14
+CORDIC_GUARD_BITS = 4
 CORDIC_TABLE = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 18)) for i in range(CORDIC_ITERATIONS)]
 
 
@@ -47,9 +48,9 @@ def frequency_term(subband):
     return 2 * subband - 127
 
 
-def cordic_atan(i_value, q_value):
-    x = abs(i_value)
-    y = abs(q_value)
+def cordic_atan(i_value, q_value, guard_bits=CORDIC_GUARD_BITS):
+    x = abs(i_value) << guard_bits
+    y = abs(q_value) << guard_bits
     swap = y > x
     if swap:
         x, y = y, x

@@ -17,27 +17,41 @@ def angle_error(measured, i_value, q_value):
 
 
 # Compare the CORDIC with atan2
-# The CORDIC carries no guard bits, so its error grows as the phasor shrinks.
-def test_cordic_against_atan2():
+# The table and the last iteration leave up to 2.5 LSB at any amplitude, and
+# with four guard bits the truncated shifts add at most about 2^12 / radius.
+def cordic_worst(guard_bits):
     generator = random.Random(5)
-    points = [(32767, 0), (-32768, 0), (0, 32767), (0, -32768), (-32768, -32768), (32767, 32767), (9000, -9000)]
+    points = [(32767, 0), (-32768, 0), (0, 32767), (0, -32768), (-32768, -32768), (32767, 32767), (9000, -9000), (256, 0), (181, -181)]
     for _ in range(20000):
-        radius = generator.uniform(256, 32767)
+        radius = 2.0 ** generator.uniform(8, 15)
         angle = generator.uniform(-math.pi, math.pi)
         points.append((round(radius * math.cos(angle)), round(radius * math.sin(angle))))
     worst_large = 0.0
-    worst_excess = 0.0
+    worst_excess = -math.inf
     for i_value, q_value in points:
-        theta = arith.cordic_atan(i_value, q_value)
+        theta = arith.cordic_atan(i_value, q_value, guard_bits)
         assert 0 <= theta < arith.PHASE_MOD
         error = abs(angle_error(theta, i_value, q_value))
         radius = math.hypot(i_value, q_value)
         if radius >= 8192:
             worst_large = max(worst_large, error)
-        worst_excess = max(worst_excess, error - 32768 / radius)
-    print(f"CORDIC worst error {worst_large:.2f} LSB above 8192, {worst_excess:.2f} LSB beyond 2^15/radius")
-    assert worst_large <= 6.0
-    assert worst_excess <= 8.0
+        worst_excess = max(worst_excess, error - 2.5 - 4096 / radius)
+    return worst_large, worst_excess
+
+
+def test_cordic_against_atan2():
+    worst_large, worst_excess = cordic_worst(arith.CORDIC_GUARD_BITS)
+    print(f"CORDIC worst error {worst_large:.2f} LSB above 8192, {worst_excess:.2f} LSB beyond 2.5 + 2^12/radius")
+    assert worst_large <= 2.5
+    assert worst_excess <= 0.0
+
+
+# Check that the bound catches the CORDIC without guard bits
+def test_cordic_bound_rejects_no_guard_bits():
+    worst_large, worst_excess = cordic_worst(0)
+    print(f"no guard bits: worst error {worst_large:.2f} LSB above 8192, {worst_excess:.2f} LSB beyond 2.5 + 2^12/radius")
+    assert worst_large > 2.5
+    assert worst_excess > 0.0
 
 
 # Compare the solve with a least-squares fit
@@ -177,3 +191,40 @@ def test_cases_are_deterministic():
     assert first.builder.lines == second.builder.lines
     assert first.corrections == second.corrections
     assert first.final == second.final
+
+
+# Sweep every first-octant phasor and print the CORDIC error by amplitude
+def sweep_cordic(guard_bits=arith.CORDIC_GUARD_BITS):
+    octaves = 16
+    worst = np.zeros(octaves)
+    square_sum = np.zeros(octaves)
+    count = np.zeros(octaves)
+    table = np.array(arith.CORDIC_TABLE, dtype=np.int64)
+    for first in range(1, 32769, 512):
+        rows = np.arange(first, min(first + 512, 32769), dtype=np.int64)
+        sizes = rows + 1
+        i_value = np.repeat(rows, sizes)
+        q_value = np.arange(sizes.sum(), dtype=np.int64) - np.repeat(np.cumsum(sizes) - sizes, sizes)
+
+        # Run the procedure on the folded phasor, where no swap or unfold applies
+        x = i_value << guard_bits
+        y = q_value << guard_bits
+        z = np.zeros_like(x)
+        for step in range(arith.CORDIC_ITERATIONS):
+            up = y >= 0
+            x, y = np.where(up, x + (y >> step), x - (y >> step)), np.where(up, y - (x >> step), y + (x >> step))
+            z += np.where(up, table[step], -table[step])
+        angle = (z + 2) >> 2
+
+        error = np.abs(angle - np.arctan2(q_value, i_value) / (2 * np.pi) * arith.PHASE_MOD)
+        octave = np.floor(np.log2(np.hypot(i_value, q_value))).astype(int)
+        np.maximum.at(worst, octave, error)
+        np.add.at(square_sum, octave, error * error)
+        np.add.at(count, octave, 1)
+        print(f"rows {first} to {rows[-1]} done", flush=True)
+    for octave in range(octaves):
+        print(f"radius 2^{octave} to 2^{octave + 1}: worst {worst[octave]:.2f} LSB, rms {np.sqrt(square_sum[octave] / count[octave]):.2f} LSB")
+
+
+if __name__ == "__main__":
+    sweep_cordic()

@@ -98,14 +98,23 @@ module axi_regs
     end
   endfunction
 
+  // Sample the core reset line once per axi_clk cycle
+  // A clk-domain signal at the ready outputs would leave half an axi_clk period, so it is registered here.
+  // It has no reset, because it carries the core reset itself.
+  logic core_ready_seen;
+
+  always_ff @(posedge axi_clk) begin
+    core_ready_seen <= core_ready;
+  end
+
   // Accept a transfer only while both domains are out of reset
   logic write_accept;
   logic read_accept;
   logic [9:0] write_word;
   logic [9:0] read_word;
 
-  assign write_accept = s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & s_axi_aresetn & core_ready;
-  assign read_accept = s_axi_arvalid & ~s_axi_rvalid & s_axi_aresetn & core_ready;
+  assign write_accept = s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & s_axi_aresetn & core_ready_seen;
+  assign read_accept = s_axi_arvalid & ~s_axi_rvalid & s_axi_aresetn & core_ready_seen;
   assign s_axi_awready = write_accept;
   assign s_axi_wready = write_accept;
   assign s_axi_arready = read_accept;

@@ -4,7 +4,7 @@ module const_mult #(
   parameter int IN_W = 24,
   parameter int K_W = 31,
   parameter logic [K_W-1:0] K = '0,
-  parameter int SLICE_W = 13
+  parameter int SLICE_W = 10
 ) (
   input  logic clk,
   input  logic signed [IN_W-1:0] operand,

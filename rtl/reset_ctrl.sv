@@ -23,7 +23,9 @@ module reset_ctrl (
 
   assign core_rst_n = rq4;
 
-  // Hold the AXI port off while any stage is low
-  assign core_ready = rq1 & rq2 & rq3 & rq4;
+  // Let the AXI port accept from the first axi_clk edge at or after the fourth release edge
+  // The register file samples this once per axi_clk cycle, so the first two stages are enough to stop every
+  // transfer that would act in clk at or after the first edge of the core reset.
+  assign core_ready = rq1 & rq2;
 
 endmodule

@@ -151,7 +151,7 @@ CORDIC arctangent
 Every lane turns its phasor into a phase with the following procedure,
 which the model and the RTL follow bit for bit::
 
-    x = |I|, y = |Q|                  non-negative, |-32768| = 32768
+    x = |I| << 4, y = |Q| << 4        four guard bits, |-32768| = 32768
     swap = y > x
     if swap: x, y = y, x
     z = 0                             units of 2^-18 turn
@@ -166,8 +166,34 @@ which the model and the RTL follow bit for bit::
 
 T[i] = round(atan(2^-i) / (2 pi) · 2^18), which gives 32768, 19344, 10221,
 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10 and 5. The values x and y
-fit in 20-bit signed registers. For (I, Q) = (0, 0) the output is what the
+fit in 22-bit signed registers. For (I, Q) = (0, 0) the output is what the
 procedure gives.
+
+The guard bits keep the truncation of the shifts small for weak phasors.
+The error against atan2 over every phasor, in LSB of theta, is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - amplitude
+     - worst
+     - rms
+   * - 256 to 511
+     - 10.8
+     - 1.98
+   * - 1,024 to 2,047
+     - 3.77
+     - 0.96
+   * - 8,192 and above
+     - 2.46
+     - 0.85
+
+Above 8,192 the error comes from the table and the last iteration. Below
+it the truncation adds up to about 2^12 / amplitude, so that the error stays
+under 2.5 + 2^12 / amplitude LSB from an amplitude of 256 up. You can
+measure the figures with ``python3 model/test_model.py``, which sweeps every
+phasor of the first octant in about four minutes, and ``make model-test``
+checks the bound on 20,000 random phasors.
 
 The fold and the 14 iterations take 11 cycles at three iterations per two
 cycles. Two iterations per cycle (8 cycles) are allowed only if placed

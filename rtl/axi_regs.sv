@@ -98,26 +98,32 @@ module axi_regs
     end
   endfunction
 
-  // Sample the core reset line once per axi_clk cycle
-  // A clk-domain signal at the ready outputs would leave half an axi_clk period, so it is registered here.
-  // It has no reset, because it carries the core reset itself.
-  logic core_ready_seen;
-
-  always_ff @(posedge axi_clk) begin
-    core_ready_seen <= core_ready;
-  end
-
-  // Accept a transfer only while both domains are out of reset
+  // Raise ready for one cycle once a transfer is waiting
+  // Ready comes from a register, because the port budgets leave no time for a path from valid to ready.
+  // The core reset line is sampled once per axi_clk cycle, and its first two stages stop every transfer
+  // that would act in clk at or after the first edge of the core reset.
+  logic write_ready;
+  logic read_ready;
   logic write_accept;
   logic read_accept;
   logic [9:0] write_word;
   logic [9:0] read_word;
 
-  assign write_accept = s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & s_axi_aresetn & core_ready_seen;
-  assign read_accept = s_axi_arvalid & ~s_axi_rvalid & s_axi_aresetn & core_ready_seen;
-  assign s_axi_awready = write_accept;
-  assign s_axi_wready = write_accept;
-  assign s_axi_arready = read_accept;
+  always_ff @(posedge axi_clk) begin
+    if (!s_axi_aresetn) begin
+      write_ready <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      write_ready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & ~write_ready & core_ready;
+      read_ready <= s_axi_arvalid & ~s_axi_rvalid & ~read_ready & core_ready;
+    end
+  end
+
+  assign write_accept = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign read_accept = read_ready & s_axi_arvalid;
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+  assign s_axi_arready = read_ready;
   assign write_word = s_axi_awaddr[11:2];
   assign read_word = s_axi_araddr[11:2];
 

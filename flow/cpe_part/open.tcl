@@ -4,10 +4,12 @@ set kit $::env(KIT_DIR)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# Read the SS corner, LVT and RVT only
+# Read one corner, SS unless CORNER names another, LVT and RVT only
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
 proc read_libraries {} {
     foreach vt {LVT RVT} {
-        foreach lib [lsort [glob $::kit/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+        foreach lib [lsort [glob $::kit/lib/NLDM/asap7sc7p5t_*_${vt}_${::corner}_nldm_2*.lib*]] {
             read_liberty $lib
         }
     }

@@ -58,15 +58,15 @@ $(BUILD)/%/3_pdn.odb: flow/%/pdn.tcl $(BUILD)/%/2_floorplan.odb
 $(BUILD)/%/4_place.odb: flow/%/place.tcl flow/%/scan.tcl $(BUILD)/%/3_pdn.odb
 	$(call timed,$(BUILD)/$*/4_place.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
 
-$(BUILD)/%/5_vt.odb: flow/%/vt_recover.tcl $(BUILD)/%/4_place.odb
+$(BUILD)/%/5_vt.odb: flow/%/vt_recover.tcl flow/common/vt_recover.tcl $(BUILD)/%/4_place.odb
 	$(call timed,$(BUILD)/$*/5_vt.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
 
 # Partition views for the top: the abstract comes with the grid, the timing view from placement
 $(BUILD)/cpe_part/cpe_part.lef: $(BUILD)/cpe_part/3_pdn.odb
 	@test -f $@
 
-$(BUILD)/cpe_part/cpe_part_ss.lib: flow/cpe_part/views.tcl $(BUILD)/cpe_part/5_vt.odb
-	$(call timed,$(BUILD)/cpe_part/views.log,env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part THREADS=$(THREADS) SDC=constraints/cpe_part.func.sdc DONT_USE="$(LAYOUT_DONT_USE)" $(LAYPNR) -exit $<)
+$(BUILD)/cpe_part/cpe_part_%.lib: flow/cpe_part/views.tcl flow/cpe_part/open.tcl $(BUILD)/cpe_part/5_vt.odb
+	$(call timed,$(BUILD)/cpe_part/views_$*.log,env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part THREADS=$(THREADS) CORNER=$(shell echo $* | tr a-z A-Z) SDC=constraints/cpe_part.func.sdc DONT_USE="$(LAYOUT_DONT_USE)" $(LAYPNR) -exit $<)
 
 # Keep every stage's database, so a stage restarts from the one before
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_place.odb $(BUILD)/%/5_vt.odb
@@ -75,7 +75,7 @@ $(BUILD)/cpe_part/cpe_part_ss.lib: flow/cpe_part/views.tcl $(BUILD)/cpe_part/5_v
 synth-part: $(BUILD)/cpe_part/synth.v
 floorplan-part: $(BUILD)/cpe_part/3_pdn.odb
 place-part: $(BUILD)/cpe_part/5_vt.odb
-views-part: $(BUILD)/cpe_part/cpe_part.lef $(BUILD)/cpe_part/cpe_part_ss.lib
+views-part: $(BUILD)/cpe_part/cpe_part.lef $(BUILD)/cpe_part/cpe_part_ss.lib $(BUILD)/cpe_part/cpe_part_tt.lib $(BUILD)/cpe_part/cpe_part_ff.lib
 synth-top: $(BUILD)/cpe_top/synth.v
 floorplan-top: $(BUILD)/cpe_top/3_pdn.odb
 place-top: $(BUILD)/cpe_top/5_vt.odb

@@ -75,8 +75,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/cpe_part.func.sdc",
-      "constraints/cpe_part.shift.sdc"
+      "constraints/cpe_part.func.sdc"
     ]
   },
   "goal": {

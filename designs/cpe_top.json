@@ -87,8 +87,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/cpe_top.func.sdc",
-      "constraints/cpe_top.shift.sdc"
+      "constraints/cpe_top.func.sdc"
     ]
   },
   "goal": {

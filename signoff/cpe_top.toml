@@ -10,4 +10,50 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "cpe_part"
 lef = "build/cpe_part/cpe_part.lef"
 gds = "build/cpe_part/cpe_part.gds"
-lib = { slow = "build/cpe_part/cpe_part_slow.lib", typical = "build/cpe_part/cpe_part_typical.lib", fast = "build/cpe_part/cpe_part_fast.lib" }
+lib = { slow = "build/cpe_part/cpe_part_ss.lib", typical = "build/cpe_part/cpe_part_tt.lib", fast = "build/cpe_part/cpe_part_ff.lib" }
+
+[files]
+synth = "build/cpe_top/synth.v"
+def = "build/cpe_top/5_vt.def"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cpe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpe_top.shift.sdc"]
+
+# Ports that the limits leave out
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["cd_upd_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+
+# Scan ports carry no functional data; half a period keeps them timed in func.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -98,33 +98,67 @@ module axi_regs
     end
   endfunction
 
-  // Raise ready for one cycle once a transfer is waiting
-  // Ready comes from a register, because the port budgets leave no time for a path from valid to ready.
-  // The core reset line is sampled once per axi_clk cycle, and its first two stages stop every transfer
-  // that would act in clk at or after the first edge of the core reset.
-  logic write_ready;
-  logic read_ready;
+  // Hold ready high while a channel is idle
+  // Each ready output is a register, because the port budgets leave no time for a path from valid or from the
+  // core reset line to ready. With rst_n first sampled low at clk edge t0, the latest accepting edge is t0 when
+  // axi_clk rises at t0 and t0+1 otherwise, so every accepted write acts in clk by t0+2, before the core reset.
+  logic address_taken;
+  logic data_taken;
+  logic address_held;
+  logic data_held;
   logic write_accept;
+  logic write_response;
   logic read_accept;
+  logic read_response;
+  logic [9:0] held_word;
+  logic [31:0] held_data;
+  logic [3:0] held_strobe;
   logic [9:0] write_word;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
   logic [9:0] read_word;
+
+  assign address_taken = s_axi_awvalid & s_axi_awready;
+  assign data_taken = s_axi_wvalid & s_axi_wready;
+  assign write_accept = (address_taken | address_held) & (data_taken | data_held);
+  assign write_response = write_accept | (s_axi_bvalid & ~s_axi_bready);
+  assign read_accept = s_axi_arvalid & s_axi_arready;
+  assign read_response = read_accept | (s_axi_rvalid & ~s_axi_rready);
 
   always_ff @(posedge axi_clk) begin
     if (!s_axi_aresetn) begin
-      write_ready <= 1'b0;
-      read_ready <= 1'b0;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
     end else begin
-      write_ready <= s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & ~write_ready & core_ready;
-      read_ready <= s_axi_arvalid & ~s_axi_rvalid & ~read_ready & core_ready;
+      address_held <= (address_held | address_taken) & ~write_accept;
+      data_held <= (data_held | data_taken) & ~write_accept;
+      s_axi_awready <= core_ready & ~write_response & ~((address_held | address_taken) & ~write_accept);
+      s_axi_wready <= core_ready & ~write_response & ~((data_held | data_taken) & ~write_accept);
+      s_axi_arready <= core_ready & ~read_response;
     end
   end
 
-  assign write_accept = write_ready & s_axi_awvalid & s_axi_wvalid;
-  assign read_accept = read_ready & s_axi_arvalid;
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
-  assign s_axi_arready = read_ready;
-  assign write_word = s_axi_awaddr[11:2];
+  // Keep the channel that arrives first
+  always_ff @(posedge axi_clk) begin
+    if (address_taken) begin
+      held_word <= s_axi_awaddr[11:2];
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (data_taken) begin
+      held_data <= s_axi_wdata;
+      held_strobe <= s_axi_wstrb;
+    end
+  end
+
+  // Take a held channel in place of the port
+  assign write_word = address_held ? held_word : s_axi_awaddr[11:2];
+  assign write_data = data_held ? held_data : s_axi_wdata;
+  assign write_strobe = data_held ? held_strobe : s_axi_wstrb;
   assign read_word = s_axi_araddr[11:2];
 
   // Write the settings
@@ -145,15 +179,15 @@ module axi_regs
       offset_settle <= OFFSET_SETTLE_RESET;
     end else if (write_accept) begin
       case (write_word)
-        CTRL: {freeze, offset_en, slow_en, fast_en} <= 4'(merge_bytes({28'b0, freeze, offset_en, slow_en, fast_en}, s_axi_wdata, s_axi_wstrb));
-        GAINS: {kcd, kc, kb, ki, kp} <= 20'(merge_bytes({12'b0, kcd, kc, kb, ki, kp}, s_axi_wdata, s_axi_wstrb));
-        NU_LIMIT: nu_limit <= LIMIT_W'(merge_bytes(32'(nu_limit), s_axi_wdata, s_axi_wstrb));
-        B_LIMIT: b_limit <= LIMIT_W'(merge_bytes(32'(b_limit), s_axi_wdata, s_axi_wstrb));
-        C_LIMIT: c_limit <= LIMIT_W'(merge_bytes(32'(c_limit), s_axi_wdata, s_axi_wstrb));
-        CD_STEP_LIMIT: cd_step_limit <= LIMIT_W'(merge_bytes(32'(cd_step_limit), s_axi_wdata, s_axi_wstrb));
-        CD_INTERVAL: cd_interval <= COUNT_W'(merge_bytes(32'(cd_interval), s_axi_wdata, s_axi_wstrb));
-        CD_SETTLE: cd_settle <= COUNT_W'(merge_bytes(32'(cd_settle), s_axi_wdata, s_axi_wstrb));
-        OFFSET_SETTLE: offset_settle <= COUNT_W'(merge_bytes(32'(offset_settle), s_axi_wdata, s_axi_wstrb));
+        CTRL: {freeze, offset_en, slow_en, fast_en} <= 4'(merge_bytes({28'b0, freeze, offset_en, slow_en, fast_en}, write_data, write_strobe));
+        GAINS: {kcd, kc, kb, ki, kp} <= 20'(merge_bytes({12'b0, kcd, kc, kb, ki, kp}, write_data, write_strobe));
+        NU_LIMIT: nu_limit <= LIMIT_W'(merge_bytes(32'(nu_limit), write_data, write_strobe));
+        B_LIMIT: b_limit <= LIMIT_W'(merge_bytes(32'(b_limit), write_data, write_strobe));
+        C_LIMIT: c_limit <= LIMIT_W'(merge_bytes(32'(c_limit), write_data, write_strobe));
+        CD_STEP_LIMIT: cd_step_limit <= LIMIT_W'(merge_bytes(32'(cd_step_limit), write_data, write_strobe));
+        CD_INTERVAL: cd_interval <= COUNT_W'(merge_bytes(32'(cd_interval), write_data, write_strobe));
+        CD_SETTLE: cd_settle <= COUNT_W'(merge_bytes(32'(cd_settle), write_data, write_strobe));
+        OFFSET_SETTLE: offset_settle <= COUNT_W'(merge_bytes(32'(offset_settle), write_data, write_strobe));
         default: ;
       endcase
     end
@@ -165,9 +199,9 @@ module axi_regs
       write_pulse <= 1'b0;
       clear_flags <= '0;
       clear_counts <= '0;
-    end else if (write_accept && s_axi_wstrb != 4'b0) begin
+    end else if (write_accept && write_strobe != 4'b0) begin
       write_pulse <= (write_word >= STATUS) && (write_word <= CD_UPDATES);
-      clear_flags <= (write_word == STATUS) ? s_axi_wdata[5:0] : 6'b0;
+      clear_flags <= (write_word == STATUS) ? write_data[5:0] : 6'b0;
       clear_counts[0] <= write_word == BLOCK_COUNT;
       clear_counts[1] <= write_word == FRAME_COUNT;
       clear_counts[2] <= write_word == SAT_COUNT;

@@ -23,9 +23,9 @@ module reset_ctrl (
 
   assign core_rst_n = rq4;
 
-  // Let the AXI port accept from the first axi_clk edge at or after the fourth release edge
-  // The register file samples this once per axi_clk cycle, so the first two stages are enough to stop every
-  // transfer that would act in clk at or after the first edge of the core reset.
-  assign core_ready = rq1 & rq2;
+  // Let the AXI port accept only while rst_n and the whole line are high
+  // rst_n joins the line so that ready drops at the first axi_clk edge that samples it low. Its path from the
+  // port to the ready registers has the same clk-cycle budget as the path to rq1.
+  assign core_ready = rst_n & rq1 & rq2 & rq3 & rq4;
 
 endmodule

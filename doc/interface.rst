@@ -391,20 +391,42 @@ AXI4-Lite protocol
 Addresses are 12-bit byte addresses of 32-bit registers. The low two
 address bits are ignored.
 
-A write is accepted at the first ``axi_clk`` edge at which ``s_axi_awvalid``
-and ``s_axi_wvalid`` are both 1, no write response is pending and neither
-reset is active (see Resets at the ports). ``s_axi_awready`` and
-``s_axi_wready`` are 1 together in exactly the cycle before that edge.
-``s_axi_bvalid`` is 1 after the accepting edge and stays 1 until an edge
-at which ``s_axi_bready`` is 1. The next write can be accepted at the
-first edge after the one that takes the response.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are registers
+and never depend on a valid in the same cycle. Each one is 1 while its
+channel is idle and neither reset is active (see Resets at the ports), so
+a transfer offered to an idle port is accepted at the first ``axi_clk``
+edge at which its valid is 1.
 
-A read is accepted at the first ``axi_clk`` edge at which
-``s_axi_arvalid`` is 1, no read response is pending and neither reset is
-active, and ``s_axi_arready`` is 1 in the cycle before that edge.
-``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp`` are valid after the
-accepting edge and stay until an edge at which ``s_axi_rready`` is 1. A
-read returns every register as it stood before its accepting edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - 1 after an ``axi_clk`` edge that sees both resets ended and at which
+   * - ``s_axi_awready``
+     - no write address is left held and no write response is left
+       pending
+   * - ``s_axi_wready``
+     - no write data is left held and no write response is left pending
+   * - ``s_axi_arready``
+     - no read response is left pending
+
+The write address and the write data can be accepted at the same edge or
+at different edges. The channel that is accepted first is held, and its
+ready stays 0 until the other one arrives. The write is done at the edge
+at which the later of the two is accepted, which is called its accepting
+edge. ``s_axi_bvalid`` is 1 after the accepting edge and stays 1 until an
+edge at which ``s_axi_bready`` is 1. While the response is pending,
+``s_axi_awready`` and ``s_axi_wready`` are 0. They rise after the edge
+that takes the response, so the next write can be accepted at the edge
+after it.
+
+A read is accepted at an edge at which ``s_axi_arvalid`` and
+``s_axi_arready`` are both 1. ``s_axi_rvalid``, ``s_axi_rdata`` and
+``s_axi_rresp`` are valid after the accepting edge and stay until an edge
+at which ``s_axi_rready`` is 1. ``s_axi_arready`` is 0 while the response
+is pending and rises after the edge that takes it. A read returns every
+register as it stood before its accepting edge.
 
 The read and write channels are independent, and a read and a write can be
 accepted at the same edge.
@@ -668,10 +690,18 @@ Resets at the ports
 ===================
 
 When ``rst_n`` is first sampled low at edge t0, the core is reset from edge
-t0+4 and the AXI ready outputs are low from the cycle after t0 until the
-core reset has ended. When ``rst_n`` is first sampled high at edge t1, the
-core runs from edge t1+4 (partition edge 0), and a transfer can be
-accepted at the first ``axi_clk`` edge at or after t1+4.
+t0+4. The AXI ready outputs are 0 after every ``axi_clk`` edge that samples
+``rst_n`` or any stage of the core reset line (rq1 to rq4) low. The last
+edge that can accept a transfer is therefore t0 when ``axi_clk`` rises at
+t0, and t0+1 when it rises at t0+1. A write accepted there acts in the
+``clk`` domain by edge t0+2, before the core reset, so no write acts on
+logic in reset and none is lost.
+
+When ``rst_n`` is first sampled high at edge t1, the core runs from edge
+t1+4 (partition edge 0). The ready outputs rise after the first
+``axi_clk`` edge at or after t1+4, which is the first to sample the whole
+line high, and a transfer can be accepted from the next ``axi_clk`` edge
+(t1+6 or t1+7).
 
 .. list-table::
    :header-rows: 1
@@ -697,8 +727,12 @@ accepted at the first ``axi_clk`` edge at or after t1+4.
      - Unchanged, two cycles after ``sym_in_``
      - Unchanged
    * - AXI ready outputs
-     - 0
-     - 0
+     - 0, as given above
+     - 0 after every edge that samples ``s_axi_aresetn`` low
+   * - Held write address or data
+     - Kept, and the write is done when the other channel is accepted
+       after the core reset
+     - Dropped
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - A pending response stays until it is taken
      - 0, pending responses are dropped
@@ -707,7 +741,8 @@ accepted at the first ``axi_clk`` edge at or after t1+4.
      - RW registers at reset values, snapshot zero, ``clk`` registers kept
 
 ``s_axi_aresetn`` first sampled high at ``axi_clk`` edge B ends its reset
-at that edge, and a transfer can be accepted at edge B. The core takes the
-reset values of the settings at its next top block start. When both resets
-overlap, each has its own effect, and the port accepts transfers again at
-the first edge at which both have ended.
+at that edge. The ready outputs rise after B, so a transfer can be
+accepted from the next ``axi_clk`` edge. The core takes the reset values
+of the settings at its next top block start. When both resets overlap,
+each has its own effect, and ready rises after the first edge that sees
+both ended.

@@ -683,24 +683,28 @@ loop restarts with its settle count. The top's ``offset_settle`` and
 so they hold the register file's values when it ends. The register file
 keeps its values, and the pass-through keeps running.
 
-AXI ready (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) is low
-while any of rq1 to rq4 is low. Ready therefore drops one cycle after
-``rst_n`` is first sampled low, before the core reset, and rises only after
-the core reset has ended. A transfer accepted at the last ``axi_clk`` edge
-that still sees rq1 high acts in the ``clk`` domain before t0+4, so no
-transfer acts on logic in reset and none is lost.
+AXI ready (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) comes
+from registers in the ``axi_clk`` domain, which sample ``rst_n`` and rq1 to
+rq4 at every ``axi_clk`` edge and are 0 after any edge that sees one of
+them low. The latest accepting edge is t0 when ``axi_clk`` rises at t0 and
+t0+1 when it rises at t0+1, so a transfer accepted there acts in the
+``clk`` domain by t0+2. No transfer acts on logic in reset, and none is
+lost. Ready rises again after the first ``axi_clk`` edge at or after t1+4,
+the first that samples the whole line high.
 
 Register file reset
 -------------------
 
-``s_axi_aresetn`` returns the register file to its reset values and the
-AXI channels to idle, with ready low while it lasts. Every register it
-clears is reset at the first ``axi_clk`` edge that samples it low, and the
-second cycle is margin. The core keeps running and takes the reset values
-at its next block start, through the shadow copy. A write accepted before
-the reset has already acted in the ``clk`` domain, because it acts on the
-first ``clk`` cycle after it is accepted and the reset can be sampled no
-earlier than the next ``axi_clk`` edge.
+``s_axi_aresetn`` returns the register file to its reset values and the AXI
+channels to idle, and drops a held write address or data. Ready is 0 after
+every edge that samples it low and rises after the first edge that samples
+it high, so a transfer can be accepted from the edge after that one. Every
+register it clears is reset at the first ``axi_clk`` edge that samples it
+low, and the second cycle is margin. The core keeps running and takes the
+reset values at its next block start, through the shadow copy. A write
+accepted before the reset has already acted in the ``clk`` domain, because
+it acts on the first ``clk`` cycle after it is accepted and the reset can
+be sampled no earlier than the next ``axi_clk`` edge.
 
 Implementation rules
 ====================

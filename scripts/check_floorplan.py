@@ -119,7 +119,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--lef", required=True, nargs="+", help="folders or files of LEF views")
     parser.add_argument("--flow", required=True, help="the level's flow folder, with targets.toml")
     args = parser.parse_args()
 
@@ -134,7 +134,10 @@ def main():
     try:
         with open(os.path.join(args.flow, "targets.toml"), "rb") as handle:
             targets = tomllib.load(handle)
-        masters = read_lef(sorted(glob.glob(os.path.join(args.lef, "*.lef"))))
+        lef_files = []
+        for path in args.lef:
+            lef_files += sorted(glob.glob(os.path.join(path, "*.lef"))) if os.path.isdir(path) else [path]
+        masters = read_lef(lef_files)
         layout = read_def(args.def_file)
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: FAIL, {error}")
@@ -209,6 +212,24 @@ def main():
     verdict("macro halo", not intruders,
             f"{len(intruders)} cells within {halo} um of a macro" + (f", such as {intruders[0]}" if intruders else ""))
 
+    # Partitions in a row, their channels and edge distances
+    if "partitions" in targets:
+        part_target = targets["partitions"]
+        parts = sorted((box(components[name]) + (name,) for name, part in components.items()
+                        if part["master"] == part_target["master"]), key=lambda entry: entry[0])
+        verdict("partition count", len(parts) == part_target["count"],
+                f"{len(parts)} {part_target['master']}, target {part_target['count']}")
+        turned = [entry[4] for entry in parts
+                  if DEF_ORIENT.get(components[entry[4]]["orient"]) != part_target["orient"]]
+        verdict("partition orientation", not turned, ", ".join(turned[:3]) or f"all {part_target['orient']}")
+        channels = [right[0] - left[2] for left, right in zip(parts, parts[1:])]
+        verdict("partition channels", channels and all(0 < width <= part_target["max_channel_um"] for width in channels),
+                ", ".join(f"{width:.2f}" for width in channels) + f" um, at most {part_target['max_channel_um']} um")
+        die_box = [value / dbu for value in layout["die"]]
+        edges = [parts[0][0] - die_box[0], die_box[2] - parts[-1][2]] + [die_box[3] - entry[3] for entry in parts] if parts else []
+        verdict("partition edge distance", edges and min(edges) >= part_target["min_edge_um"],
+                f"nearest {min(edges):.2f} um to the die edge, at least {part_target['min_edge_um']} um" if edges else "no partition")
+
     # Pin sides and layers
     die = [value / dbu for value in layout["die"]]
     sides = {"north": [], "south": [], "east": [], "west": []}
@@ -250,7 +271,9 @@ def main():
     flops = {name for name, part in components.items() if matches(part["master"], scan["flop"])}
     chained = set()
     complete = 0
+    through_partitions = 0
     problems = []
+    partition_masters = {targets["partitions"]["master"]} if "partitions" in targets else set()
     chain_ports = sorted((name for name in layout["pins"] if name.startswith("scan_out[")),
                          key=lambda name: int(name[9:-1]))
     for port in chain_ports:
@@ -263,6 +286,9 @@ def main():
                 ended = "PIN scan_in[%s]" % index if net and ("PIN", f"scan_in[{index}]") in layout["nets"].get(net, []) else None
                 break
             inst, pin = drivers[net]
+            if partition_masters and components[inst]["master"] in partition_masters:
+                ended = "partition"
+                break
             if inst in flops:
                 if inst in chained:
                     ended = "loop"
@@ -276,13 +302,19 @@ def main():
                 if len(inputs) != 1:
                     break
                 net = net_of.get((inst, inputs[0]))
-        if ended and ended.startswith("PIN") and length:
+        if ended == "partition" and length == 0:
+            through_partitions += 1
+        elif ended and ended.startswith("PIN") and length:
             complete += 1
             print(f"  chain {index}: {length} flops")
         else:
             problems.append(f"chain {index} breaks after {length} flops")
     verdict("scan chains", complete == scan["chains"] and not problems,
             f"{complete} complete, target {scan['chains']}" + ("; " + "; ".join(problems[:3]) if problems else ""))
+    if partition_masters:
+        wanted = scan.get("partition_chains", 0)
+        verdict("partition chains", through_partitions == wanted,
+                f"{through_partitions} scan outputs driven by a partition, target {wanted}")
     verdict("flops on chains", flops and chained == flops,
             f"{len(chained)} of {len(flops)} scan flops")
 
@@ -295,12 +327,15 @@ def main():
                 match = re.search(r"set_routing_layers\s+(.*)", line)
                 if match and not line.lstrip().startswith("#"):
                     settings += re.findall(r"M(\d+)", match.group(1))
+    supply_top = layer_number(targets["routing"].get("top_supply_layer", targets["routing"]["top_layer"]))
     supply = [layer_number(name) for name in layout["supply_layers"]]
-    pins = [layer_number(pin["layer"]) for pin in layout["pins"].values() if pin["layer"]]
-    highest = max([int(number) for number in settings] + supply + pins, default=0)
+    pins = [layer_number(pin["layer"]) for pin in layout["pins"].values() if pin["layer"] and not pin["supply"]]
+    highest = max([int(number) for number in settings] + pins, default=0)
     verdict("routing layers", settings and highest <= top,
-            f"highest M{highest} in the flow's settings, the grid and the pins, target M{top}"
+            f"highest M{highest} in the flow's settings and the signal pins, target M{top}"
             if settings else "no set_routing_layers in the flow's scripts")
+    verdict("supply layers", supply and max(supply) <= supply_top,
+            f"grid up to M{max(supply)}, target M{supply_top}" if supply else "no supply wiring in the DEF")
 
     if failures:
         print(f"check_floorplan: {args.level} FAIL ({', '.join(failures)})")

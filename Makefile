@@ -1,0 +1,29 @@
+# Lukuga-CPE build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD := build
+
+.PHONY: all ci test cases model-test sim handoff signoff clean-signoff
+
+all: handoff
+
+# Include each area's targets
+-include tools/flow.mk
+-include tools/flow_top.mk
+-include tb/bench.mk
+-include model/model.mk
+
+# Run what continuous integration runs
+ci:
+	bash scripts/ci.sh
+
+# Show that the project's own layout checks fail on their bad inputs
+.PHONY: check-selftest
+check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
+	@! $(PYTHON) scripts/check_floorplan.py --level cpe_part --def tests/cases/floorplan_bad.def \
+		--lef $(KIT_DIR)/lef --flow flow/cpe_part > $(BUILD)/check_floorplan_bad_part.log
+	@! $(PYTHON) scripts/check_floorplan.py --level cpe_top --def tests/cases/floorplan_top_bad.def \
+		--lef $(KIT_DIR)/lef $(BUILD)/cpe_part/cpe_part.lef --flow flow/cpe_top > $(BUILD)/check_floorplan_bad_top.log
+	@! $(PYTHON) scripts/vt_census.py --level cpe_part tests/cases/vt_census_bad.def > $(BUILD)/vt_census_bad.log
+	@echo "check-selftest: each check fails on its bad input"

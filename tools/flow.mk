@@ -93,12 +93,14 @@ census:
 		$(PYTHON) scripts/vt_census.py --level $$level $$def || status=1; \
 	done; exit $$status
 
-# Floorplan and scan targets of the placed partition
+# Floorplan and scan targets of each placed level
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level cpe_part --def $(BUILD)/cpe_part/5_vt.def \
 		--lef $(KIT_DIR)/lef --flow flow/cpe_part
+	$(PYTHON) scripts/check_floorplan.py --level cpe_top --def $(BUILD)/cpe_top/5_vt.def \
+		--lef $(KIT_DIR)/lef $(BUILD)/cpe_part/cpe_part.lef --flow flow/cpe_top
 
-# Sign-off's early checks on the placed partition and the synthesized top
-early: $(BUILD)/cpe_part/5_vt.def
-	signoff run signoff/cpe_part.toml --early $(BUILD)/cpe_part/5_vt.def
-	signoff run signoff/cpe_top.toml --early $(BUILD)/cpe_top/synth.v
+# Sign-off's early checks on each placed level
+early: $(BUILD)/cpe_part/5_vt.def $(BUILD)/cpe_top/5_vt.def
+	signoff run signoff/cpe_part.toml --early $(BUILD)/cpe_part/5_vt.def --out $(BUILD)/signoff/cpe_part.early -j $(THREADS)
+	signoff run signoff/cpe_top.toml --early $(BUILD)/cpe_top/5_vt.def --out $(BUILD)/signoff/cpe_top.early -j $(THREADS)

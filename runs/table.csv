@@ -7,3 +7,5 @@ part-diag-1,cpe_part,4_place,629f780,0.0,0.0,14.7,,,13499,50630
 part-place-3,cpe_part,5_vt,f6499b3,-43.8,-7380.8,13.5,,,13760,53175
 part-place-4,cpe_part,5_vt,432a457,-28.7,-4932.9,13.7,,,14217,56773
 top-place-3,cpe_top,4_place,c32fb9c,-130.5,-379.1,29.0,235,,4940.7,35040
+part-place-5,cpe_part,5_vt,ba9cd8d,12.0,0.0,16.2,,,13822,53277
+top-place-4,cpe_top,5_vt,ba9cd8d,25.1,0.0,20.6,829,,96567,34762

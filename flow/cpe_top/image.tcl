@@ -15,5 +15,5 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}] $::env(IMAGE_PNG)
 puts "picture $::env(IMAGE_PNG) written"

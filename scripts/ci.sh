@@ -49,6 +49,7 @@ step flow-top make place-top PLACE_THREADS="$THREADS"
 # Project checks on the placed levels
 step census make census
 step floorplan make check-floorplan
+step floorplan-selftest make check-selftest
 step early make early
 step equivalence make eqcheck
 

@@ -4,6 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
 
+# Installed flow scripts and process kits, where the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 .PHONY: all ci test cases model-test sim handoff signoff clean-signoff
 
 all: handoff
@@ -11,6 +15,7 @@ all: handoff
 # Include each area's targets
 -include tools/flow.mk
 -include tools/flow_top.mk
+-include tools/eqcheck.mk
 -include tb/bench.mk
 -include model/model.mk
 

@@ -171,22 +171,32 @@ was written, and their results are kept with the run records.
        OFFSET_SETTLE blocks after it runs again.
      - ``freeze``
    * - S3
-     - A freeze or reset during the settle that only paused the count lets
-       the window fill right after the fast loop restarts, while it is
-       still settling, and the slow loop measures that transient.
-     - minor
+     - A freeze or an ``rst_n`` pulse during CD_SETTLE only paused the
+       count, and the window refilled from the release. With a compensator
+       that takes 1,500 blocks to act, CD_SETTLE = 2,000 and a freeze from
+       block 100 to 110 after a handshake at block 0, the window is full
+       again at about block 622 while the first step has not acted, so the
+       same step is sent twice and the dispersion is overcorrected.
+     - serious
      - ``rst_n`` and every unfreeze or re-enable reload the full CD_SETTLE
        count, and the window stays empty until it ends.
-     - ``freeze``, ``resets``
+     - ``freeze`` (the next update comes exactly CD_SETTLE + 512 blocks
+       after the release), ``cd_loop`` and ``resets``.
    * - S4
-     - ``rst_n`` reaches the core through a four-stage delay line. With AXI
-       ready following ``rst_n`` itself, the port accepts transfers in the
-       four cycles after the release while the core is still in reset, and
-       a counter clear or W1C accepted then is lost.
+     - ``rst_n`` reaches the core through a four-stage delay line, and
+       ``axi_clk`` samples it only on every other ``clk`` edge. A ready that
+       followed ``rst_n`` one register late could accept a write after the
+       core reset had begun, so a status clear was lost while the master
+       saw OKAY. A ready gated straight from the ``clk``-domain line leaves
+       about 60 ps for the path and cannot close timing.
      - serious
-     - Ready drops from the first stage of the line, before the core
-       reset, and rises only after the core reset has ended.
-     - ``resets``, an access in the first cycle after each reset ends.
+     - The ready outputs are ``axi_clk`` registers, high while idle and
+       loaded low from ``rst_n`` and the line, so the last transfer accepted
+       acts in ``clk`` before the core reset begins. Ready rises only after
+       the core reset has ended.
+     - ``resets`` (a write in each cycle around ``rst_n``, and an access in
+       the first cycle that ready allows after each reset ends),
+       top-place-4 for the ready paths' timing.
    * - S5
      - A short block while the history fills writes its complete groups,
        and the next block rewrites the same words of the same slot. With

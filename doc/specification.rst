@@ -198,7 +198,8 @@ checks the bound on 20,000 random phasors.
 The fold and the 14 iterations take 11 cycles at three iterations per two
 cycles. Two iterations per cycle (8 cycles) are allowed only if placed
 timing of the trial netlist shows at least 60 ps of slack on them, because
-two dependent 20-bit add/subtracts take about 670 ps at SS on LVT.
+two dependent add/subtracts of this width take about 670 ps at SS on LVT.
+The trial netlist keeps three iterations per two cycles (part-place-5).
 
 Unwrap and residual
 -------------------

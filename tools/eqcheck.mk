@@ -1,0 +1,21 @@
+# Equivalence of each level's last netlist against the RTL
+
+EQCHECK ?= eqcheck
+EQ_THREADS ?= 6
+EQ_WALL ?= 1800
+
+EQ_CLOCKS_cpe_part := clk
+EQ_CLOCKS_cpe_top := clk axi_clk
+
+.PHONY: eqcheck eqcheck-part eqcheck-top
+
+eqcheck: eqcheck-part eqcheck-top
+
+eqcheck-part: eqcheck-cpe_part
+eqcheck-top: eqcheck-cpe_top
+
+# Prove one level
+eqcheck-%: $(BUILD)/%/5_vt.odb flow/%/netlist.tcl tools/eqcheck.sh
+	@env KIT_DIR=$(KIT_DIR) RTL="$(RTL)" CLOCKS="$(EQ_CLOCKS_$*)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
+		EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) LAYPNR=$(LAYPNR) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+		bash tools/eqcheck.sh $* $(BUILD)

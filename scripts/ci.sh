@@ -51,7 +51,7 @@ step census make census
 step floorplan make check-floorplan
 step floorplan-selftest make check-selftest
 step early make early
-step equivalence make eqcheck
+step equivalence make eqcheck EQ_WALL=900
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -969,9 +969,11 @@ Ports of cpe_top in func mode
      - The functional mode never shifts.
    * - ``scan_in``, ``scan_out``
      - ``clk``, ``axi_clk`` for bit 40
-     - 0 ps in and out
-     - No functional data crosses them, and the last flop of a chain can
-       stand anywhere in a partition, so the whole period is left inside.
+     - 476 ps in and out
+     - No functional data crosses them, but a port without a delay would
+       be left untimed. Half the period leaves the other half for the wire
+       to the first or last flop of a chain, which can stand anywhere in a
+       partition.
 
 In ``shift`` mode every port of ``cpe_top``, the functional ones included,
 has 5 ns (half the 10 ns period) as input and output delay on its own
@@ -1019,40 +1021,59 @@ top still meets.
      - held at 0
      - The functional mode never shifts.
    * - ``scan_in``, ``scan_out``
-     - 0 ps in and out
-     - As at the top.
+     - 48 ps in and out (5%)
+     - No functional data crosses them. A port without a delay would be
+       left untimed, and a short budget leaves the chain's ends free to
+       stand anywhere in the partition.
 
 In ``shift`` mode every port of ``cpe_part`` has 5 ns, as at the top.
 
-Figures to be measured
-======================
+Measured figures
+================
 
-No figure below has been measured yet. Each is named with the run that
-will fill it.
+The figures below come from the runs that the run records name. Layout
+figures are at SS with ideal clocks before routing, and rest on the
+typical-only SRAM view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 28 28
 
    * - Figure
-     - Filled by
-   * - Cells per partition and at the top, with scan flops
-     - The first synthesis
-   * - Placed utilization of a partition and density of the top logic
-     - The first placement of each level
+     - Value
+     - Run
+   * - Synthesized cells per partition, with scan flops swapped in later
+     - 50,475 (9,048 registers)
+     - part-place-5
+   * - Synthesized cells at the top, partitions aside
+     - 23,056 (6,705 registers)
+     - top-place-4
+   * - LANES
+     - 4. At LANES = 2 a partition synthesizes to 27,278 cells, further
+       from the 65,000 of the estimate.
+     - trial synthesis of the partition at both values
+   * - Partition outline and placed utilization
+     - 127.98 × 175.77 um, 63%
+     - part-place-5
+   * - Die, channels between partitions
+     - 540 × 270 um, 6.23 um
+     - top-place-4
+   * - Worst setup slack, partition and top
+     - +12.0 ps and +25.1 ps
+     - part-place-5, top-place-4
    * - Horizontal overflow at the centre cut
-     - The first global route of the top
-   * - Slack of the CORDIC stages at SS
-     - Placed timing of the trial partition netlist (estimate, macros by
-       their typical view)
-   * - Setup and hold slack per mode and corner
-     - The first routed run of each level (estimate where a path crosses
-       a macro)
-   * - Static IR drop of each level, and their sum
-     - The sign-off IR check of each level (estimate, 3 mW per macro)
-   * - Fast-loop cycles and throughput
-     - The testbench's workload run
-   * - Scan chain lengths
-     - Scan stitching after the first global placement
-   * - Cell count by threshold voltage
-     - The census after each routed run
+     - 829 tracks, at x = 259 to 310 um and y = 36 to 46 um
+     - top-place-4
+   * - Scan chains
+     - 8 of 1,131 flops per partition; 8 of about 785 and 1 of 383 at the top
+     - part-place-5, top-place-4
+   * - RVT share, no SLVT
+     - 62.5% (partition), 85.0% (top)
+     - census of part-place-5 and top-place-4
+   * - Fast-loop cycles, re-estimation interval
+     - 31, 16 cycles
+     - the testbench's workload run
+
+Still to be measured: setup and hold slack per mode and corner after
+routing, the static IR drop of each level and their sum, and the census
+after each routed run.

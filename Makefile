@@ -15,6 +15,7 @@ all: handoff
 # Include each area's targets
 -include tools/flow.mk
 -include tools/flow_top.mk
+-include tools/flow_route.mk
 -include tools/eqcheck.mk
 -include tb/bench.mk
 -include model/model.mk

@@ -1,0 +1,91 @@
+# cpe_part clock tree
+source [file join [file dirname [info script]] corners.tcl]
+open_corners 5_vt
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers.
+# They are hung on the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set peers {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend peers [$iterm getInst]
+        }
+    }
+    lappend sram_clocks [list $pin $peers]
+    $pin disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
+
+# Price clock wires as M5
+# Clock nets route on M4 to M6, and M5 has about 40% of the resistance the platform assumes.
+set_wire_rc -clock -layer M5
+
+# Build the tree from LVT buffers
+# The skew is bounded because the port budgets count from the mean register arrival, and a tree that spends
+# skew on data paths moves the port registers away from it.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 25 -max_slew 60
+
+# Hang each SRAM on the nearest leaf net of its own registers
+foreach entry $sram_clocks {
+    lassign $entry pin peers
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach peer $peers {
+        foreach iterm [$peer getITerms] {
+            if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            set net [$iterm getNet]
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [$driver getAvgXY] ok x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $net
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf net found for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+    puts [format "cts: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Read the constraints again against the tree
+read_constraints_propagated
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_corners 6_cts_tree
+
+# Repair slew and load, then setup and hold at both corners
+# Hold keeps 8 ps in hand, because flat timing across the hierarchy read block hold a few ps worse than the block alone.
+set_effort high
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 8
+
+# Legalize the new cells
+detailed_placement
+check_placement -verbose
+
+# Report the repaired tree
+estimate_parasitics -placement
+report_corners 6_cts
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_cts_drv.rpt
+report_design_area
+save_stage 6_cts

@@ -33,36 +33,48 @@ set_wire_rc -clock -layer M5
 # skew on data paths moves the port registers away from it.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 25 -max_slew 60
+    -max_skew 25 -max_slew 45 -sink_clustering_size 40
 
-# Hang each SRAM on the nearest leaf net of its own registers
+# Give each SRAM a leaf buffer of its own beside the nearest leaf of its registers
+# The SRAM clock pin loads as much as 50 register pins, so on a shared leaf it slowed the edges of every
+# register there. The new buffer hangs on the same branch as that leaf, so the SRAM is clocked with its registers.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set index 0
 foreach entry $sram_clocks {
     lassign $entry pin peers
     lassign [$pin getAvgXY] ok pin_x pin_y
-    set best ""
+    set leaf ""
     set best_distance 1e18
     foreach peer $peers {
         foreach iterm [$peer getITerms] {
             if {[[$iterm getMTerm] getName] ne "CLK"} continue
-            set net [$iterm getNet]
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                lassign [$driver getAvgXY] ok x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $net
-                }
+            set driver [[$iterm getNet] getFirstOutput]
+            lassign [$driver getAvgXY] ok x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set leaf [$driver getInst]
             }
         }
     }
-    if {$best eq ""} {
-        error "cts: no leaf net found for [[$pin getInst] getName]"
+    if {$leaf eq ""} {
+        error "cts: no leaf found for [[$pin getInst] getName]"
     }
-    $pin connect $best
-    puts [format "cts: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] \
+    set branch [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on its own buffer beside %s, %.1f um away" [[$pin getInst] getName] [$leaf getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr index
 }
+global_connect
+detailed_placement
 
 # Read the constraints again against the tree
 read_constraints_propagated

@@ -94,9 +94,10 @@ foreach row [$block getRows] {
 set strip_height [expr {$strip_top - $core_lly}]
 puts "floorplan: top strip [format %.2f $strip_height] um tall"
 
-# Place the SRAMs side by side at the south edge, east of the centre cut
-# Turned R270, their M4 pins face north into the strip and lie on M5 tracks.
-set sram_gap 30.0
+# Place the SRAMs side by side at the south edge, well east of the centre cut
+# Turned R270, their M4 pins face north into the strip and lie on M5 tracks. The 110 um gap keeps their
+# M1 to M4 blockage out from under the centre logic, which then has room south of the bus band.
+set sram_gap 110.0
 set sram_x [snap_up [expr {$die_width / 2 + $sram_gap}] 0.576]
 set sram_low $sram_x
 foreach name $srams {
@@ -121,6 +122,13 @@ swap_scan_flops
 
 # Fence registers that the floorplan places
 source [file join [file dirname [info script]] fences.tcl]
+
+# Thin the centre logic out of the bus band
+# The bus fills every M4 track and half of M6 in its band, so the solve and loop logic placed there at full
+# density overflowed M2, M4 and M6. Global placement holds it to half density at the centre cut.
+set centre_low 220.0
+set centre_high 340.0
+create_blockage -region [list $centre_low $bus_low $centre_high $bus_high] -max_density 50
 
 report_design_area
 save_stage 2_floorplan

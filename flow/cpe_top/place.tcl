@@ -5,8 +5,19 @@ open_stage 3_pdn
 set reports $build/reports
 file mkdir $reports
 
-# Spread the strip's logic at the planned density
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# Leave 75% of each layer's tracks to signals, as the strip height was derived
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Spread the strip's logic away from routing congestion
+# The placer's wire model misses that the pass-through bus fills the M4 tracks of its band. Routability mode
+# routes the placement globally and swells the cells of overfull gcells, and a density of 0.5 leaves them room.
+global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1
+
+# Drop the floorplan's partial blockage
+# Detailed placement and its check take every blockage as a hard one, and taps stand under this one.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Stitch the chains by location
 stitch_scan_chains
@@ -35,8 +46,6 @@ report_worst_slack -min -digits 1
 report_design_area
 
 # Route globally to judge the bus corridor
-# The adjustment leaves 75% of each layer's tracks to signals, as the strip height was derived.
-set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -verbose -guide_file $reports/4_place.guide \
     -congestion_report_file $reports/4_place_congestion.rpt
 report_design_area

@@ -10,8 +10,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # Spread the strip's logic away from routing congestion
 # The placer's wire model misses that the pass-through bus fills the M4 tracks of its band. Routability mode
-# routes the placement globally and swells the cells of overfull gcells, and a density of 0.5 leaves them room.
-global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1
+# routes the placement globally and swells the cells of overfull gcells. The density stays at the top logic's
+# planned 60%, which left 139 tracks of overflow against 67 at 50% (top-place-6).
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # Drop the floorplan's partial blockage
 # Detailed placement and its check take every blockage as a hard one, and taps stand under this one.

@@ -10,3 +10,4 @@ top-place-3,cpe_top,4_place,c32fb9c,-130.5,-379.1,29.0,235,,4940.7,35040
 part-place-5,cpe_part,5_vt,ba9cd8d,12.0,0.0,16.2,,,13822,53277
 top-place-4,cpe_top,5_vt,ba9cd8d,25.1,0.0,20.6,829,,96567,34762
 top-place-5,cpe_top,5_vt,d001894,39.5,0.0,20.2,67,,96604,34774
+top-place-6,cpe_top,5_vt,c4cba28,47.0,0.0,20.0,139,,96604,34934

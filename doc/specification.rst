@@ -849,8 +849,12 @@ west edge on M4, face the logic, so the west column is mirrored (MY) and
 the east column is unrotated (R0). The lanes run north to south between the
 columns. The two top SRAMs lie at the south edge of the strip beside the
 slow loop, rotated (R270) so that their pins face north into the strip,
-and away from the busiest cut. The ``cd_upd_`` port has a register slice
-near the west edge.
+and about 110 um east of the die centre, away from the busiest cut. They
+block M1 to M4, so placed nearer the centre they pushed the solve and loop
+logic up into the bus band. Global placement also holds the bus band to
+half density over the centre 120 um, because the placer cannot see that
+the bus fills the band's M4 tracks. The ``cd_upd_`` port has a register
+slice near the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -1059,17 +1063,18 @@ typical-only SRAM view, so they are estimates.
      - 540 × 270 um, 6.23 um
      - top-place-4
    * - Worst setup slack, partition and top
-     - +12.0 ps and +25.1 ps
-     - part-place-5, top-place-4
+     - +12.0 ps and +47.0 ps
+     - part-place-5, top-place-6
    * - Horizontal overflow at the centre cut
-     - 829 tracks, at x = 259 to 310 um and y = 36 to 46 um
-     - top-place-4
+     - 139 tracks, 829 before a 50% placement blockage over the bus band
+       at the centre and the SRAMs' move 110 um east of the die centre
+     - top-place-4, top-place-6
    * - Scan chains
      - 8 of 1,131 flops per partition; 8 of about 785 and 1 of 383 at the top
      - part-place-5, top-place-4
    * - RVT share, no SLVT
-     - 62.5% (partition), 85.0% (top)
-     - census of part-place-5 and top-place-4
+     - 62.5% (partition), 82.7% (top)
+     - census of part-place-5 and top-place-6
    * - Fast-loop cycles, re-estimation interval
      - 31, 16 cycles
      - the testbench's workload run

@@ -8,31 +8,31 @@ sends slow dispersion updates to the CD compensator. Four identical hardened par
 register file and carries the equalizer's 1,024-bit symbol bus through two register stages. It is built on ASAP7 with RVT and LVT
 cells only, for 1.05 GHz at SS (0.63 V, 100 C), with 34 SRAM macros.
 
-![Placed top level: four partitions along the north edge, the top strip along the south edge](runs/top-place-4.png)
+![Placed top level: four partitions along the north edge, the top strip along the south edge](runs/top-place-6.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: both levels are placed at full size and meet timing with ideal
 clocks; clock trees, routing, GDS and the whole sign-off run are still to come. `signoff/pending` lists every open check.
 
 ## Targets and results
 
-Figures come from commit ba9cd8d (runs part-place-5 and top-place-4 for layout) and from the testbench under the sign-off command at
-the same commit. Layout slacks are at SS with 5% OCV and the 30/10 ps uncertainty, ideal clocks, before routing, and rest on the
+Layout figures come from commit ba9cd8d for the partition (run part-place-5) and c4cba28 for the top (run top-place-6, on the same RTL),
+and the testbench figures from the sign-off command's function checks at c4cba28. Layout slacks are at SS with 5% OCV and the 30/10 ps uncertainty, ideal clocks, before routing, and rest on the
 typical-only SRAM view, so they are estimates.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock `clk` | 0.952 ns at SS | partition +12.0 ps, top +25.1 ps worst setup slack, placed | part-place-5, top-place-4 |
-| AXI4-Lite clock `axi_clk` | 1.904 ns, divided from `clk` | met with the top (AXI ready outputs registered) | top-place-4 |
+| Core clock `clk` | 0.952 ns at SS | partition +12.0 ps, top +47.0 ps worst setup slack, placed | part-place-5, top-place-6 |
+| AXI4-Lite clock `axi_clk` | 1.904 ns, divided from `clk` | met with the top (AXI ready outputs registered) | top-place-6 |
 | Fast loop | at most 32 cycles | 31 cycles | testbench workload run, `bench_fast_loop_cycles` |
 | Lane rate | re-estimation x lanes at most 64 | 16 x 4 = 64 | testbench, `bench_reestimate_cycles`, `bench_lanes` |
 | Lanes per partition | 2 to 4 | 4 | `cpe_pkg` |
 | SLVT instances | none at any level | 0 and 0 | `make census` on the placed levels |
-| RVT share | at least 30% of cells at each level | partition 62.5%, top 85.0% | `make census`, before clock tree and hold repair |
+| RVT share | at least 30% of cells at each level | partition 62.5%, top 82.7% | `make census`, before clock tree and hold repair |
 | Partition utilization | 63% at start | 63% placed, 127.98 x 175.77 um | part-place-5 |
 | Channels between partitions | at most 12 um | 6.23 um | `make check-floorplan` |
-| Outline | 2:1, long edge east-west | 540 x 270 um die | top-place-4 |
-| Cells | about 65,000 per partition, 30,000 at the top | 50,475 and 23,056 synthesized | part-place-5, top-place-4 |
-| Global route at the top | no overflow | 829 tracks over at the centre cut | top-place-4 (open) |
+| Outline | 2:1, long edge east-west | 540 x 270 um die | top-place-6 |
+| Cells | about 65,000 per partition, 30,000 at the top | 50,475 and 23,056 synthesized | part-place-5, top-place-6 |
+| Global route at the top | no overflow | 139 tracks over (829 before the bus-band blockage) | top-place-6 (open) |
 | Static IR drop | 0.5% partition, 2.5% top | not run | open |
 | Flat timing across the hierarchy | meets, fast-loop evidence | not run | open |
 
@@ -51,7 +51,7 @@ Closed at this commit:
 
 Open (each stands in `signoff/pending`):
 - Clock trees, routing, GDS, the partition's routed abstract and timing views, the whole sign-off run at each level.
-- Global-route overflow at the top's centre cut (829 tracks, horizontal layers only).
+- Global-route overflow at the top (139 tracks on horizontal layers, every edge with free tracks left).
 - The project's own flat timing, scan shift simulation and IR-drop sum.
 
 ## Running it

@@ -70,9 +70,18 @@ The stages took 33 s (clock tree and repair), 11 s (routing), 1 s (fill),
 22 s (GDS merge) and 3 to 4 s for each timing view on this machine, with 8
 threads.
 
+The layout checks ran next on the same files (``--only
+placement,macros,grid,drc,lvs --out build/route/signoff-layout``). Every
+item passed there too, again with only the pending rows left to remove.
+The rule deck ran on 47 of the die's 234 windows of 10 um, and its 17,179
+markers all lie in the 11 rules that stock blocks also break. LVS traced
+the metal and vias of the GDS to every cell pin and port, and took the
+SRAM as its LEF pins, since the kit has no layout for it.
+
 Not checked
 -----------
 
-DRC, LVS, power, IR drop, equivalence of the routed netlist and the
-gate-level simulation were not part of this run. Paths through the SRAM
-rest on its typical-only view and are estimates.
+Power, IR drop, equivalence of the routed netlist, the gate-level
+simulation and the other checks of a whole sign-off run were not run. The
+rule deck did not see the other 187 windows. Paths through the SRAM rest
+on its typical-only view and are estimates.

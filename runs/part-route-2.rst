@@ -68,7 +68,8 @@ figures after routing are SS setup +15.9 ps and FF hold +10.4 ps.
 
 The stages took 33 s (clock tree and repair), 11 s (routing), 1 s (fill),
 22 s (GDS merge) and 3 to 4 s for each timing view on this machine, with 8
-threads.
+threads. A second build from synthesis in an emptied folder gave the same
+``8_finish.def`` byte for byte.
 
 The layout checks ran next on the same files (``--only
 placement,macros,grid,drc,lvs --out build/route/signoff-layout``). Every

@@ -84,7 +84,7 @@ report_clock_latency
 report_corners 6_cts_tree
 
 # Repair slew and load, then setup and hold at both corners
-# Hold keeps 8 ps in hand, because flat timing across the hierarchy read block hold a few ps worse than the block alone.
+# Hold keeps 8 ps in hand for what routing and extraction take away.
 set_effort high
 repair_design
 repair_timing -setup

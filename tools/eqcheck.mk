@@ -7,6 +7,10 @@ EQ_WALL ?= 1800
 EQ_CLOCKS_cpe_part := clk
 EQ_CLOCKS_cpe_top := clk axi_clk
 
+# The last stage of each level's flow
+EQ_STAGE_cpe_part := 8_finish
+EQ_STAGE_cpe_top := 5_vt
+
 .PHONY: eqcheck eqcheck-part eqcheck-top
 
 eqcheck: eqcheck-part eqcheck-top
@@ -14,8 +18,10 @@ eqcheck: eqcheck-part eqcheck-top
 eqcheck-part: eqcheck-cpe_part
 eqcheck-top: eqcheck-cpe_top
 
+.SECONDEXPANSION:
+
 # Prove one level
-eqcheck-%: $(BUILD)/%/5_vt.odb flow/%/netlist.tcl tools/eqcheck.sh
-	@env KIT_DIR=$(KIT_DIR) RTL="$(RTL)" CLOCKS="$(EQ_CLOCKS_$*)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
+eqcheck-%: $(BUILD)/%/$$(EQ_STAGE_$$*).odb flow/%/netlist.tcl tools/eqcheck.sh
+	@env KIT_DIR=$(KIT_DIR) EQ_STAGE=$(EQ_STAGE_$*) RTL="$(RTL)" CLOCKS="$(EQ_CLOCKS_$*)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 		EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) LAYPNR=$(LAYPNR) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 		bash tools/eqcheck.sh $* $(BUILD)

@@ -29,12 +29,13 @@ echo "eqcheck $level: working in $work"
 
 # Write the netlist of the last stage
 # EQ_NETLIST names another netlist to compare instead, such as a faulty copy. It must already lack scan_out.
-[ -f "$build/$level/5_vt.odb" ] || fail "$build/$level/5_vt.odb is missing"
+stage=${EQ_STAGE:-5_vt}
+[ -f "$build/$level/$stage.odb" ] || fail "$build/$level/$stage.odb is missing"
 if [ -n "${EQ_NETLIST:-}" ]; then
-    echo "eqcheck $level: comparing $EQ_NETLIST instead of the netlist of 5_vt.odb"
+    echo "eqcheck $level: comparing $EQ_NETLIST instead of the netlist of $stage.odb"
     cp "$EQ_NETLIST" "$work/in/net.v" || fail "cannot read $EQ_NETLIST"
 else
-    env BUILD_DIR="$build/$level" NETLIST_FULL="$work/5_vt.v" NETLIST_COMPARED="$work/in/net.v" \
+    env BUILD_DIR="$build/$level" STAGE="$stage" NETLIST_FULL="$work/$stage.v" NETLIST_COMPARED="$work/in/net.v" \
         "$LAYPNR" -exit "flow/$level/netlist.tcl" > "$work/netlist.log" 2>&1 \
         || fail "netlist not written, see $work/netlist.log"
     grep -h '^netlist:' "$work/netlist.log"

@@ -1,7 +1,7 @@
 # cpe_top netlist for equivalence
 
 # Read the last stage
-read_db $::env(BUILD_DIR)/5_vt.odb
+read_db $::env(BUILD_DIR)/$::env(STAGE).odb
 set block [ord::get_db_block]
 
 # Find the masters with supply pins only

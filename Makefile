@@ -7,6 +7,7 @@ BUILD := build
 # Installed flow scripts and process kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: all ci test cases model-test sim handoff signoff clean-signoff
 
@@ -32,4 +33,12 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 	@! $(PYTHON) scripts/check_floorplan.py --level cpe_top --def tests/cases/floorplan_top_bad.def \
 		--lef $(KIT_DIR)/lef $(BUILD)/cpe_part/cpe_part.lef --flow flow/cpe_top > $(BUILD)/check_floorplan_bad_top.log
 	@! $(PYTHON) scripts/vt_census.py --level cpe_part tests/cases/vt_census_bad.def > $(BUILD)/vt_census_bad.log
+	@! $(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_bad.log \
+		--drc tests/cases/route_bad_drc.rpt --pending signoff/pending > $(BUILD)/check_route_bad.log
 	@echo "check-selftest: each check fails on its bad input"
+
+# Hold the routed partition to zero router violations and antennas, and to its slack unless pending lists it
+.PHONY: check-route
+check-route: $(BUILD)/cpe_part/7_route.odb
+	$(PYTHON) scripts/check_route.py --level cpe_part --log $(BUILD)/cpe_part/7_route.log \
+		--drc $(BUILD)/cpe_part/7_route_drc.rpt --pending signoff/pending

@@ -43,10 +43,11 @@ step function-top signoff run signoff/cpe_top.toml --only lock,design,bench,cove
 step function-part signoff run signoff/cpe_part.toml --only lock,design,bench --out "$OUT/function-part" -j "$THREADS"
 
 # Layout at full size, as far as the flow goes
-step flow-part make place-part views-part PLACE_THREADS="$THREADS"
+step flow-part make place-part views-part finish-part PLACE_THREADS="$THREADS"
 step flow-top make place-top PLACE_THREADS="$THREADS"
 
 # Project checks on the placed levels
+step route-part make check-route
 step census make census
 step floorplan make check-floorplan
 step floorplan-selftest make check-selftest

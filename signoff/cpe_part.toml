@@ -6,9 +6,13 @@ design = "designs/cpe_part.json"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/cpe_part/synth.v"
-def = "build/cpe_part/5_vt.def"
+synth = "$build/cpe_part/synth.v"
+def = "$build/cpe_part/8_finish.def"
+gds = "$build/cpe_part/cpe_part.gds"
 
 # modes
 [[mode]]

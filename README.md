@@ -10,8 +10,9 @@ cells only, for 1.05 GHz at SS (0.63 V, 100 C), with 34 SRAM macros.
 
 ![Placed top level: four partitions along the north edge, the top strip along the south edge](runs/top-place-6.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: both levels are placed at full size and meet timing with ideal
-clocks; clock trees, routing, GDS and the whole sign-off run are still to come. `signoff/pending` lists every open check.
+The design is **not signed off**. Both levels are placed at full size and meet timing with ideal clocks, and the partition is routed
+with its clock tree and GDS (run part-route-2). The top's clock tree and routing and the whole sign-off runs are still to come.
+`signoff/pending` lists every open check.
 
 ## Targets and results
 
@@ -32,6 +33,7 @@ typical-only SRAM view, so they are estimates.
 | Channels between partitions | at most 12 um | 6.23 um | `make check-floorplan` |
 | Outline | 2:1, long edge east-west | 540 x 270 um die | top-place-6 |
 | Cells | about 65,000 per partition, 30,000 at the top | 50,475 and 23,056 synthesized | part-place-5, top-place-6 |
+| Partition after routing | setup and hold met at every corner, no router violation | +22.2 ps setup at SS, +6.3 ps hold at FF, 0 violations, clock skew 13.9 ps, clock pin slew 31.6 ps at TT (sign-off's slack, electrical, clocks, routing and antenna checks) | part-route-2 |
 | Global route at the top | no overflow | 139 tracks over (829 before the bus-band blockage) | top-place-6 (open) |
 | Static IR drop | 0.5% partition, 2.5% top | not run | open |
 | Flat timing across the hierarchy | meets, fast-loop evidence | not run | open |
@@ -50,7 +52,8 @@ Closed at this commit:
 - `signoff run --early` passes on both placed levels; the floorplan and scan check and the Vt census pass on both.
 
 Open (each stands in `signoff/pending`):
-- Clock trees, routing, GDS, the partition's routed abstract and timing views, the whole sign-off run at each level.
+- The top's clock tree, routing and GDS; the top's use of the partition's routed views; the whole sign-off run at each level
+  (the partition's layout checks passed in part-route-2, its power, IR drop, gate-level simulation and equivalence checks were not run).
 - Global-route overflow at the top (139 tracks on horizontal layers, every edge with free tracks left).
 - The project's own flat timing, scan shift simulation and IR-drop sum.
 
@@ -61,7 +64,8 @@ The test command is
     make ci
 
 which runs `scripts/ci.sh`: the model's unit tests, the sign-off command's function checks (lock, design, bench, coverage, mutants),
-the layout flow of both levels at full size as far as it goes, the Vt census, the floorplan and scan check and its own bad-input test,
+the layout flow at full size as far as each level goes (the partition through routing and GDS, the top through placement), the
+routed partition's router violations, antennas and slack, the Vt census, the floorplan and scan check and its own bad-input test,
 the sign-off command's early checks on both placed levels, and the equivalence of the last netlist with the RTL. It prints one line a
 step and ends with `N passed, N failed`.
 

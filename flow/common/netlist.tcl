@@ -1,4 +1,4 @@
-# cpe_part netlist for equivalence
+# Level netlist for equivalence
 
 # Read the last stage
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb

@@ -21,7 +21,7 @@ eqcheck-top: eqcheck-cpe_top
 .SECONDEXPANSION:
 
 # Prove one level
-eqcheck-%: $(BUILD)/%/$$(EQ_STAGE_$$*).odb flow/%/netlist.tcl tools/eqcheck.sh
+eqcheck-%: $(BUILD)/%/$$(EQ_STAGE_$$*).odb flow/common/netlist.tcl tools/eqcheck.sh
 	@env KIT_DIR=$(KIT_DIR) EQ_STAGE=$(EQ_STAGE_$*) RTL="$(RTL)" CLOCKS="$(EQ_CLOCKS_$*)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 		EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) LAYPNR=$(LAYPNR) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 		bash tools/eqcheck.sh $* $(BUILD)

@@ -36,7 +36,7 @@ if [ -n "${EQ_NETLIST:-}" ]; then
     cp "$EQ_NETLIST" "$work/in/net.v" || fail "cannot read $EQ_NETLIST"
 else
     env BUILD_DIR="$build/$level" STAGE="$stage" NETLIST_FULL="$work/$stage.v" NETLIST_COMPARED="$work/in/net.v" \
-        "$LAYPNR" -exit "flow/$level/netlist.tcl" > "$work/netlist.log" 2>&1 \
+        "$LAYPNR" -exit "flow/common/netlist.tcl" > "$work/netlist.log" 2>&1 \
         || fail "netlist not written, see $work/netlist.log"
     grep -h '^netlist:' "$work/netlist.log"
 fi

@@ -17,6 +17,7 @@ all: handoff
 -include tools/flow.mk
 -include tools/flow_top.mk
 -include tools/flow_route.mk
+-include tools/flow_route_top.mk
 -include tools/eqcheck.mk
 -include tb/bench.mk
 -include model/model.mk

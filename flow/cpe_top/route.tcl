@@ -1,0 +1,72 @@
+# cpe_top routing
+source [file join [file dirname [info script]] corners.tcl]
+open_corners 6_cts
+read_constraints_propagated
+
+# Keep signals on M2 to M7 and clocks on M4 to M6
+set_routing_layers -signal M2-M7 -clock M4-M6
+
+# Leave 75% of each layer's tracks to signals, as at placement
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Count the tracks over capacity in the congestion report
+# The global router ends without an error while edges stay over their adjusted capacity, so the report is read.
+proc overflow_tracks {} {
+    set tracks 0
+    if {[file exists $::build/7_route_congestion.rpt]} {
+        set report [open $::build/7_route_congestion.rpt]
+        foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $report]] {
+            incr tracks $count
+        }
+        close $report
+    }
+    return $tracks
+}
+
+# Stop before detailed routing while tracks are short
+proc stop_on_overflow {stage} {
+    set tracks [overflow_tracks]
+    puts "route: $stage overflow $tracks tracks"
+    if {$tracks > 0} {
+        save_stage 7_global
+        puts "route: detailed routing not started"
+        exit 1
+    }
+}
+
+# Route globally
+file delete $build/7_route_congestion.rpt
+global_route -guide_file $build/7_route.guide -congestion_iterations 50 \
+    -congestion_report_file $build/7_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 7_global
+puts "route: global overflow [overflow_tracks] tracks"
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners 7_global_repaired
+stop_on_overflow repaired
+
+# Repair antennas on the global routes
+repair_antennas
+check_antennas
+
+# Route in detail on M2 to M7, with M1 for pin access only
+detailed_route -output_drc $build/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $build/7_route_antenna.rpt
+
+save_stage 7_route
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+report_corners 7_route
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/7_route_drv.rpt
+report_design_area

@@ -13,3 +13,4 @@ top-place-5,cpe_top,5_vt,d001894,39.5,0.0,20.2,67,,96604,34774
 top-place-6,cpe_top,5_vt,c4cba28,47.0,0.0,20.0,139,,96604,34934
 part-route-1,cpe_part,8_finish,f7272fd,25.3,0.0,8.7,0,0,14179,57022
 part-route-2,cpe_part,8_finish,2b34f6d,22.2,0.0,6.3,0,0,14119,56110
+top-route-1,cpe_top,7_global,29bf264,34.6,0.0,11.1,188,,,42472

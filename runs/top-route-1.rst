@@ -114,9 +114,10 @@ over their adjusted capacity. The router stopped before routing::
 
     [ERROR DRT-0073] No access point for u_slow_loop.u_window_x.u_macro/rd_out[0] (fakeram_256x64). 278 pins have none
 
-Every pin of both top SRAMs was refused. They are placed R270 in the
-floorplan, which likely turns their M4 pins across the M4 tracks, but this
-was not checked. The routing script now reads the congestion report and
+Every pin of both top SRAMs was refused. The floorplan turns them R270 so
+that their M4 pins face north on M5 tracks, while the router looks for
+each pin on a track of its own layer (M4). That is the likely cause, but it
+was not checked further. The routing script now reads the congestion report and
 stops before detailed routing while any track is over.
 
 Open

@@ -102,7 +102,7 @@ for {set step 0} {$step < 40} {incr step} {
 }
 
 # Keep the delay chain out of repair
-# Repair would take the chain for a slow path and remove it.
+# The chain sets the axi_clk latency, so repair must neither size nor remove it.
 set_dont_touch [get_cells axi_clk_delay_*]
 detailed_placement
 estimate_parasitics -placement

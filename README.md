@@ -54,7 +54,8 @@ Closed at this commit:
 Open (each stands in `signoff/pending`):
 - The top's clock tree, routing and GDS; the top's use of the partition's routed views; the whole sign-off run at each level
   (the partition's layout checks passed in part-route-2, its power, IR drop, gate-level simulation and equivalence checks were not run).
-- Global-route overflow at the top (139 tracks on horizontal layers, every edge with free tracks left).
+- Global-route overflow at the top: 139 tracks at placement, 188 after its clock tree and repair (top-route-1), all on horizontal
+  layers. The router also finds no access to the two top SRAMs' pins, which the R270 orientation puts on M5 tracks.
 - The project's own flat timing, scan shift simulation and IR-drop sum.
 
 ## Running it

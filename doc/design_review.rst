@@ -9,9 +9,9 @@ fault below was shown with a failing case (R1 to R14). A second reading of
 the plan on the same terms found five more cases (S1 to S5). The plan was
 fixed for every finding, and the Specification follows the fixes.
 
-Names in the last column are testbench runs unless a layout run or a
-sign-off check is named. None of these runs had been made when this table
-was written, and their results are kept with the run records.
+Names in the last column are testbench runs (``+case=NAME`` for the
+model-compared cases, ``+test=NAME`` for the others) unless a layout run or
+a sign-off check is named. The status of each is given below the table.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ was written, and their results are kept with the run records.
      - serious
      - Sticky flags and counters live in the ``clk`` domain and are read
        as levels. Each AXI write acts once in the ``clk`` domain.
-     - ``axi_races``, events on both ``clk`` phases and a clear racing an
+     - ``axi``, events on both ``clk`` phases and a clear racing an
        event. ``settings_mid_block`` for writes that act once.
    * - R8
      - The AXI port accepted transfers during ``rst_n`` alone, while the
@@ -159,7 +159,7 @@ was written, and their results are kept with the run records.
        the constraints add 20 ps to the setup and hold uncertainty of every
        path between the clocks.
      - Sign-off timing of the top in ``func`` mode at the slow and fast
-       corners, and ``axi_races``.
+       corners, and ``axi``.
    * - S2
      - While the loop is disabled or frozen, Phi, B and C stand still and
        e carries the carrier drift into the history. After the loop runs
@@ -207,3 +207,36 @@ was written, and their results are kept with the run records.
        entries already written in the current slot are subtracted, also
        during the fill.
      - ``framing``, short blocks during the fill, and ``history``.
+
+Status
+------
+
+Every testbench run named above passes under the sign-off command's bench
+check, and in four-state simulation, at commit 9ce025f. The layout rows
+stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - ID
+     - Result
+     - Run
+   * - R11
+     - Open. Global route of the top overflows by 139 tracks after
+       placement and 188 after the clock tree and repair, all on the
+       horizontal layers, against 829 before the bus band was held to half
+       density.
+     - top-place-6, top-route-1
+   * - R12
+     - Not run. The top's grid writes its bump feed points, but no IR-drop
+       analysis has been made at either level.
+     - none yet
+   * - R13
+     - The partition's CORDIC stages meet with three iterations per two
+       cycles (+22.2 ps worst setup slack at SS after routing), and the fast
+       loop takes 31 cycles.
+     - part-route-2, testbench workload run
+   * - R14
+     - The partition places at 63% with scan flops counted.
+     - part-place-5

@@ -21,6 +21,7 @@ all: handoff
 -include tools/eqcheck.mk
 -include tb/bench.mk
 -include model/model.mk
+-include tb/scan/scan.mk
 
 # Run what continuous integration runs
 ci:

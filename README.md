@@ -56,7 +56,8 @@ Open (each stands in `signoff/pending`):
   (the partition's layout checks passed in part-route-2, its power, IR drop, gate-level simulation and equivalence checks were not run).
 - Global-route overflow at the top: 139 tracks at placement, 188 after its clock tree and repair (top-route-1), all on horizontal
   layers. The router also finds no access to the two top SRAMs' pins, which the R270 orientation puts on M5 tracks.
-- The project's own flat timing, scan shift simulation and IR-drop sum.
+- The project's own flat timing and IR-drop sum. The scan shift simulation (`make scan-sim`) passes the partition's 8 chains of 1,131
+  flops on its routed netlist, but is not yet seen to fail on a bad netlist, and the top's own 9 chains are not simulated.
 
 ## Running it
 

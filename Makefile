@@ -21,7 +21,7 @@ all: handoff
 -include tools/eqcheck.mk
 -include tb/bench.mk
 -include model/model.mk
--include tb/scan/scan.mk
+-include tools/scan.mk
 
 # Run what continuous integration runs
 ci:

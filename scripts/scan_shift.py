@@ -4,43 +4,49 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 import time
 
 KIT_CELLS = "verilog/stdcell"
 REPO_MODELS = ["tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv"]
 HARNESS = "tb/scan/scan_tb.sv"
-STUB = "tb/scan/cpe_part_stub.sv"
+PART_CHAIN = "tb/scan/scan_part_chain.sv"
 CLOCK_TO_Q = 0.05
+EXTRA_CYCLES = 256
 
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()]*?)\s*\)")
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*$")
 
 
-def fail(message):
-    print(f"scan-sim: FAIL {message}", flush=True)
-    sys.exit(1)
+class ScanError(Exception):
+    pass
 
 
-def log(message):
-    print(f"scan-sim: {message}", flush=True)
+def log(tag, message):
+    print(f"{tag}: {message}", flush=True)
 
 
 def net_name(text):
     return text.strip().replace(" ", "")
 
 
-# Read the netlist's instances
-def read_netlist(path):
+# Split a netlist module into its ports and its statements
+def read_module(path):
     with open(path) as handle:
         text = handle.read()
-    body = text[text.index(";") + 1:]
+    start = text.index(";") + 1
+    ports = {}
     cells = {}
     assigns = {}
-    for statement in body.split(";"):
+    for statement in text[start:].split(";"):
         statement = statement.strip()
-        if not statement or statement.startswith(("input", "output", "wire", "inout", "endmodule", "module")):
+        port = PORT.match(statement)
+        if port:
+            direction, msb, lsb, name = port.groups()
+            ports[name] = (direction, None if msb is None else (int(msb), int(lsb)))
+            continue
+        if not statement or statement.startswith(("wire", "endmodule", "module")):
             continue
         if statement.startswith("assign"):
             left, right = statement[len("assign"):].split("=", 1)
@@ -48,63 +54,30 @@ def read_netlist(path):
             continue
         match = STATEMENT.match(statement)
         if not match:
-            continue
-        master, name, ports = match.groups()
-        pins = {pin: net_name(net) for pin, net in PIN.findall(ports) if not net.strip().startswith("{")}
-        cells[name] = (master, pins)
-    return cells, assigns
+            raise ScanError(f"{path}: unparsed statement {statement[:80]!r}")
+        master, name, body = match.groups()
+        cells[name.strip()] = (master, dict(expand_pins(body)))
+    return ports, cells, assigns
 
 
-# Find the cell and pin that drive each net
-def drivers(cells):
-    driven = {}
-    for name, (master, pins) in cells.items():
-        for pin, net in pins.items():
-            if pin in ("Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"):
-                driven[net] = (name, master, pin)
-    return driven
-
-
-# Trace one chain from its output port back to its input port
-def trace_chain(index, cells, driven, assigns):
-    net = f"scan_out[{index}]"
-    length = 0
-    inversions = 0
-    seen = set()
-    while True:
-        while net in assigns:
-            net = assigns[net]
-        if net == f"scan_in[{index}]":
-            return length, inversions % 2
-        if net.startswith("scan_in["):
-            fail(f"chain {index} reaches {net}")
-        if net not in driven:
-            fail(f"chain {index} is cut at net {net} after {length} flops")
-        name, master, _ = driven[net]
-        if name in seen:
-            fail(f"chain {index} loops at {name}")
-        seen.add(name)
-        pins = cells[name][1]
-        if master.startswith("SDF"):
-            if "SI" not in pins:
-                fail(f"chain {index} is cut at {name}, whose SI is open")
-            length += 1
-            inversions += 1
-            net = pins["SI"]
-        elif re.match(r"(BUF|HB|CKBUF)", master):
-            net = pins["A"]
-        elif re.match(r"(INV|CKINV)", master):
-            inversions += 1
-            net = pins["A"]
+# Give each bit of a bus pin its own entry, the first net of a concatenation being the top bit
+def expand_pins(body):
+    for pin, net in PIN.findall(body):
+        net = net.strip()
+        if net.startswith("{"):
+            bits = [net_name(bit) for bit in net[1:-1].split(",")]
+            for offset, bit in enumerate(bits):
+                yield f"{pin}[{len(bits) - 1 - offset}]", bit
         else:
-            fail(f"chain {index} passes {master} ({name}) at net {net}")
+            yield pin, net_name(net)
 
 
-# Take the kit's models of the cells in use, with LVT twins of the RVT models
-def write_cell_models(kit, used, path):
-    own = {"fakeram_256x64", "ICGx1_ASAP7_75t_R"}
-    blocks = {}
+# Read the kit's cell models, keyed by master, with their output pins
+def read_kit_models(kit):
     folder = os.path.join(kit, KIT_CELLS)
+    if not os.path.isdir(folder):
+        raise ScanError(f"missing {folder}")
+    blocks = {}
     for file in sorted(os.listdir(folder)):
         if not file.startswith("asap7sc7p5t_"):
             continue
@@ -112,97 +85,415 @@ def write_cell_models(kit, used, path):
             text = handle.read()
         for match in re.finditer(r"^(module|primitive)\s+(\w+).*?^end\1\b", text, re.S | re.M):
             blocks.setdefault(match.group(2), match.group(0))
-    wanted = []
-    for master in sorted(used):
-        rvt = re.sub(r"_L$", "_R", master)
-        if master in own:
+    return blocks
+
+
+def output_pins(text):
+    pins = set()
+    for declaration in re.findall(r"\boutput\b([^;]*);", text):
+        declaration = re.sub(r"\b(logic|reg|wire)\b|\[[^]]*\]", " ", declaration)
+        pins.update(name for name in re.findall(r"\w+", declaration))
+    return pins
+
+
+# Map each master to its outputs, the partition and the project's own models included
+def master_outputs(kit_blocks, masters, part_ports):
+    outputs = {}
+    for path in REPO_MODELS:
+        with open(path) as handle:
+            text = handle.read()
+        outputs[re.search(r"module\s+(\w+)", text).group(1)] = output_pins(text)
+    for master in masters:
+        if master in outputs:
             continue
-        if rvt not in blocks:
-            fail(f"no model for {master} in {folder}")
-        model = blocks[rvt].replace(rvt, master, 1)
+        if master == "cpe_part":
+            if part_ports is None:
+                raise ScanError("the netlist holds cpe_part, and no partition netlist was given")
+            pins = set()
+            for name, (direction, bits) in part_ports.items():
+                if direction == "output":
+                    pins.update([name] if bits is None else
+                                [f"{name}[{bit}]" for bit in range(min(bits), max(bits) + 1)])
+            outputs[master] = pins
+            continue
+        rvt = re.sub(r"_L$", "_R", master)
+        if rvt not in kit_blocks:
+            raise ScanError(f"no model for {master}")
+        outputs[master] = output_pins(kit_blocks[rvt])
+    return outputs
+
+
+# Find the cell and pin that drive each net
+def drivers(cells, outputs):
+    driven = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in outputs[master]:
+                driven[net] = (name, master, pin)
+    return driven
+
+
+class Netlist:
+    def __init__(self, path, kit_blocks, part_chains=None, part_ports=None):
+        self.path = path
+        self.ports, self.cells, self.assigns = read_module(path)
+        self.masters = {master for master, _ in self.cells.values()}
+        self.outputs = master_outputs(kit_blocks, self.masters, part_ports)
+        self.driven = drivers(self.cells, self.outputs)
+        self.part_chains = part_chains or {}
+        self.clock_roots = {}
+
+    def resolve(self, net):
+        while net in self.assigns:
+            net = self.assigns[net]
+        return net
+
+    # Follow a clock net back through buffers, inverters and clock gates to its port
+    def clock_root(self, net):
+        start = net
+        path = []
+        while True:
+            net = self.resolve(net)
+            if net in self.clock_roots:
+                root = self.clock_roots[net]
+                break
+            path.append(net)
+            if net in self.ports:
+                root = net
+                break
+            if net not in self.driven:
+                raise ScanError(f"clock net {start} is not driven from a port (stops at {net})")
+            name, master, _ = self.driven[net]
+            pins = self.cells[name][1]
+            if master.startswith("ICG"):
+                net = pins["CLK"]
+            elif re.match(r"(BUF|HB|CKBUF|INV|CKINV)", master):
+                net = pins["A"]
+            else:
+                raise ScanError(f"clock net {start} passes {master} ({name})")
+        for visited in path:
+            self.clock_roots[visited] = root
+        return root
+
+    # Follow a net back through buffers to its port, if it has one
+    def buffered_root(self, net):
+        while net is not None:
+            net = self.resolve(net)
+            if net in self.ports:
+                return net
+            if net not in self.driven:
+                return None
+            name, master, _ = self.driven[net]
+            if not re.match(r"(BUF|HB)", master):
+                return None
+            net = self.cells[name][1].get("A")
+        return None
+
+    # Trace one chain from its output port back to its input port
+    def trace(self, index):
+        net = f"scan_out[{index}]"
+        flops = []
+        parts = []
+        length = 0
+        inversions = 0
+        seen = set()
+        domains = set()
+        while True:
+            net = self.resolve(net)
+            if net == f"scan_in[{index}]":
+                flops.reverse()
+                return {"length": length, "invert": inversions % 2, "flops": flops, "parts": parts[::-1],
+                        "domains": domains}
+            if net in self.ports:
+                raise ScanError(f"chain {index} reaches port {net}")
+            if net not in self.driven:
+                raise ScanError(f"chain {index} is cut at net {net} after {length} flops")
+            name, master, pin = self.driven[net]
+            if name in seen and master != "cpe_part":
+                raise ScanError(f"chain {index} loops at {name}")
+            seen.add(name)
+            pins = self.cells[name][1]
+            if master.startswith("SDF"):
+                if "SI" not in pins:
+                    raise ScanError(f"chain {index} is cut at {name}, whose SI is open")
+                if self.buffered_root(pins.get("SE")) != "scan_en":
+                    raise ScanError(f"chain {index}: the scan enable of {name} does not come from scan_en")
+                domains.add(self.clock_root(pins["CLK"]))
+                flops.append(name)
+                length += 1
+                inversions += 1
+                net = pins["SI"]
+            elif master == "cpe_part":
+                bit = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+                if not bit or int(bit.group(1)) not in self.part_chains:
+                    raise ScanError(f"chain {index} leaves partition {name} at {pin}")
+                inner = self.part_chains[int(bit.group(1))]
+                if self.buffered_root(pins.get("scan_en")) != "scan_en":
+                    raise ScanError(f"chain {index}: the scan enable of {name} does not come from scan_en")
+                domains.add(self.clock_root(pins["clk"]))
+                parts.append((name, int(bit.group(1))))
+                length += inner["length"]
+                inversions += inner["invert"]
+                net = pins[f"scan_in[{bit.group(1)}]"]
+            elif re.match(r"(BUF|HB|CKBUF)", master):
+                net = pins["A"]
+            elif re.match(r"(INV|CKINV)", master):
+                inversions += 1
+                net = pins["A"]
+            else:
+                raise ScanError(f"chain {index} passes {master} ({name}) at net {net}")
+
+    def scan_flops(self):
+        return {name for name, (master, _) in self.cells.items() if master.startswith("SDF")}
+
+
+# Trace every chain of a level and hold it to full coverage and one clock a chain
+def trace_level(netlist, chain_count, domain_of, tag):
+    chains = {}
+    owner = {}
+    for index in range(chain_count):
+        chain = netlist.trace(index)
+        for flop in chain["flops"]:
+            if flop in owner:
+                raise ScanError(f"{flop} is on chains {owner[flop]} and {index}")
+            owner[flop] = index
+        if len(chain["domains"]) != 1:
+            raise ScanError(f"chain {index} mixes clocks {sorted(chain['domains'])}")
+        chain["domain"] = next(iter(chain["domains"]))
+        expected = domain_of.get(index, "clk")
+        if chain["domain"] != expected:
+            raise ScanError(f"chain {index} is clocked by {chain['domain']}, not {expected}")
+        chains[index] = chain
+        through = f", through {len(chain['parts'])} partition chain" if chain["parts"] else ""
+        log(tag, f"chain {index}: {chain['length']} flops ({len(chain['flops'])} own{through}), "
+                 f"{'inverting' if chain['invert'] else 'not inverting'}, on {chain['domain']}")
+    missing = netlist.scan_flops() - set(owner)
+    if missing:
+        raise ScanError(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    return chains
+
+
+def chain_count_of(netlist):
+    ports = netlist.ports
+    for name in ("scan_in", "scan_out", "scan_en"):
+        if name not in ports:
+            raise ScanError(f"{netlist.path} has no port {name}")
+    msb, lsb = ports["scan_in"][1]
+    if ports["scan_out"][1] != (msb, lsb) or lsb != 0:
+        raise ScanError("scan_in and scan_out differ in width")
+    return msb + 1
+
+
+# Take the kit's models of the cells in use, with LVT twins of the RVT models
+def write_cell_models(kit_blocks, used, path):
+    own = {"fakeram_256x64", "ICGx1_ASAP7_75t_R", "cpe_part"}
+    wanted = []
+    for master in sorted(used - own):
+        rvt = re.sub(r"_L$", "_R", master)
+        model = kit_blocks[rvt].replace(rvt, master, 1)
 
         # Delay flop outputs by a clock-to-Q time, because the clock tree's buffers have no delay in
         # the models and a flop would otherwise race its neighbour on a later clock leaf
         if re.match(r"(SDF|DFF)", master):
             model = re.sub(r"buf \((QN?), (\w+)\);", rf"assign #{CLOCK_TO_Q} \1 = \2;", model)
         wanted.append(model)
-    primitives = [text for name, text in blocks.items() if text.startswith("primitive")]
+    primitives = [text for text in kit_blocks.values() if text.startswith("primitive")]
     with open(path, "w") as handle:
         handle.write("`timescale 1ns/10ps\n`celldefine\n")
         handle.write("\n\n".join(primitives + wanted))
         handle.write("\n`endcelldefine\n")
 
 
+def declaration(name, bits):
+    return name if bits is None else f"[{bits[0]}:{bits[1]}] {name}"
+
+
+# Write the level's shell for the testbench, tying every port that scan does not use
+# Resets are held inactive and every other functional input low.
+def write_dut_shell(netlist, level, path):
+    scan_ports = {"clk", "axi_clk", "scan_en", "scan_in", "scan_out"}
+    lines = ["`timescale 1ns/10ps", "",
+             "module scan_dut (input clk, input axi_clk, input scan_en,",
+             f"  input {declaration('scan_in', netlist.ports['scan_in'][1])},",
+             f"  output {declaration('scan_out', netlist.ports['scan_out'][1])});", "",
+             f"  {level} dut ("]
+    connections = []
+    for name, (direction, bits) in sorted(netlist.ports.items()):
+        if name in scan_ports:
+            connections.append(f"    .{name}({name})")
+        elif direction == "input":
+            value = "'1" if re.search(r"(rst_n|resetn)$", name) else "'0"
+            connections.append(f"    .{name}({value})")
+        else:
+            connections.append(f"    .{name}()")
+    lines.append(",\n".join(connections))
+    lines += ["  );", "", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+# Write the partition as a stub whose chains are shift registers of the routed partition's lengths
+def write_part_stub(part_ports, part_chains, path):
+    lines = ["`timescale 1ns/10ps", "", "module cpe_part ("]
+    lines.append(",\n".join(f"  {direction} {declaration(name, bits)}"
+                            for name, (direction, bits) in sorted(part_ports.items())))
+    lines += [");", ""]
+    for name, (direction, bits) in sorted(part_ports.items()):
+        if direction == "output" and name != "scan_out":
+            lines.append(f"  assign {name} = '0;")
+    lines.append("")
+    for index, chain in sorted(part_chains.items()):
+        lines.append(f"  scan_part_chain #(.Length({chain['length']}), .Invert({chain['invert']})) chain{index} "
+                     f"(.clk(clk), .scan_en(scan_en), .scan_in(scan_in[{index}]), .scan_out(scan_out[{index}]));")
+    lines += ["", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def parse_domains(text):
+    domains = {}
+    for item in text.split():
+        index, port = item.split("=")
+        domains[int(index)] = port
+    return domains
+
+
+# Trace the chains and write the simulation's inputs
+def prepare(args):
+    tag = f"scan-sim {args.level}"
+    os.makedirs(args.work, exist_ok=True)
+    for path in [args.netlist, HARNESS, PART_CHAIN] + REPO_MODELS + [path for path in (args.part_netlist,
+                                                                                        args.reference) if path]:
+        if not os.path.isfile(path):
+            raise ScanError(f"missing {path}")
+    start = time.time()
+    kit_blocks = read_kit_models(args.kit)
+
+    # Trace the partition's own chains for the stubs
+    part_ports = None
+    part_chains = None
+    if args.part_netlist:
+        log(tag, f"tracing the partition chains in {args.part_netlist}")
+        part = Netlist(args.part_netlist, kit_blocks)
+        part_ports = part.ports
+        part_chains = trace_level(part, chain_count_of(part), {}, f"{tag} partition")
+
+    # Trace the level's chains, from the reference netlist when one is given
+    domains = parse_domains(args.domains)
+    traced = args.reference or args.netlist
+    log(tag, f"tracing the chains in {traced}")
+    netlist = Netlist(traced, kit_blocks, part_chains, part_ports)
+    chains = trace_level(netlist, chain_count_of(netlist), domains, tag)
+    log(tag, f"traced {len(chains)} chains in {len(netlist.cells)} cells, {time.time() - start:.1f} s")
+    if args.reference:
+        log(tag, f"simulating {args.netlist} against the chains of {args.reference}")
+        netlist = Netlist(args.netlist, kit_blocks, part_chains, part_ports)
+        chain_count_of(netlist)
+
+    # Write the chain table, one chain a line: index, length, inversion, clock
+    with open(os.path.join(args.work, "chains.txt"), "w") as handle:
+        for index, chain in sorted(chains.items()):
+            clock = 1 if chain["domain"] == "axi_clk" else 0
+            handle.write(f"{index} {chain['length']} {chain['invert']} {clock}\n")
+    with open(os.path.join(args.work, "summary.txt"), "w") as handle:
+        for index, chain in sorted(chains.items()):
+            handle.write(f"{index} {chain['length']} {len(chain['flops'])} {len(chain['parts'])} {chain['domain']}\n")
+
+    # Write the models, the shell and the file list
+    models = os.path.join(args.work, "cells.v")
+    write_cell_models(kit_blocks, netlist.masters, models)
+    shell = os.path.join(args.work, "scan_dut.sv")
+    write_dut_shell(netlist, args.level, shell)
+    sources = [models] + REPO_MODELS
+    if "cpe_part" in netlist.masters:
+        stub = os.path.join(args.work, "cpe_part_stub.sv")
+        write_part_stub(part_ports, part_chains, stub)
+        sources += [PART_CHAIN, stub]
+    sources += [args.netlist, shell, HARNESS]
+    cycles = max(chain["length"] for chain in chains.values()) + EXTRA_CYCLES
+    with open(os.path.join(args.work, "sources.f"), "w") as handle:
+        handle.write(f"+define+SCAN_WIDTH={len(chains)}\n+define+SCAN_CYCLES={cycles}\n")
+        handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
+    log(tag, f"wrote {args.work}/sources.f, {cycles} shift cycles")
+
+
+# Read the simulation's verdicts and give the level's result
+def judge(args):
+    tag = f"scan-sim {args.level}"
+    summary = os.path.join(args.work, "summary.txt")
+    if not os.path.isfile(summary) or not os.path.isfile(args.log):
+        raise ScanError(f"missing {summary} or {args.log}")
+    chains = {}
+    with open(summary) as handle:
+        for line in handle:
+            index, length, own, parts, domain = line.split()
+            chains[int(index)] = (int(length), int(own), int(parts), domain)
+    with open(args.log) as handle:
+        text = handle.read()
+    verdicts = {int(index): verdict for index, verdict in re.findall(r"^chain (\d+): (PASS|FAIL)", text, re.M)}
+    failed = sorted(index for index in chains if verdicts.get(index) != "PASS")
+    unjudged = sorted(index for index in chains if index not in verdicts)
+
+    # Group the chains by clock and length for the result line
+    groups = {}
+    for index, (length, own, parts, domain) in sorted(chains.items()):
+        kind = "through partition" if parts else domain
+        groups.setdefault(kind, []).append(length)
+    counts = ", ".join(f"{len(lengths)} {kind} of {min(lengths)}"
+                       + (f" to {max(lengths)}" if max(lengths) != min(lengths) else "")
+                       for kind, lengths in groups.items())
+    passed = args.status == 0 and not failed and "scan_tb: done" in text
+    if passed:
+        log(tag, f"PASS {len(chains)} chains: {counts}")
+    else:
+        named = ", ".join(str(index) for index in failed) or "none named"
+        reason = f"simulator exit {args.status}" if args.status else "the bench did not finish"
+        if unjudged and len(unjudged) < len(chains):
+            named += f" (no verdict for {', '.join(str(index) for index in unjudged)})"
+        log(tag, f"FAIL {len(failed)} of {len(chains)} chains fail: {named}; {reason}; chains: {counts}")
+    if args.expect_fail is None:
+        return 0 if passed else 1
+
+    # Pass a broken netlist only when its own chain fails and every other chain passes
+    tag = f"scan-sim-selftest {args.level}"
+    if passed:
+        log(tag, f"FAIL the simulation passes a netlist whose chain {args.expect_fail} is broken")
+        return 1
+    if args.status == 0 or failed != [args.expect_fail] or unjudged:
+        log(tag, f"FAIL the simulation should fail on chain {args.expect_fail} alone (exit {args.status}, "
+                 f"failed {failed or 'none'})")
+        return 1
+    log(tag, f"PASS the simulation fails on the broken chain {args.expect_fail} alone, exit {args.status}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--level", choices=["cpe_part", "cpe_top"], default="cpe_part")
-    parser.add_argument("--chains", default="0-7", help="first-last chain index")
-    parser.add_argument("--kit", required=True, help="ASAP7 platform folder")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--extra", type=int, default=256, help="cycles checked after the longest chain fills")
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--verilator", default="verilator")
-    parser.add_argument("--threads", type=int, default=4)
+    commands = parser.add_subparsers(dest="command", required=True)
+    setup = commands.add_parser("prepare")
+    setup.add_argument("--netlist", required=True, help="netlist to simulate")
+    setup.add_argument("--reference", help="netlist whose chains are expected, when it differs")
+    setup.add_argument("--level", choices=["cpe_part", "cpe_top"], required=True)
+    setup.add_argument("--part-netlist", help="routed partition netlist, for the top's stubs")
+    setup.add_argument("--domains", default="", help="chains on another clock than clk, as INDEX=PORT")
+    setup.add_argument("--kit", required=True, help="ASAP7 platform folder")
+    setup.add_argument("--work", required=True)
+    verdict = commands.add_parser("judge")
+    verdict.add_argument("--level", choices=["cpe_part", "cpe_top"], required=True)
+    verdict.add_argument("--work", required=True)
+    verdict.add_argument("--log", required=True)
+    verdict.add_argument("--status", type=int, required=True, help="the simulator's exit code")
+    verdict.add_argument("--expect-fail", type=int, help="chain that a broken netlist must fail on")
     args = parser.parse_args()
-
-    # Refuse missing inputs
-    inputs = [args.netlist, HARNESS] + REPO_MODELS + ([STUB] if args.level == "cpe_top" else [])
-    for path in inputs:
-        if not os.path.isfile(path):
-            fail(f"missing {path}")
-    if not os.path.isdir(os.path.join(args.kit, KIT_CELLS)):
-        fail(f"missing {os.path.join(args.kit, KIT_CELLS)}")
-    os.makedirs(args.work, exist_ok=True)
-
-    # Trace every chain
-    start = time.time()
-    cells, assigns = read_netlist(args.netlist)
-    driven = drivers(cells)
-    first, last = (int(value) for value in args.chains.split("-"))
-    chains = {}
-    for index in range(first, last + 1):
-        chains[index] = trace_chain(index, cells, driven, assigns)
-        log(f"chain {index}: {chains[index][0]} flops, {'inverting' if chains[index][1] else 'not inverting'}")
-    log(f"traced {len(chains)} chains in {len(cells)} cells, {time.time() - start:.1f} s")
-
-    # Build the simulation
-    used = {master for master, _ in cells.values()} - {"cpe_part"}
-    models = os.path.join(args.work, "cells.v")
-    write_cell_models(args.kit, used, models)
-    sources = [models] + REPO_MODELS + ([STUB] if args.level == "cpe_top" else []) + [args.netlist, HARNESS]
-    defines = [f"-DSCAN_DUT={args.level}", f"-DSCAN_FIRST={first}", f"-DSCAN_CHAINS={len(chains)}"]
-    build = [args.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-             "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.threads), "--build-jobs", str(args.threads),
-             "--top-module", "scan_tb", "-Mdir", os.path.join(args.work, "obj"), "-o", "scan_tb"] + defines + sources
-    log("building the simulation")
-    start = time.time()
-    with open(os.path.join(args.work, "build.log"), "w") as handle:
-        status = subprocess.call(build, stdout=handle, stderr=subprocess.STDOUT)
-    if status:
-        fail(f"simulation build exited {status}, see {os.path.join(args.work, 'build.log')}")
-    log(f"built in {time.time() - start:.0f} s")
-
-    # Shift the pattern through
-    cycles = max(length for length, _ in chains.values()) + args.extra
-    plusargs = [f"+cycles={cycles}", f"+seed={args.seed}", "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    for index, (length, inverted) in chains.items():
-        plusargs += [f"+length{index}={length}", f"+invert{index}={inverted}"]
-    log(f"shifting {cycles} cycles")
-    start = time.time()
-    result = subprocess.run([os.path.join(args.work, "obj", "scan_tb")] + plusargs, capture_output=True, text=True)
-    with open(os.path.join(args.work, "sim.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    print(result.stdout, end="", flush=True)
-    log(f"ran in {time.time() - start:.0f} s")
-
-    # Judge each chain
-    verdicts = dict(re.findall(r"^chain (\d+): (PASS|FAIL)", result.stdout, re.M))
-    failed = [index for index in chains if verdicts.get(str(index)) != "PASS"]
-    if result.returncode or failed:
-        fail(f"chains {failed or 'all'} (simulation exit {result.returncode})")
-    log(f"PASS {len(chains)} chains")
+    try:
+        if args.command == "prepare":
+            prepare(args)
+            return 0
+        return judge(args)
+    except ScanError as error:
+        log(f"scan-sim {args.level}", f"FAIL {error}")
+        return 1
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

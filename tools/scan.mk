@@ -1,0 +1,81 @@
+# Scan shift simulation in Poppy
+
+POPPY ?= poppy
+LAYPNR ?= laypnr
+SCAN_KIT ?= $(FLOW_HOME)/platforms/asap7
+SCAN_WORK := $(BUILD)/scansim
+SCAN_SEED ?= 1
+
+# Per-level netlists and options
+SCAN_NETLIST_cpe_part := $(BUILD)/cpe_part/8_finish.v
+SCAN_NETLIST_cpe_top := $(BUILD)/cpe_top/8_finish.v
+SCAN_STUBS_cpe_top := --part-netlist $(SCAN_NETLIST_cpe_part)
+SCAN_DOMAINS_cpe_top := --domains 40=axi_clk
+
+# Poppy compiles and runs in one call, in four states, and exits 1 on the bench's $fatal.
+# The cell models' specify blocks are left out, since the bench shifts at 10 ns with no timing annotated.
+SCAN_SIM = $(POPPY) sim --top scan_tb -nospecify --timescale 1ns/10ps --build-threads 4 --threads 4 --seed $(SCAN_SEED)
+
+.PHONY: scan-sim scan-sim-part scan-sim-top scan-sim-selftest scan-sim-selftest-part scan-sim-selftest-top
+
+# Run the levels one after the other, so that a parallel make stays within the simulator's four threads
+.NOTPARALLEL: scan-sim scan-sim-selftest
+
+# Trace, simulate and judge one level's chains
+# $(1): level, $(2): work folder, $(3): netlist options, $(4): judge options
+define scan_level
+	$(PYTHON) scripts/scan_shift.py prepare --level $(1) --kit $(SCAN_KIT) --work $(2) \
+		$(SCAN_STUBS_$(1)) $(SCAN_DOMAINS_$(1)) $(3)
+	@echo "scan-sim $(1): simulating in $(2)"
+	@set -o pipefail; $(SCAN_SIM) --cache $(2)/cache -f $(2)/sources.f +table=$(2)/chains.txt +seed=$(SCAN_SEED) \
+		2>&1 | tee $(2)/sim.log; status=$$?; \
+	$(PYTHON) scripts/scan_shift.py judge --level $(1) --work $(2) --log $(2)/sim.log --status $$status $(4)
+endef
+
+# Break one chain of a level's netlist, see its own trace refuse it, and simulate it against the good netlist's chains
+# $(1): level, $(2): chain, $(3): swap or cut
+define scan_broken
+	$(PYTHON) scripts/break_chain.py --netlist $(SCAN_NETLIST_$(1)) $(SCAN_STUBS_$(1)) --kit $(SCAN_KIT) \
+		--chain $(2) --mode $(3) -o $(SCAN_WORK)/bad/$(1)_$(3).v
+	@if $(PYTHON) scripts/scan_shift.py prepare --level $(1) --kit $(SCAN_KIT) --work $(SCAN_WORK)/bad/$(1)_$(3)_trace \
+		$(SCAN_STUBS_$(1)) $(SCAN_DOMAINS_$(1)) --netlist $(SCAN_WORK)/bad/$(1)_$(3).v > $(SCAN_WORK)/bad/$(1)_$(3)_trace.log; then \
+		echo "scan-sim-selftest $(1): FAIL the trace passes the netlist whose chain $(2) is broken"; exit 1; fi; \
+	grep -Eq "FAIL (chain $(2) is cut|[0-9]+ scan flops on no chain)" $(SCAN_WORK)/bad/$(1)_$(3)_trace.log \
+		|| { echo "scan-sim-selftest $(1): FAIL the trace refuses the broken netlist for another reason"; exit 1; }; \
+	echo "scan-sim-selftest $(1): PASS the trace refuses it: $$(tail -1 $(SCAN_WORK)/bad/$(1)_$(3)_trace.log | sed 's/^.*FAIL //')"
+	$(call scan_level,$(1),$(SCAN_WORK)/bad/$(1)_$(3),--netlist $(SCAN_WORK)/bad/$(1)_$(3).v \
+		--reference $(SCAN_NETLIST_$(1)),--expect-fail $(2))
+endef
+
+scan-sim: scan-sim-part scan-sim-top
+
+scan-sim-part:
+	$(call scan_level,cpe_part,$(SCAN_WORK)/cpe_part,--netlist $(SCAN_NETLIST_cpe_part))
+
+scan-sim-top:
+	$(call scan_level,cpe_top,$(SCAN_WORK)/cpe_top,--netlist $(SCAN_NETLIST_cpe_top))
+
+scan-sim-selftest: scan-sim-selftest-part scan-sim-selftest-top
+
+scan-sim-selftest-part:
+	$(call scan_broken,cpe_part,5,swap)
+	$(call scan_broken,cpe_part,2,cut)
+
+scan-sim-selftest-top:
+	$(call scan_broken,cpe_top,36,swap)
+	$(call scan_broken,cpe_top,40,cut)
+
+# Take the placed top's netlist while the routed top's is missing
+# It is written again on every run, because the placed database can change under it.
+ifeq ($(wildcard $(SCAN_NETLIST_cpe_top)),)
+SCAN_NETLIST_cpe_top := $(SCAN_WORK)/cpe_top_5_vt.v
+
+.PHONY: scan-top-netlist
+scan-sim-top scan-sim-selftest-top: scan-top-netlist
+scan-top-netlist:
+	@echo "scan-sim cpe_top: no routed netlist, writing $(SCAN_NETLIST_cpe_top) from the placed database"
+	@mkdir -p $(SCAN_WORK)
+	env BUILD_DIR=$(BUILD)/cpe_top STAGE=5_vt NETLIST_FULL=$(SCAN_NETLIST_cpe_top) \
+		NETLIST_COMPARED=$(SCAN_WORK)/cpe_top_5_vt_compared.v $(LAYPNR) -exit flow/common/netlist.tcl \
+		> $(SCAN_WORK)/cpe_top_netlist.log 2>&1 || { tail -5 $(SCAN_WORK)/cpe_top_netlist.log; exit 1; }
+endif

@@ -14,6 +14,7 @@ SCAN_DOMAINS_cpe_top := --domains 40=axi_clk
 
 # Poppy compiles and runs in one call, in four states, and exits 1 on the bench's $fatal.
 # The cell models' specify blocks are left out, since the bench shifts at 10 ns with no timing annotated.
+# No cache is kept, because a level compiles in about a second and each broken copy would add 100 MB.
 SCAN_SIM = $(POPPY) sim --top scan_tb -nospecify --timescale 1ns/10ps --build-threads 4 --threads 4 --seed $(SCAN_SEED)
 
 .PHONY: scan-sim scan-sim-part scan-sim-top scan-sim-selftest scan-sim-selftest-part scan-sim-selftest-top
@@ -27,7 +28,7 @@ define scan_level
 	$(PYTHON) scripts/scan_shift.py prepare --level $(1) --kit $(SCAN_KIT) --work $(2) \
 		$(SCAN_STUBS_$(1)) $(SCAN_DOMAINS_$(1)) $(3)
 	@echo "scan-sim $(1): simulating in $(2)"
-	@set -o pipefail; $(SCAN_SIM) --cache $(2)/cache -f $(2)/sources.f +table=$(2)/chains.txt +seed=$(SCAN_SEED) \
+	@set -o pipefail; $(SCAN_SIM) -f $(2)/sources.f +table=$(2)/chains.txt +seed=$(SCAN_SEED) \
 		2>&1 | tee $(2)/sim.log; status=$$?; \
 	$(PYTHON) scripts/scan_shift.py judge --level $(1) --work $(2) --log $(2)/sim.log --status $$status $(4)
 endef

@@ -1,8 +1,8 @@
 # Layout settings and targets of cpe_top beyond the shared ones
 
-# The partition's abstract and slow-corner timing view
-PART_LEF ?= $(BUILD)/cpe_part/cpe_part.lef
-PART_LIB ?= $(BUILD)/cpe_part/cpe_part_ss.lib
+# The routed partition's abstract and slow-corner timing view
+PART_LEF ?= $(BUILD)/cpe_part/routed/cpe_part.lef
+PART_LIB ?= $(BUILD)/cpe_part/routed/cpe_part_ss.lib
 
 $(BUILD)/cpe_top/%.odb: export PART_LEF := $(PART_LEF)
 $(BUILD)/cpe_top/%.odb: export PART_LIB := $(PART_LIB)

@@ -39,8 +39,10 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 		--drc tests/cases/route_bad_drc.rpt --pending signoff/pending > $(BUILD)/check_route_bad.log
 	@echo "check-selftest: each check fails on its bad input"
 
-# Hold the routed partition to zero router violations and antennas, and to its slack unless pending lists it
+# Hold each routed level to zero router violations and antennas, and to its slack unless pending lists it
 .PHONY: check-route
-check-route: $(BUILD)/cpe_part/7_route.odb
+check-route: $(BUILD)/cpe_part/7_route.odb $(BUILD)/cpe_top/7_route.odb
 	$(PYTHON) scripts/check_route.py --level cpe_part --log $(BUILD)/cpe_part/7_route.log \
 		--drc $(BUILD)/cpe_part/7_route_drc.rpt --pending signoff/pending
+	$(PYTHON) scripts/check_route.py --level cpe_top --log $(BUILD)/cpe_top/7_route.log \
+		--drc $(BUILD)/cpe_top/7_route_drc.rpt --pending signoff/pending

@@ -48,17 +48,19 @@ proc fence {name insts llx lly urx ury} {
 # Fill fences to about half, so the detailed placer has room
 set fence_fill 0.5
 
-# Stand the pass-through stages in columns across the bus, stage 1 in the west third and stage 2 in the east third
+# Stand the pass-through stages in blocks on the bus band's upper part, stage 1 in the west third and stage 2 in the east third
+# The band's lower part stays open under them, so the strip logic's own wires can pass on M4.
 set stage_one [with_clock_gates [nearest_registers [port_nets sym_in_*] forward]]
 set stage_two [with_clock_gates [nearest_registers [port_nets sym_out_*] backward]]
-set column_height [expr {$bus_high - $bus_low}]
+set column_height [expr {$bus_high - $bus_split}]
 foreach name {pass_stage1 pass_stage2} cells [list $stage_one $stage_two] centre [list [expr {$die_width / 5}] [expr {4 * $die_width / 5}]] {
     set width [snap_up [expr {max(3.0, [cell_area $cells] / ($fence_fill * $column_height))}] $site_width]
     set llx [snap_down [expr {$centre - $width / 2}] $site_width]
-    fence $name $cells $llx $bus_low [expr {$llx + $width}] $bus_high
+    fence $name $cells $llx $bus_split [expr {$llx + $width}] $bus_high
 }
 
-# Put each partition pair's sum registers under the channel between the pair
+# Put each partition pair's sum registers under the channel between the pair, in the bus band's lower part
+# Their wires to the centre then run on that part's free M4, away from the wiring under the partitions.
 foreach {west east} {0 1 2 3} {
     set pins {}
     foreach index [list $west $east] {
@@ -74,7 +76,8 @@ foreach {west east} {0 1 2 3} {
     set width 16.0
     set height [snap_up [expr {[cell_area $cells] / ($fence_fill * $width)}] $row_height]
     set llx [snap_down [expr {$centre - $width / 2}] $site_width]
-    fence pair_sums_$west$east $cells $llx [expr {$strip_top - $height}] [expr {$llx + $width}] $strip_top
+    set lly [snap_down [expr {($bus_low + $bus_split - $height) / 2}] $row_height]
+    fence pair_sums_$west$east $cells $llx $lly [expr {$llx + $width}] [expr {$lly + $height}]
 }
 
 # Keep the dispersion update's register slice at the west edge beside its pins

@@ -94,18 +94,20 @@ foreach row [$block getRows] {
 set strip_height [expr {$strip_top - $core_lly}]
 puts "floorplan: top strip [format %.2f $strip_height] um tall"
 
-# Place the SRAMs side by side at the south edge, well east of the centre cut
-# Turned R270, their M4 pins face north into the strip and lie on M5 tracks. The 110 um gap keeps their
-# M1 to M4 blockage out from under the centre logic, which then has room south of the bus band.
-set sram_gap 110.0
-set sram_x [snap_up [expr {$die_width / 2 + $sram_gap}] 0.576]
-set sram_low $sram_x
-foreach name $srams {
-    place_macro -macro_name $name -location [list $sram_x $core_lly] -orientation R270 -exact
+# Place the SRAMs in the south corners, pins facing the strip
+# Unturned, their M4 pins lie on M4 tracks, which the router needs: turned R270 it reached none of them. They
+# block M1 to M4 up to their top edge, so nothing should have to cross them: in the corners only the bus
+# passes over them, on M6. Nearer the centre, wires from the west end of the strip overflowed M6 over them.
+set sram_width 16.72
+set sram_west [snap_up [expr {$core_llx + 2.16}] 0.054]
+set sram_east [snap_down [expr {$core_urx - 2.16 - $sram_width}] 0.054]
+# Their pins sit 0.060 um above a multiple of 0.048 um from the origin, so an origin on the 0.048 um grid puts
+# them on M4 tracks. At the core's edge (1.08 um) the router found no access point for any of them.
+set sram_y [snap_up $core_lly 0.048]
+foreach name $srams x [list $sram_west $sram_east] orientation {MY R0} {
+    place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set sram_x [expr {[[[$block findInst $name] getBBox] xMax] / double($dbu)}]
 }
-set sram_high $sram_x
 set sram_top [expr {[[[$block findInst [lindex $srams 0]] getBBox] yMax] / double($dbu)}]
 
 # Cut rows round the SRAMs and add taps
@@ -123,12 +125,36 @@ swap_scan_flops
 # Fence registers that the floorplan places
 source [file join [file dirname [info script]] fences.tcl]
 
-# Thin the centre logic out of the bus band
-# The bus fills every M4 track and half of M6 in its band, so the solve and loop logic placed there at full
-# density overflowed M2, M4 and M6. Global placement holds it to half density at the centre cut.
-set centre_low 220.0
-set centre_high 340.0
-create_blockage -region [list $centre_low $bus_low $centre_high $bus_high] -max_density 50
+# Thin the logic out of the bus band's upper part and out of the wiring under the partitions
+# The bus fills the M4 and M6 tracks of the band's upper part, so cells there would crowd its M2 and bend its
+# wires. The top of the strip carries the wiring to the partitions' south pins. A low density still leaves
+# room for repeaters. The band's lower part, where the bus has M6 alone, takes logic at full density.
+proc thin_out {low high density} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pieces {}
+    set west $::core_llx
+    foreach region [lsort -real -index 0 [lmap region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+    }]] {
+        lassign $region west_edge east_edge bottom top
+        if {$top <= $low || $bottom >= $high} {
+            continue
+        }
+        lappend pieces [list $west $west_edge]
+        set west $east_edge
+    }
+    lappend pieces [list $west $::core_urx]
+    foreach piece $pieces {
+        lassign $piece west_edge east_edge
+        create_blockage -region [list $west_edge $low $east_edge $high] -max_density $density
+    }
+    puts "floorplan: [format %.2f $low] to [format %.2f $high] um held to $density% density in [llength $pieces] pieces"
+}
+thin_out $bus_split $bus_high 5
+thin_out [expr {$bus_high + 1.0}] $strip_top 40
 
 report_design_area
 save_stage 2_floorplan

@@ -82,3 +82,43 @@ proc port_nets {pattern} {
     }
     return $nets
 }
+
+# Set the routing reserve, with almost none on the bus band's M4 and M6
+# The band's wires run straight from pin to pin on their own tracks and need no room for detours, while the
+# reserve elsewhere keeps room for the strip logic's pin access. Region adjustments only cut capacity, so the
+# layers get 5% and a further cut outside the band, 25% in all there. M2 gets 5% only in the band's upper
+# part, which holds almost no cells.
+proc set_routing_reserve {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set band {1e9 -1e9}
+    set upper {1e9 -1e9}
+    foreach bterm [$block getBTerms] {
+        if {![string match sym_in_* [$bterm getName]]} {
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set low [expr {[$box yMin] / double($dbu)}]
+                set high [expr {[$box yMax] / double($dbu)}]
+                set band [list [expr {min([lindex $band 0], $low)}] [expr {max([lindex $band 1], $high)}]]
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set upper [list [expr {min([lindex $upper 0], $low)}] [expr {max([lindex $upper 1], $high)}]]
+                }
+            }
+        }
+    }
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    foreach layer {M3 M5 M7} {
+        set_global_routing_layer_adjustment $layer 0.25
+    }
+    foreach layer {M2 M4 M6} range [list $upper $band $band] {
+        lassign $range low high
+        set_global_routing_layer_adjustment $layer 0.05
+        set_global_routing_region_adjustment [list 0 0 $width $low] -layer $layer -adjustment 0.21
+        set_global_routing_region_adjustment [list 0 $high $width $height] -layer $layer -adjustment 0.21
+        puts "routing reserve: 5% on $layer from [format %.2f $low] to [format %.2f $high] um, 25% elsewhere"
+    }
+}

@@ -28,15 +28,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Pick up the partitions' M6 straps with the M7 straps
 # The default V6 arrays stand closer than the deck's cut spacing, hence the wider cut pitch.
-define_pdn_grid -name partitions -macro -cells cpe_part
+# Stop the strip's rails and M5 straps 1 um short of the partitions, so the router reaches their edge pins on M5
+# Straps that ended on the edge shut in every pin that shared their track.
+define_pdn_grid -name partitions -macro -cells cpe_part -halo 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Cross the turned SRAMs' rails with M6 straps
-# Turned R270, the SRAMs' M4 rails run north to south, parallel to M5, so M6 picks them up.
-define_pdn_grid -name srams -macro -cells fakeram_256x64 -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid srams -layers {M4 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+# Join the SRAMs' M4 rails to the M5 straps above them
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 

@@ -14,14 +14,16 @@ proc port_names {pattern} {
     return [lmap entry [lsort -dictionary -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
 }
 
-# Horizontal pin places between two heights, bottom first, on every M4 track given and every second M6 track
-proc edge_slots {count low high {m4_step 0.096}} {
+# Horizontal pin places between two heights, bottom first, at the M4 and M6 steps given (an M4 step of 0 for M6 alone)
+proc edge_slots {count low high {m4_step 0.096} {m6_step 0.128}} {
     set m4 {}
-    for {set y [expr {0.012 + ceil(($low - 0.012) / $m4_step) * $m4_step}]} {$y <= $high} {set y [expr {$y + $m4_step}]} {
-        lappend m4 [list M4 $y]
+    if {$m4_step > 0} {
+        for {set y [expr {0.012 + ceil(($low - 0.012) / $m4_step) * $m4_step}]} {$y <= $high} {set y [expr {$y + $m4_step}]} {
+            lappend m4 [list M4 $y]
+        }
     }
     set m6 {}
-    for {set y [expr {0.016 + ceil(($low - 0.016) / 0.128) * 0.128}]} {$y <= $high} {set y [expr {$y + 0.128}]} {
+    for {set y [expr {0.016 + ceil(($low - 0.016) / $m6_step) * $m6_step}]} {$y <= $high} {set y [expr {$y + $m6_step}]} {
         lappend m6 [list M6 $y]
     }
     set room [expr {[llength $m4] + [llength $m6]}]
@@ -58,24 +60,31 @@ foreach name [concat [port_names pe_*] [port_names corr_*]] {
 }
 puts "pins: $north on the north edge above their partitions"
 
-# Run the pass-through in the strip above the SRAMs, bit for bit at the same height on both edges
-# The top 20 um of the strip stay free for the wiring between the partitions' south pins and the pair and
-# broadcast registers, so the bus takes every M4 track of its band.
-set bus_low [expr {$sram_top + 2.5}]
-set bus_high [expr {$strip_top - 20.0}]
+# Run the pass-through in a band of the strip, bit for bit at the same height on both edges
+# The SRAMs block M2 and M4 up to their top edge, so the band's lower part takes bits on 70% of its M6
+# tracks alone, and its upper part the rest on M4 and M6, with M2 free there. The top 18 um of the strip stay free for the wiring between the partitions' south pins and
+# the pair and broadcast registers.
+set bus_low [expr {$core_lly + 19.0}]
+set bus_split [expr {$sram_top + 2.5}]
+set bus_high [expr {$strip_top - 16.0}]
 set inputs [port_names sym_in_*]
 set outputs [port_names sym_out_*]
-foreach input $inputs output $outputs slot [edge_slots [llength $inputs] $bus_low $bus_high 0.048] {
+set lower_room [expr {int(($bus_split - $bus_low) / 0.064)}]
+set upper_room [expr {int(($bus_high - $bus_split) / 0.048) + int(($bus_high - $bus_split) / 0.064)}]
+set lower_count [expr {round(0.7 * $lower_room)}]
+set lower [edge_slots $lower_count $bus_low $bus_split 0 0.064]
+set upper [edge_slots [expr {[llength $inputs] - $lower_count}] [expr {$bus_split + 0.064}] $bus_high 0.048 0.064]
+foreach input $inputs output $outputs slot [concat $lower $upper] {
     lassign $slot layer y
     place_pin -pin_name $input -layer $layer -location [list 0 $y] -force_to_die_boundary
     place_pin -pin_name $output -layer $layer -location [list $die_width $y] -force_to_die_boundary
 }
 puts "pins: [llength $inputs] pass-through bits between [format %.2f $bus_low] and [format %.2f $bus_high] um"
 
-# Put the dispersion update low on the west edge, beside its register slice
+# Put the dispersion update high on the west edge above the bus, beside its register slice
 set update [port_names cd_upd_*]
-set update_low [expr {$core_lly + 2.0}]
-set update_high $sram_top
+set update_low [expr {$bus_high + 2.0}]
+set update_high [expr {$strip_top - 1.0}]
 foreach name $update slot [edge_slots [llength $update] $update_low $update_high] {
     lassign $slot layer y
     place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
@@ -95,7 +104,10 @@ lappend top_chains {*}[lrange [port_names scan_out*] 32 end] scan_en
 set_io_pin_constraint -pin_names [concat [port_names s_axi_*] $top_chains] -region bottom:$axi_low-$axi_high
 
 # Put each partition's chains under it, clear of the SRAMs and the AXI4-Lite stretch
-set blocked [list [list $axi_low [expr {$centre + 8.0}]] [list [expr {$sram_low - 4.0}] [expr {$sram_high + 4.0}]]]
+set blocked [list [list $axi_low [expr {$centre + 8.0}]]]
+foreach x [list $sram_west $sram_east] {
+    lappend blocked [list [expr {$x - 4.0}] [expr {$x + $sram_width + 4.0}]]
+}
 foreach x $part_x index {0 1 2 3} {
     set pieces [list [list [expr {$x + 8.0}] [expr {$x + $part_width - 8.0}]]]
     foreach cut $blocked {

@@ -5,8 +5,8 @@ open_stage 3_pdn
 set reports $build/reports
 file mkdir $reports
 
-# Leave 75% of each layer's tracks to signals, as the strip height was derived
-set_global_routing_layer_adjustment M2-M7 0.25
+# Leave 75% of each layer's tracks to signals, and the bus its own tracks
+set_routing_reserve
 
 # Spread the strip's logic away from routing congestion
 # The placer's wire model misses that the pass-through bus fills the M4 tracks of its band. Routability mode

@@ -1,7 +1,6 @@
 # Scan shift simulation in Poppy
 
 POPPY ?= poppy
-LAYPNR ?= laypnr
 SCAN_KIT ?= $(FLOW_HOME)/platforms/asap7
 SCAN_WORK := $(BUILD)/scansim
 SCAN_SEED ?= 1
@@ -65,18 +64,3 @@ scan-sim-selftest-part:
 scan-sim-selftest-top:
 	$(call scan_broken,cpe_top,36,swap)
 	$(call scan_broken,cpe_top,40,cut)
-
-# Take the placed top's netlist while the routed top's is missing
-# It is written again on every run, because the placed database can change under it.
-ifeq ($(wildcard $(SCAN_NETLIST_cpe_top)),)
-SCAN_NETLIST_cpe_top := $(SCAN_WORK)/cpe_top_5_vt.v
-
-.PHONY: scan-top-netlist
-scan-sim-top scan-sim-selftest-top: scan-top-netlist
-scan-top-netlist:
-	@echo "scan-sim cpe_top: no routed netlist, writing $(SCAN_NETLIST_cpe_top) from the placed database"
-	@mkdir -p $(SCAN_WORK)
-	env BUILD_DIR=$(BUILD)/cpe_top STAGE=5_vt NETLIST_FULL=$(SCAN_NETLIST_cpe_top) \
-		NETLIST_COMPARED=$(SCAN_WORK)/cpe_top_5_vt_compared.v $(LAYPNR) -exit flow/common/netlist.tcl \
-		> $(SCAN_WORK)/cpe_top_netlist.log 2>&1 || { tail -5 $(SCAN_WORK)/cpe_top_netlist.log; exit 1; }
-endif

@@ -87,7 +87,7 @@ for {set step 0} {$step < 40} {incr step} {
     puts [format "cts: mean register arrival clk %.1f ps, axi_clk %.1f ps" $core $axi]
     if {$axi > $core - 8} break
     set buffer [odb::dbInst_create $block $delay_master axi_clk_delay_$step]
-    set net [odb::dbNet_create $block axi_clk_delay_$step]
+    set net [odb::dbNet_create $block axi_clk_delayed_$step]
     $net setSigType CLOCK
     foreach iterm [$axi_net getITerms] {
         $iterm disconnect

@@ -22,6 +22,7 @@ all: handoff
 -include tb/bench.mk
 -include model/model.mk
 -include tools/scan.mk
+-include tools/flat.mk
 
 # Run what continuous integration runs
 ci:

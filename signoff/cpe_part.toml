@@ -76,3 +76,10 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# Scan is swapped in and stitched after synthesis, so equivalence compares the functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

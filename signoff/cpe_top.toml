@@ -1,5 +1,5 @@
 # Lukuga-CPE top level
-include = "signoff/cpe_top.limits.toml"
+include = ["signoff/cpe_top.limits.toml", "signoff/cpe_top.power.toml"]
 design = "designs/cpe_top.json"
 
 [[macro]]
@@ -8,13 +8,17 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "cpe_part"
-lef = "build/cpe_part/cpe_part.lef"
-gds = "build/cpe_part/cpe_part.gds"
-lib = { slow = "build/cpe_part/cpe_part_ss.lib", typical = "build/cpe_part/cpe_part_tt.lib", fast = "build/cpe_part/cpe_part_ff.lib" }
+lef = "$build/cpe_part/routed/cpe_part.lef"
+gds = "$build/cpe_part/cpe_part.gds"
+lib = { slow = "$build/cpe_part/routed/cpe_part_ss.lib", typical = "$build/cpe_part/routed/cpe_part_tt.lib", fast = "$build/cpe_part/routed/cpe_part_ff.lib" }
+
+[vars]
+build = "build"
 
 [files]
-synth = "build/cpe_top/synth.v"
-def = "build/cpe_top/5_vt.def"
+synth = "$build/cpe_top/synth.v"
+def = "$build/cpe_top/8_finish.def"
+gds = "$build/cpe_top/cpe_top.gds"
 
 # modes
 [[mode]]
@@ -57,3 +61,10 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Scan is swapped in and stitched after synthesis, so equivalence compares the functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -104,6 +104,7 @@ foreach x [lsort -real $columns] {
 
 # Write the feed points for sign-off
 set file [open $build/power_sources.toml w]
+puts $file "# Bump feed points of cpe_top, written by flow/cpe_top/pdn.tcl"
 puts $file "\[power\]"
 foreach net {VDD VSS} {
     set points [lmap point [dict get $sources $net] {format {["%s", %s, %s]} {*}$point}]

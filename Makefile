@@ -38,7 +38,15 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 	@! $(PYTHON) scripts/vt_census.py --level cpe_part tests/cases/vt_census_bad.def > $(BUILD)/vt_census_bad.log
 	@! $(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_bad.log \
 		--drc tests/cases/route_bad_drc.rpt --pending signoff/pending > $(BUILD)/check_route_bad.log
+	@! $(PYTHON) scripts/check_ir_sum.py --part tests/cases/ir_sum_bad/cpe_part.json \
+		--top tests/cases/ir_sum_bad/cpe_top.json > $(BUILD)/check_ir_sum_bad.log
 	@echo "check-selftest: each check fails on its bad input"
+
+# Add the two levels' IR drops from their sign-off reports, against the 3% budget per rail
+SIGNOFF_OUT ?= $(BUILD)/signoff
+.PHONY: check-ir-sum
+check-ir-sum:
+	$(PYTHON) scripts/check_ir_sum.py --part $(SIGNOFF_OUT)/cpe_part/report.json --top $(SIGNOFF_OUT)/cpe_top/report.json
 
 # Hold each routed level to zero router violations and antennas, and to its slack unless pending lists it
 .PHONY: check-route

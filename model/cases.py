@@ -291,12 +291,56 @@ def freq_gaps():
 
 
 # Fill and wrap the offset windows
+FULL_SCALE = [(-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768)]
+AXIS_SCALE = [(-32768, 0), (0, -32768), (32767, 0), (0, 32767)]
+HISTORY_CASE_BLOCKS = 180
+SLIP_BLOCKS = (136, 142)
+SLIP_LSB = 0x7400
+SLIP_OFFSET_LSB = (100, 3000)
+
+
+def slip_pairs(case, pol):
+    # Pick in every lane one stream with a negative offset and one with a positive offset
+    builder = case.builder
+    half = builder.block_cycles // 2
+    pairs = []
+    for part in range(4):
+        for lane in range(builder.lanes):
+            chosen = {}
+            for cycle in range(pol * half, (pol + 1) * half):
+                subband = 32 * part + (cycle * builder.lanes + lane) % 32
+                offset = case.scenario.offsets[pol, subband]
+                low, high = SLIP_OFFSET_LSB
+                if low <= abs(offset) <= high:
+                    chosen.setdefault(offset > 0, cycle)
+            assert len(chosen) == 2, f"no stream pair for slips in partition {part} lane {lane}"
+            pairs.append((part, lane, chosen[False], chosen[True]))
+    return pairs
+
+
 def history():
     scenario = Scenario(41, phase_noise=40, frequency=50, slope=4, curvature=1500, offset_rms=1500, noise=500,
                         pol_phase=(0, 800))
     case = Case("history", "offsets enabled until the lane windows fill and wrap", scenario, 41)
     setting_writes(case, offset_settle=4)
-    case.builder.blocks_run(150)
+    builder = case.builder
+    builder.blocks_run(1)
+
+    # Drive full-scale phasors into every lane while the history is held
+    for corners in (FULL_SCALE, AXIS_SCALE):
+        fixed = {(part, index, lane): corners[(index + lane) % 4]
+                 for part in range(4) for lane in range(builder.lanes) for index in range(4)}
+        builder.block(fixed=fixed)
+
+    # Turn phasors near half a turn against offsets of both signs once the windows are full
+    for pol, first in enumerate(SLIP_BLOCKS):
+        builder.blocks_run(first - len(builder.blocks))
+        pairs = slip_pairs(case, pol)
+        builder.block(slips={key: turn for part, lane, negative, positive in pairs
+                             for key, turn in (((part, negative, lane), SLIP_LSB), ((part, positive, lane), -SLIP_LSB))})
+        builder.block(slips={key: turn for part, lane, negative, positive in pairs
+                             for key, turn in (((part, negative, lane), -SLIP_LSB), ((part, positive, lane), SLIP_LSB))})
+    builder.blocks_run(HISTORY_CASE_BLOCKS - len(builder.blocks))
     case.run()
     model = case.model
     case.final_coefficients()
@@ -306,6 +350,29 @@ def history():
     offsets = np.array(model.offsets(), dtype=float)
     residual = np.sqrt(np.mean((offsets - scenario.offsets) ** 2))
     case.check("o(s) follows the injected offsets", residual < 100, f"{residual:.1f} LSB rms of {np.std(scenario.offsets):.0f}")
+
+    # Check that every lane takes the largest |I| + |Q|
+    largest = [[0] * builder.lanes for _ in range(4)]
+    for valid, _, data in builder.lines:
+        for part in range(4):
+            for lane in range(builder.lanes):
+                if (valid >> part) & 1:
+                    in_phase, quadrature = data[part][lane]
+                    largest[part][lane] = max(largest[part][lane], abs(in_phase) + abs(quadrature))
+    case.check("every lane takes |I| + |Q| = 65536", all(value == 65536 for row in largest for value in row), f"{largest}")
+
+    # Check both slip directions against offsets of both signs in every lane
+    kinds = set()
+    for part in model.partitions:
+        for turn in part.half_turns:
+            kinds.add((part.part_id, turn["lane"], turn["residual"] > 0, turn["offset"] > 0))
+    expected = {(part, lane, up, positive) for part in range(4) for lane in range(builder.lanes)
+                for up in (False, True) for positive in (False, True)}
+    case.check("slips past 135 degrees against offsets of both signs in every lane", expected <= kinds,
+               f"{len(kinds & expected)} of {len(expected)} lane, direction and offset sign combinations")
+    closest = min(abs(turn["residual"]) for part in model.partitions for turn in part.half_turns)
+    farthest = max(abs(turn["residual"]) for part in model.partitions for turn in part.half_turns)
+    case.notes.append(f"slip residuals {closest} to {farthest} LSB from the prediction")
     return case
 
 

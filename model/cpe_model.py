@@ -12,6 +12,9 @@ HISTORY_BLOCKS = 128
 WINDOW_ENTRIES = 512
 BAND_STREAMS = 32
 
+# Residuals this far from the prediction (135 degrees) are logged, so that cases can show where unwrapping turns
+HALF_TURN_NEAR = 0x6000
+
 # Register addresses
 CTRL = 0x000
 GAINS = 0x004
@@ -154,6 +157,7 @@ class Partition:
         self.stats = defaultdict(int)
         self.last_sample = [None] * self.cycles
         self.intervals = defaultdict(int)
+        self.half_turns = []
 
     def window_full(self):
         return self.blocks_written >= HISTORY_BLOCKS
@@ -216,6 +220,8 @@ class Partition:
         predicted = (block.prediction[lane][cycle] + offset) % PHASE_MOD
         residual = arith.wrap16(theta - predicted)
         error = residual + offset
+        if offset and abs(residual) >= HALF_TURN_NEAR:
+            self.half_turns.append({"edge": edge, "lane": lane, "cycle": cycle, "offset": offset, "residual": residual})
         sums = block.sums[stream.pol]
         sums[0] += error
         sums[1] += stream.f * error

@@ -45,6 +45,7 @@ class Scenario:
     def next_block(self):
         self.common += self.frequency + self.rng.normal(0.0, self.phase_noise)
         phase = self.phases()
+        self.last_phase = phase
         amplitude = self.amplitude * (1.0 + self.amplitude_spread * self.rng.uniform(-1.0, 1.0, (2, SUBBANDS)))
         radians = phase * PHASE_TO_RADIAN
         in_phase = amplitude * np.cos(radians) + self.rng.normal(0.0, self.noise, (2, SUBBANDS))
@@ -79,11 +80,19 @@ class CaseBuilder:
     def stray(self, mask=0xF):
         self.lines.append((mask, 0, self.garbage()))
 
-    # Emit one block with gaps, a cut, or dropped and extra framing bits
-    def block(self, gaps=None, cut=None, drop=None, extra_sob=None):
+    # Turn one phasor of the block away from its phase by a given angle
+    def slipped(self, pol, subband, turn_lsb):
+        radians = (self.scenario.last_phase[pol, subband] + turn_lsb) * PHASE_TO_RADIAN
+        amplitude = self.scenario.amplitude
+        return int(np.rint(amplitude * np.cos(radians))), int(np.rint(amplitude * np.sin(radians)))
+
+    # Emit one block with gaps, a cut, dropped and extra framing bits, or phasors replaced by fixed values or slips
+    def block(self, gaps=None, cut=None, drop=None, extra_sob=None, fixed=None, slips=None):
         gaps = gaps or {}
         drop = drop or {}
         extra_sob = extra_sob or {}
+        fixed = fixed or {}
+        slips = slips or {}
         in_phase, quadrature, common = self.scenario.next_block()
         length = self.block_cycles if cut is None else cut
         first = None
@@ -104,7 +113,12 @@ class CaseBuilder:
                     stream = cycle * self.lanes + lane
                     pol = 1 if stream >= 32 else 0
                     subband = 32 * part + stream % 32
-                    lanes.append((int(in_phase[pol, subband]), int(quadrature[pol, subband])))
+                    if (part, cycle, lane) in fixed:
+                        lanes.append(fixed[part, cycle, lane])
+                    elif (part, cycle, lane) in slips:
+                        lanes.append(self.slipped(pol, subband, slips[part, cycle, lane]))
+                    else:
+                        lanes.append((int(in_phase[pol, subband]), int(quadrature[pol, subband])))
                 data.append(lanes)
             if first is None:
                 first = self.cycle

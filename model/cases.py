@@ -185,7 +185,7 @@ class Case:
 
 def setting_writes(case, **values):
     addresses = {"cd_settle": cm.CD_SETTLE, "cd_interval": cm.CD_INTERVAL, "offset_settle": cm.OFFSET_SETTLE,
-                 "gains": cm.GAINS, "ctrl": cm.CTRL}
+                 "gains": cm.GAINS, "ctrl": cm.CTRL, "cd_step_limit": cm.CD_STEP_LIMIT}
     for name, value in values.items():
         case.builder.write(0, addresses[name], value)
 
@@ -215,6 +215,7 @@ def workload():
 # Inject 10,000 LSB of quadratic phase at the band edge
 DISPERSION_TOLERANCE = 0.01
 OFFSET_QUADRATIC_LSB = 100
+DISPERSION_STEP_LIMIT = 0x10000
 
 
 def dispersion():
@@ -223,13 +224,18 @@ def dispersion():
     case = Case("dispersion", "static residual dispersion, update held by the receiver", scenario, 21)
     # Start the offset history at once and slow the C loop, so that o(s) sees a long curvature transient
     settle = 300
-    setting_writes(case, cd_settle=settle, cd_interval=16, offset_settle=0, gains=0x06362)
+    setting_writes(case, cd_settle=settle, cd_interval=16, offset_settle=0, gains=0x06362,
+                   cd_step_limit=DISPERSION_STEP_LIMIT)
     builder = case.builder
     builder.blocks_run(settle + 504)
     hold_start = builder.cycle
     builder.blocks_run(48)
     hold_end = builder.cycle
-    builder.blocks_run(8)
+    builder.blocks_run(4)
+
+    # Clear CD_UPDATES after the handshake
+    builder.write(even(builder.cycle), cm.CD_UPDATES, 0)
+    builder.blocks_run(4)
 
     # Hold ready low around the expected update
     pattern = np.random.default_rng(22).integers(0, 2, hold_start).tolist()
@@ -245,6 +251,11 @@ def dispersion():
         error = model.updates[0]["mean"] / injected - 1.0
         case.check(f"dispersion sent within {DISPERSION_TOLERANCE:.0%} of the injected value", abs(error) <= DISPERSION_TOLERANCE,
                    f"{error:+.3%}")
+        case.check("step clamped to +CD_STEP_LIMIT", model.updates[0]["step"] == DISPERSION_STEP_LIMIT,
+                   f"step {model.updates[0]['step']}")
+    final = dict(case.final)
+    case.check("CD_SAT set and CD_UPDATES cleared", (final[cm.STATUS] >> cm.FLAG_CD_SAT) & 1 and final[cm.CD_UPDATES] == 0,
+               f"STATUS 0x{final[cm.STATUS]:x}, CD_UPDATES {final[cm.CD_UPDATES]}")
 
     # Fit the quadratic part left in o(s)
     offsets = np.array(model.offsets(), dtype=float)
@@ -460,15 +471,16 @@ def framing():
 # Freeze and release with the slow loop enabled
 FREEZE_START = 150
 FREEZE_BLOCKS = 24
+FREEZE_STEP_LIMIT = 0x1000
 
 
 def freeze():
-    scenario = Scenario(61, phase_noise=20, frequency=40, slope=4, curvature=2500, offset_rms=800, noise=400,
+    scenario = Scenario(61, phase_noise=20, frequency=40, slope=4, curvature=-2500, offset_rms=800, noise=400,
                         pol_phase=(0, -700))
     case = Case("freeze", "fast loop frozen and released with the slow loop enabled", scenario, 61)
     settle = 8
     offset_settle = 4
-    setting_writes(case, offset_settle=offset_settle, cd_settle=settle, cd_interval=16)
+    setting_writes(case, offset_settle=offset_settle, cd_settle=settle, cd_interval=16, cd_step_limit=FREEZE_STEP_LIMIT)
     builder = case.builder
     builder.blocks_run(FREEZE_START)
     builder.write(even(builder.cycle + 6), cm.CTRL, 0xF)
@@ -488,6 +500,8 @@ def freeze():
     case.check("no update before settle and a full window after the release", updates == [expected],
                f"update at block {updates}, expected {expected}")
     case.check("window empty while frozen", all(records[index]["fill"] == 0 for index in frozen), "")
+    case.check("step clamped to -CD_STEP_LIMIT", [update["step"] for update in model.updates] == [-FREEZE_STEP_LIMIT],
+               f"{[(update['mean'], update['step']) for update in model.updates]}")
     held = [index for index in range(release, len(records)) if records[index]["hist_hold"]] if release is not None else []
     case.check("offset history held while frozen and OFFSET_SETTLE blocks after",
                all(records[index]["hist_hold"] for index in frozen) and held == list(range(release, release + offset_settle)),
@@ -539,7 +553,15 @@ def settings_mid_block():
     last = builder.block()
     builder.write(even(last + 7), cm.NU_LIMIT, 0x7FFFFF)
     builder.write(even(last + 15), cm.C_LIMIT, 0x7FFFFF)
-    builder.blocks_run(80)
+    builder.blocks_run(20)
+
+    # Turn the fast loop off for three blocks and on again
+    last = builder.block()
+    builder.write(even(last + 5), cm.CTRL, 0x6)
+    builder.blocks_run(3)
+    last = builder.block()
+    builder.write(even(last + 5), cm.CTRL, 0x7)
+    builder.blocks_run(100)
 
     # Turn the offsets off and on with full windows
     if builder.cycle % 2 == 0:
@@ -565,6 +587,12 @@ def settings_mid_block():
     case.check("B_SAT cleared, NU_SAT and C_SAT set", final[cm.STATUS] & 0x1C == 0x14, f"STATUS 0x{final[cm.STATUS]:x}")
     case.check("blocks with a clamp counted", final[cm.SAT_COUNT] >= 7, f"SAT_COUNT {final[cm.SAT_COUNT]}")
     case.check("offset windows full", all(part.window_full() for part in model.partitions), "")
+    stopped = [index for index, record in enumerate(model.blocks) if not record["settings"].fast_en]
+    case.check("loop state zero while FAST_EN is 0",
+               len(stopped) == 4 and all(model.blocks[index]["phi"] == (0, 0) and model.blocks[index]["slope"] == (0, 0)
+                                         and model.blocks[index]["curvature"] == (0, 0) and model.blocks[index]["nu"] == (0, 0)
+                                         for index in stopped),
+               f"blocks {stopped}")
     return case
 
 

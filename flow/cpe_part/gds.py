@@ -43,36 +43,25 @@ for path in cell_gds:
     print(f"gds: merging {path}")
     layout.read(path)
 
-# Draw the SRAM from its LEF pins
-# The kit ships no layout for the fakeram, so the macro is a black box with its pins alone.
-abstract = db.Layout()
-abstract.dbu = layout.dbu
-abstract.read(sram_lef, lefdef_options([tech_lef], 1))
-source = abstract.cell(sram_name)
-target = layout.cell(sram_name)
-if source is None or target is None:
-    sys.exit(f"gds: no {sram_name} in the abstract or the layout")
-mapping = db.LayerMapping()
-mapping.create_full(layout, abstract)
-target.copy_shapes(source, mapping)
+# Leave the SRAM empty, as the kit's flow does
+# The kit ships no layout for the fakeram. Drawn from its LEF, its M4 rails end 24 nm from its pins, which
+# breaks M4 spacing inside the macro; empty, it stays a black box whose pins sign-off takes from the LEF.
 
-# Copy pin shapes onto the drawn metal
-# The DEF and LEF readers put pins on datatype 251 alone, and the rule deck reads metal on datatype 0.
-for cell in (top, target):
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.datatype != 251:
-            continue
-        drawn = layout.layer(info.layer, 0)
-        cell.shapes(drawn).insert(db.Region(cell.shapes(index)))
+# Copy the top cell's pin shapes onto the drawn metal
+# The DEF reader puts pins on datatype 251 alone, and the rule deck reads metal on datatype 0.
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == 251:
+        top.shapes(layout.layer(info.layer, 0)).insert(db.Region(top.shapes(index)))
 
 # Drop library cells that the design does not use
 for other in list(layout.top_cells()):
     if other.cell_index() != top.cell_index():
         layout.prune_cell(other.cell_index(), -1)
 
-# Refuse a cell that is still empty
-empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
+# Refuse a cell that is still empty, the SRAM aside
+empty = [layout.cell(index).name for index in top.called_cells()
+         if layout.cell(index).is_empty() and layout.cell(index).name != sram_name]
 if empty:
     sys.exit(f"gds: cells without layout: {', '.join(sorted(set(empty)))}")
 

@@ -13,7 +13,8 @@ top_name = "cpe_top"
 part_name = "cpe_part"
 tech_lef = f"{kit}/lef/asap7_tech_1x_201209.lef"
 cell_lefs = [f"{kit}/lef/asap7sc7p5t_28_R_1x_220121a.lef", f"{kit}/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
-sram_lef = f"{kit}/lef/fakeram_256x64.lef"
+sram_name = "fakeram_256x64"
+sram_lef = f"{kit}/lef/{sram_name}.lef"
 cell_gds = [f"{kit}/gds/asap7sc7p5t_28_R_220121a.gds", f"{kit}/gds/asap7sc7p5t_28_L_220121a.gds"]
 
 # Take the layer map from the kit's technology file
@@ -56,8 +57,9 @@ for other in list(layout.top_cells()):
     if other.cell_index() != top.cell_index():
         layout.prune_cell(other.cell_index(), -1)
 
-# Refuse a cell that is still empty, and a partition without its routing
-empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
+# Refuse a cell that is still empty, the SRAM aside, and a partition without its routing
+empty = [layout.cell(index).name for index in top.called_cells()
+         if layout.cell(index).is_empty() and layout.cell(index).name != sram_name]
 if empty:
     sys.exit(f"gds: cells without layout: {', '.join(sorted(set(empty)))}")
 part = layout.cell(part_name)

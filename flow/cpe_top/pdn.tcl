@@ -12,7 +12,8 @@ set_voltage_domain -power VDD -ground VSS
 
 # Build the strip's rails and M5 straps, M7 straps everywhere, and the M8/M9 mesh
 # Only vertical straps stand below M8, so the M4 and M6 tracks of the bus corridor stay free. The M5 straps
-# therefore reach the mesh through via stacks up to M8, which leave small landing pads on M6 and M7.
+# therefore reach the mesh through via stacks up to M8, which leave small landing pads on M6 and M7. Six rows
+# of cuts keep those pads under M6's maximum width of 0.64 um: spanning the M8 strap, they broke it.
 define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,7 +23,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -57,14 +58,18 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
     lappend columns [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
 }
 foreach part $partitions {
-    lappend columns [expr {([lindex $part 0] + [lindex $part 1]) / 2}]
+    lassign $part west east
+    foreach share {0.25 0.5 0.75} {
+        lappend columns [expr {$west + $share * ($east - $west)}]
+    }
 }
 
-# Set bump sites in columns over the seams and the partition centres
-# Bumps alternate VDD and VSS every 17.28 um, so each rail has a bump every 34.56 um along a seam.
+# Set bump sites in columns over the seams and at the quarters of each partition, about 32 um apart
+# Bumps alternate VDD and VSS every 17.28 um, so each rail has a bump every 34.56 um along a column. With
+# columns only over the seams and the partition centres, 64 um apart, the top's drop on VSS was 2.9%.
 set die [$block getDieArea]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set pad 10.0
+set pad 16.0
 set step 17.28
 set sources {VDD {} VSS {}}
 set bumps 0
@@ -75,7 +80,7 @@ foreach x [lsort -real $columns] {
     while {$y + $pad / 2 < $die_height - 2.0} {
         set net [expr {($index + $column) % 2 ? "VSS" : "VDD"}]
 
-        # Feed the bump at every M9 strap of its net under the pad, every 2 um
+        # Feed the bump at every M9 strap of its net under the pad, every 2 um along the strap
         set feeds 0
         foreach swire [[$block findNet $net] getSWires] {
             foreach wire [$swire getWires] {
@@ -86,7 +91,12 @@ foreach x [lsort -real $columns] {
                 if {abs($centre - $x) > $pad / 2} {
                     continue
                 }
+                set bottom [expr {[$wire yMin] / double($dbu)}]
+                set top [expr {[$wire yMax] / double($dbu)}]
                 for {set dy [expr {-$pad / 2}]} {$dy <= $pad / 2} {set dy [expr {$dy + 2.0}]} {
+                    if {$y + $dy < $bottom || $y + $dy > $top} {
+                        continue
+                    }
                     dict lappend sources $net [list M9 [format %.3f $centre] [format %.3f [expr {$y + $dy}]]]
                     incr feeds
                 }

@@ -30,7 +30,7 @@ step() {
 }
 
 # Check that the required commands exist
-for command in signoff verilator python3 make; do
+for command in signoff verilator poppy python3 make; do
     if ! command -v "$command" > /dev/null; then
         echo "missing command: $command"
         exit 1
@@ -40,17 +40,27 @@ done
 # Model, testbench, coverage and mutants on the RTL
 step model-test make model-test
 step function-top signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/function-top" -j "$THREADS"
-step function-part signoff run signoff/cpe_part.toml --only lock,design,bench --out "$OUT/function-part" -j "$THREADS"
+step function-part signoff run signoff/cpe_part.toml --only lock,design,bench,coverage,mutants --out "$OUT/function-part" -j "$THREADS"
 
-# Layout at full size, as far as the flow goes
-step flow-part make place-part views-part finish-part PLACE_THREADS="$THREADS"
-step flow-top make place-top PLACE_THREADS="$THREADS"
+# Layout at full size through detailed routing, fill and GDS at every level
+step flow-part make finish-part routed-views-part PLACE_THREADS="$THREADS"
+step flow-top make finish-top PLACE_THREADS="$THREADS"
+step bump-points cmp build/cpe_top/power_sources.toml signoff/cpe_top.power.toml
 
-# Project checks on the placed levels
-step route-part make check-route
+# Sign-off's layout checks on each routed level: constraints that match nothing, unconstrained endpoints,
+# slack, illegal macros, unconnected supplies, opens and router violations, unless signoff/pending lists them
+LAYOUT_CHECKS=sdc,constrained,exceptions,slack,electrical,clocks,placement,macros,grid,routing
+step layout-part signoff run signoff/cpe_part.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-part" -j "$THREADS"
+step layout-top signoff run signoff/cpe_top.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-top" -j "$THREADS"
+
+# Project checks on the routed levels
+step route make check-route
 step census make census
 step floorplan make check-floorplan
-step floorplan-selftest make check-selftest
+step selftest make check-selftest
+step scan make scan-sim scan-sim-selftest
+step flat-timing make flat-timing flat-timing-selftest
+step reset-xcheck make reset-xcheck
 step early make early
 step equivalence make eqcheck EQ_WALL=900
 

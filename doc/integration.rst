@@ -123,17 +123,19 @@ Power
 =====
 
 The block connects to the chip through bump sites on M9, which feed its
-M8/M9 mesh. The sites over the three seams between facing SRAM columns
-stand at a pitch of 35 um or less, and every site is given to sign-off as
-a pad area rather than a point. You must land a supply bump on every site
-in the LEF. The site list will be fixed by the first power-grid run of the
-top.
+M8/M9 mesh. The sites stand in 15 columns, over the three seams between
+partitions and at the quarters of each partition, about 32 um apart, and
+alternate VDD and VSS every 17.28 um along a column, so each rail has a
+site every 34.56 um. Each site is a 16 um pad, given to sign-off as feed
+points every 2 um along the M9 straps under it. The file
+``signoff/cpe_top.power.toml`` lists them, as the top's power-grid script
+writes them. You must land a supply bump on every site.
 
 The static IR drop inside the block is held to 3% of the supply per rail,
 0.5% in a partition and 2.5% at the top, with 3 mW assumed for each of the
 34 SRAM macros. Your chip grid's own drop to the bumps is outside this
-budget. Both figures are still to be measured by the IR check of each
-level, and they will be estimates because the SRAM power is assumed.
+budget. Sign-off measured 0.38% in a partition and 2.40% at the top, 2.77% together. These are estimates, because the
+SRAM power is assumed.
 
 Kit without SLVT
 ================

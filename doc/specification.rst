@@ -847,14 +847,40 @@ Inside a partition the eight SRAMs stand in two columns of four against the
 west and east edges, 4 × 42 = 168 um tall. Their pins, all on the macro's
 west edge on M4, face the logic, so the west column is mirrored (MY) and
 the east column is unrotated (R0). The lanes run north to south between the
-columns. The two top SRAMs lie at the south edge of the strip beside the
-slow loop, rotated (R270) so that their pins face north into the strip,
-and about 110 um east of the die centre, away from the busiest cut. They
-block M1 to M4, so placed nearer the centre they pushed the solve and loop
-logic up into the bus band. Global placement also holds the bus band to
-half density over the centre 120 um, because the placer cannot see that
-the bus fills the band's M4 tracks. The ``cd_upd_`` port has a register
-slice near the west edge.
+columns. The two top SRAMs stand unrotated in the south corners of the
+strip, the west one mirrored (MY) and the east one R0, so that their pins
+face the strip. Turned R270, their M4 pins would cross the M4 tracks, and
+the router reaches no such pin. Their origins sit on the 0.048 um grid of
+the M4 tracks, since an origin off it leaves every pin off its track. In
+the corners nothing but the bus has to cross them.
+
+The strip is organized in horizontal bands, all measured from the core's
+south edge (1.08 um above the die's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Band
+     - Contents
+   * - 0 to 19 um
+     - logic at the top's placement density
+   * - 19 to 44.5 um
+     - the bus's lower bits on 70% of the M6 tracks (M6 crosses the
+       SRAMs, which end at 42 um), logic, and the partition pairs' sum
+       registers under their channels
+   * - 44.5 to 70.7 um
+     - the bus's upper bits on M4 and M6, the two pass-through blocks
+       (west and east fifths of the die), other logic at 5% density
+   * - 70.7 to 86.7 um
+     - wiring to the partitions' south pins, logic at 40% density, and
+       the ``cd_upd_`` slice at the west edge
+
+The global router keeps 25% of each layer's tracks in reserve, but only 5%
+of M4 and M6 in the bus band and of M2 in its upper part, because the bus
+runs straight from pin to pin on its own tracks. The strip's M5 straps stop
+1 um short of the partitions, so that the partitions' edge pins on M5 stay
+reachable.
 
 .. list-table::
    :header-rows: 1
@@ -1032,53 +1058,79 @@ top still meets.
 
 In ``shift`` mode every port of ``cpe_part`` has 5 ns, as at the top.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 61703f1, the last change to ``rtl/``. The
+whole sign-off runs of both levels and the flat timing below ran on it, and
+they called for no further RTL change. The outlines that the utilization
+targets gave, measured on the routed layouts, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Die
+     - Core
+   * - ``cpe_part``
+     - 127.98 × 175.77 um
+     - 127.98 × 175.77 um less the rows beside the SRAM columns; placed
+       at 63%, 65% after routing (cells, taps and macros)
+   * - ``cpe_top``
+     - 540 × 270 um (2:1)
+     - 537.84 × 267.84 um; top logic placed at 60% density, strip
+       86.67 um tall, channels 6.23 um
+
 Measured figures
 ================
 
-The figures below come from the runs that the run records name. Layout
-figures are at SS with ideal clocks before routing, and rest on the
-typical-only SRAM view, so they are estimates.
+The figures below come from the runs that the run records name, at the
+commits that the README gives. Slacks are sign-off's, on extracted wires
+with 5% OCV. Every figure that involves an SRAM rests on its typical-only
+view, and every power and IR-drop figure on the assumed 3 mW per SRAM
+macro, so these are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 44 28 28
 
    * - Figure
-     - Value
-     - Run
-   * - Synthesized cells per partition, with scan flops swapped in later
-     - 50,475 (9,048 registers)
-     - part-place-5
-   * - Synthesized cells at the top, partitions aside
-     - 23,056 (6,705 registers)
-     - top-place-4
-   * - LANES
-     - 4. At LANES = 2 a partition synthesizes to 27,278 cells, further
-       from the 65,000 of the estimate.
-     - trial synthesis of the partition at both values
-   * - Partition outline and placed utilization
-     - 127.98 × 175.77 um, 63%
-     - part-place-5
-   * - Die, channels between partitions
-     - 540 × 270 um, 6.23 um
-     - top-place-4
-   * - Worst setup slack, partition and top
-     - +12.0 ps and +47.0 ps
-     - part-place-5, top-place-6
-   * - Horizontal overflow at the centre cut
-     - 139 tracks, 829 before a 50% placement blockage over the bus band
-       at the centre and the SRAMs' move 110 um east of the die centre
-     - top-place-4, top-place-6
+     - ``cpe_part``
+     - ``cpe_top``
+   * - Synthesized cells (registers)
+     - 50,467 (9,048)
+     - 23,050 (6,705), partitions aside
+   * - Placed cells after routing, RVT share, SLVT
+     - 56,110, 66.0%, 0
+     - 43,371, 73.7%, 0
+   * - Setup slack, func, at SS / TT / FF (ps)
+     - +22.2 / +91.7 / +128.4
+     - +44.5 / +177.7 / +238.8
+   * - Hold slack, func, at SS / TT / FF (ps)
+     - +12.7 / +9.5 / +6.3
+     - +32.9 / +17.7 / +7.1
+   * - Flat timing across both levels, func, setup at SS and hold at FF (ps)
+     - +21.6, +7.5
+     - the same run
+   * - Clock skew, insertion delay at SS (ps)
+     - 13.9, 181.4
+     - 19.9, 363
+   * - Router violations, DRC markers judged
+     - 0, 0
+     - 0, 0
+   * - Power (mW)
+     - 79.8
+     - 359.9, the partitions included
+   * - Static IR drop, worst rail
+     - 0.38%
+     - 2.40%; 2.77% with a partition's
    * - Scan chains
-     - 8 of 1,131 flops per partition; 8 of about 785 and 1 of 383 at the top
-     - part-place-5, top-place-4
-   * - RVT share, no SLVT
-     - 62.5% (partition), 82.7% (top)
-     - census of part-place-5 and top-place-6
+     - 8 of 1,131 flops
+     - 8 of 785 or 786 and 1 of 423, and 32 through the partitions
    * - Fast-loop cycles, re-estimation interval
      - 31, 16 cycles
-     - the testbench's workload run
-
-Still to be measured: setup and hold slack per mode and corner after
-routing, the static IR drop of each level and their sum, and the census
-after each routed run.
+     -
+   * - Lines, branches, mutants caught
+     - 100%, 100%, 96.7%
+     - 100%, 99.6%, 100%

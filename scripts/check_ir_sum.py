@@ -17,9 +17,10 @@ def drop_pct(path, level):
     figure = report.get("figures", {}).get("ir_drop_pct")
     if not isinstance(figure, (int, float)):
         sys.exit(f"check_ir_sum: FAIL {level}: {path} gives no ir_drop_pct")
-    check = next((entry for entry in report.get("checks", []) if entry.get("name") == "ir"), None)
-    if check is None:
-        sys.exit(f"check_ir_sum: FAIL {level}: {path} has no ir check")
+    checks = report.get("checks")
+    check = checks.get("ir") if isinstance(checks, dict) else None
+    if not isinstance(check, dict) or check.get("status") not in ("pass", "open", "fail"):
+        sys.exit(f"check_ir_sum: FAIL {level}: {path} has no ir check that ran")
     print(f"check_ir_sum: {level} {figure:.3f}% from {path}")
     return float(figure)
 

@@ -212,8 +212,8 @@ Status
 ------
 
 Every testbench run named above passes under the sign-off command's bench
-check, and in four-state simulation, at commit 9ce025f. The layout rows
-stand as follows.
+check, and in four-state simulation, at commit 80f3a8b, and both levels'
+whole sign-off runs pass (signoff-1). The layout rows stand as follows.
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +223,23 @@ stand as follows.
      - Result
      - Run
    * - R11
-     - Open. Global route of the top overflows by 139 tracks after
-       placement and 188 after the clock tree and repair, all on the
-       horizontal layers, against 829 before the bus band was held to half
-       density.
-     - top-place-6, top-route-1
+     - Closed with a changed strip. The bus band has a lower part on M6
+       alone over the SRAMs, which stand unturned in the south corners, and
+       an upper part on M4 and M6 with the pass-through blocks. Global route
+       leaves 15 tracks of overflow, one or two an edge inside the
+       pass-through blocks, which detailed routing clears with no violation.
+     - top-route-2, top-route-3
    * - R12
-     - Not run. The top's grid writes its bump feed points, but no IR-drop
-       analysis has been made at either level.
-     - none yet
+     - Closed. Sign-off's IR check gives 0.38% in the partition and 2.40%
+       at the top, 2.77% together against 3%, with bumps over the seams and
+       at the quarters of each partition, about 32 um apart.
+     - signoff-1, ``make check-ir-sum``
    * - R13
      - The partition's CORDIC stages meet with three iterations per two
-       cycles (+22.2 ps worst setup slack at SS after routing), and the fast
-       loop takes 31 cycles.
-     - part-route-2, testbench workload run
+       cycles (+22.2 ps worst setup slack at SS after routing), flat timing
+       meets across the hierarchy (+21.6 ps at SS, +7.5 ps hold at FF), and
+       the fast loop takes 31 cycles.
+     - signoff-1, ``make flat-timing``, testbench workload run
    * - R14
      - The partition places at 63% with scan flops counted.
      - part-place-5

@@ -60,7 +60,7 @@ step floorplan make check-floorplan
 step selftest make check-selftest
 step scan make scan-sim scan-sim-selftest
 step flat-timing make flat-timing flat-timing-selftest
-step reset-xcheck make reset-xcheck
+step reset-xcheck make reset-xcheck reset-xcheck-selftest
 step early make early
 step equivalence make eqcheck EQ_WALL=900
 

@@ -56,7 +56,9 @@ Closed at this commit:
 - `signoff run signoff/cpe_top.toml`: SIGNOFF PASS, every check in both modes at every corner, with `levels` on the partition's run.
 - The project's own checks, each seen to fail on its bad input: flat timing (`make flat-timing`, `flat-timing-selftest`), the scan
   shift simulation at both levels (`make scan-sim`, `scan-sim-selftest`), the IR-drop sum (`make check-ir-sum`), the route check,
-  the floorplan and scan check and the Vt census (`make check-route`, `check-floorplan`, `census`, `check-selftest`).
+  the floorplan and scan check and the Vt census (`make check-route`, `check-floorplan`, `census`, `check-selftest`), and the
+  four-state reset check, in which no control output is unknown after reset (`make reset-xcheck`, `reset-xcheck-selftest`, whose
+  bad input leaves the core reset unknown).
 
 Open (each stands in `signoff/pending` where it is a miss):
 - Nothing. `signoff/pending` is empty.
@@ -69,7 +71,6 @@ Weaknesses found and not removed:
   so flat and per-level hold differ at the ports.
 - The global router leaves 15 tracks of overflow at the top, one or two an edge inside the pass-through blocks, with a reserve of 5%
   in the bus band; detailed routing clears it with no violation.
-- `make reset-xcheck` (no control output unknown after reset, four-state) passes but has no bad input of its own yet.
 - The testbench checks only the consequences of a write acting in `clk` just before a core reset, not the write itself. A handshake
   at the very edge that first samples `s_axi_aresetn` low is left unspecified and untested.
 - Three partition mutants change no output for any input (`tb/README.rst` gives the argument and the assertion for each); two stay

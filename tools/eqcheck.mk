@@ -9,7 +9,7 @@ EQ_CLOCKS_cpe_top := clk axi_clk
 
 # The last stage of each level's flow
 EQ_STAGE_cpe_part := 8_finish
-EQ_STAGE_cpe_top := 5_vt
+EQ_STAGE_cpe_top := 8_finish
 
 .PHONY: eqcheck eqcheck-part eqcheck-top
 

@@ -20,7 +20,8 @@ The RTL is frozen at commit 61703f1 (the last change to `rtl/`); the Specificati
 
 Sign-off figures come from the whole runs `signoff run signoff/cpe_part.toml` (SIGNOFF PASS, layout and RTL of commit 80f3a8b) and
 `signoff run signoff/cpe_top.toml` (SIGNOFF PASS, commit 28e4609, on that partition run), recorded in `runs/signoff.csv` and
-`runs/signoff-1.rst`. Flat timing, the scan simulation and the census ran on the same layouts. Slacks are at SS and FF with 5% OCV and
+`runs/signoff-1.rst`. Flat timing, the scan simulation and the census ran on the same layouts. Since then the testbench has
+only gained the reset check's bad input, a plusarg that no sign-off run uses (d29c7db), and sign-off's bench check passes again on it. Slacks are at SS and FF with 5% OCV and
 the 30/10 ps uncertainty on extracted wires. Every figure that involves an SRAM rests on its typical-only view, and power and IR drop
 on the assumed 3 mW per SRAM, so those are estimates.
 
@@ -91,7 +92,7 @@ level (constraints that match nothing, unconstrained endpoints, slack, clocks, s
 router violations), failing on any miss that `signoff/pending` does not list; the route check, the Vt census and the floorplan and
 scan check; the scan shift simulation and flat timing with their bad inputs; the four-state reset check; sign-off's early checks on
 both placed levels; and the equivalence of both levels' final netlists with the RTL. It prints one line a step and ends with
-`N passed, N failed`. CI leaves out the whole sign-off runs (about 15 minutes for the partition and 33 for the top on 8
+`N passed, N failed`; a fresh clone took 47 minutes on 6 threads at commit 28e4609. CI leaves out the whole sign-off runs (about 15 minutes for the partition and 33 for the top on 8
 cores), the IR-drop sum, which needs them, and the DRC and LVS checks.
 
 Whole sign-off, in this order, one run at a time:

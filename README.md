@@ -92,7 +92,7 @@ level (constraints that match nothing, unconstrained endpoints, slack, clocks, s
 router violations), failing on any miss that `signoff/pending` does not list; the route check, the Vt census and the floorplan and
 scan check; the scan shift simulation and flat timing with their bad inputs; the four-state reset check; sign-off's early checks on
 both placed levels; and the equivalence of both levels' final netlists with the RTL. It prints one line a step and ends with
-`N passed, N failed`; a fresh clone took 47 minutes on 6 threads at commit 28e4609. CI leaves out the whole sign-off runs (about 15 minutes for the partition and 33 for the top on 8
+`N passed, N failed`; a fresh clone with an empty HOME passed every step in 50 minutes on 8 threads at commit 132e5bc. CI leaves out the whole sign-off runs (about 15 minutes for the partition and 33 for the top on 8
 cores), the IR-drop sum, which needs them, and the DRC and LVS checks.
 
 Whole sign-off, in this order, one run at a time:

@@ -11,17 +11,17 @@ EQ_CLOCKS_cpe_top := clk axi_clk
 EQ_STAGE_cpe_part := 8_finish
 EQ_STAGE_cpe_top := 8_finish
 
-.PHONY: eqcheck eqcheck-part eqcheck-top
+.PHONY: equivalence equivalence-part equivalence-top
 
-eqcheck: eqcheck-part eqcheck-top
+equivalence: equivalence-part equivalence-top
 
-eqcheck-part: eqcheck-cpe_part
-eqcheck-top: eqcheck-cpe_top
+equivalence-part: equivalence-cpe_part
+equivalence-top: equivalence-cpe_top
 
 .SECONDEXPANSION:
 
 # Prove one level
-eqcheck-%: $(BUILD)/%/$$(EQ_STAGE_$$*).odb flow/common/netlist.tcl tools/eqcheck.sh
+equivalence-%: $(BUILD)/%/$$(EQ_STAGE_$$*).odb flow/common/netlist.tcl tools/eqcheck.sh
 	@env KIT_DIR=$(KIT_DIR) EQ_STAGE=$(EQ_STAGE_$*) RTL="$(RTL)" CLOCKS="$(EQ_CLOCKS_$*)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 		EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) LAYPNR=$(LAYPNR) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 		bash tools/eqcheck.sh $* $(BUILD)

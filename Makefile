@@ -14,15 +14,16 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 all: handoff
 
 # Include each area's targets
--include tools/flow.mk
--include tools/flow_top.mk
--include tools/flow_route.mk
--include tools/flow_route_top.mk
--include tools/eqcheck.mk
--include tb/bench.mk
--include model/model.mk
--include tools/scan.mk
--include tools/flat.mk
+include tools/commands.mk
+include tools/flow.mk
+include tools/flow_top.mk
+include tools/flow_route.mk
+include tools/flow_route_top.mk
+include tools/equivalence.mk
+include tb/bench.mk
+include model/model.mk
+include tools/scan.mk
+include tools/flat.mk
 
 # Run what continuous integration runs
 ci:

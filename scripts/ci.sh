@@ -30,12 +30,7 @@ step() {
 }
 
 # Check that the required commands exist
-for command in signoff verilator poppy python3 make; do
-    if ! command -v "$command" > /dev/null; then
-        echo "missing command: $command"
-        exit 1
-    fi
-done
+make --no-print-directory check-commands || exit 1
 
 # Model, testbench, coverage and mutants on the RTL
 step model-test make model-test
@@ -62,7 +57,7 @@ step scan make scan-sim scan-sim-selftest
 step flat-timing make flat-timing flat-timing-selftest
 step reset-xcheck make reset-xcheck reset-xcheck-selftest
 step early make early
-step equivalence make eqcheck EQ_WALL=900
+step equivalence make equivalence EQ_WALL=900
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -41,8 +41,10 @@ def main():
     parser.add_argument("--part-netlist", help="routed partition netlist, when the netlist holds partitions")
     parser.add_argument("--kit", required=True, help="ASAP7 platform folder")
     parser.add_argument("--chain", type=int, required=True)
-    parser.add_argument("--mode", choices=["swap", "cut"], required=True,
-                        help="swap the scan inputs of two neighbouring flops, or leave one scan input open")
+    parser.add_argument("--mode", choices=["swap", "cut", "reclock"], required=True,
+                        help="swap the scan inputs of two neighbouring flops, leave one scan input open, "
+                             "or clock one flop from another chain's clock")
+    parser.add_argument("--clock-from", type=int, help="chain whose clock a reclocked flop takes")
     parser.add_argument("--position", type=int, help="flop of the chain, counted from its scan input")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -75,6 +77,16 @@ def main():
             text = reconnect(text, netlist, first, "SI", second_net)
             text = reconnect(text, netlist, second, "SI", first_net)
             change = f"scan inputs of {first} and {second} (flops {position} and {position + 1}) swapped"
+        elif args.mode == "reclock":
+            if args.clock_from is None:
+                raise ScanError("reclocking needs --clock-from")
+            donors = netlist.trace(args.clock_from)["flops"]
+            if not donors:
+                raise ScanError(f"chain {args.clock_from} has no flops of its own to take a clock from")
+            donor = donors[min(position, len(donors) - 1)]
+            clock = netlist.cells[donor][1]["CLK"]
+            text = reconnect(text, netlist, first, "CLK", clock)
+            change = f"{first} (flop {position}) clocked from {clock}, the clock of {donor} on chain {args.clock_from}"
         else:
             header_end = text.index(";") + 1
             text = text[:header_end] + f"\n wire {OPEN_NET};" + text[header_end:]

@@ -13,9 +13,12 @@ HARNESS = "tb/scan/scan_tb.sv"
 PART_CHAIN = "tb/scan/scan_part_chain.sv"
 CLOCK_TO_Q = 0.05
 EXTRA_CYCLES = 256
+CLOCK_TREE = r"(BUF|HB|CKBUF|INV|CKINV)"
+CLOCK_DEAD_ENDS = r"(SDF|DFF|DHL|DLL|TIE|fakeram|cpe_part)"
 
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()]*?)\s*\)")
+CHAIN_COUNT = re.compile(r"scan: chain (\d+) has (\d+) flops")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*$")
 
 
@@ -141,39 +144,69 @@ class Netlist:
         self.outputs = master_outputs(kit_blocks, self.masters, part_ports)
         self.driven = drivers(self.cells, self.outputs)
         self.part_chains = part_chains or {}
-        self.clock_roots = {}
+        self.clock_cones = {}
 
     def resolve(self, net):
         while net in self.assigns:
             net = self.assigns[net]
         return net
 
-    # Follow a clock net back through buffers, inverters and clock gates to its port
-    def clock_root(self, net):
-        start = net
-        path = []
-        while True:
-            net = self.resolve(net)
-            if net in self.clock_roots:
-                root = self.clock_roots[net]
-                break
-            path.append(net)
-            if net in self.ports:
-                root = net
-                break
-            if net not in self.driven:
-                raise ScanError(f"clock net {start} is not driven from a port (stops at {net})")
-            name, master, _ = self.driven[net]
-            pins = self.cells[name][1]
-            if master.startswith("ICG"):
-                net = pins["CLK"]
-            elif re.match(r"(BUF|HB|CKBUF|INV|CKINV)", master):
-                net = pins["A"]
-            else:
-                raise ScanError(f"clock net {start} passes {master} ({name})")
-        for visited in path:
-            self.clock_roots[visited] = root
-        return root
+    def input_port(self, net):
+        port = self.ports.get(re.sub(r"\[\d+\]$", "", net))
+        return port is not None and port[0] == "input"
+
+    # Step back from a clock net through the cell that drives it
+    # Clock-tree cells pass one input on. Any other gate passes all of them, so that a clock mux shows both clocks.
+    def clock_step(self, net):
+        if self.input_port(net):
+            return [], ({net}, set())
+        if net not in self.driven:
+            return [], (set(), {f"undriven net {net}"})
+        name, master, _ = self.driven[net]
+        pins = self.cells[name][1]
+        if master.startswith("ICG"):
+            inputs = ["CLK"]
+        elif re.match(CLOCK_TREE, master):
+            inputs = ["A"]
+        elif re.match(CLOCK_DEAD_ENDS, master):
+            return [], (set(), {f"{name} ({master})"})
+        else:
+            inputs = sorted(pin for pin in pins if pin not in self.outputs[master])
+        missing = [pin for pin in inputs if pin not in pins]
+        if missing or not inputs:
+            return [], (set(), {f"{name} ({master}), whose {missing[0] if missing else 'input'} is open"})
+        return [self.resolve(pins[pin]) for pin in inputs], None
+
+    # Collect the ports and the dead ends that a clock net is reached from
+    def clock_sources(self, net):
+        net = self.resolve(net)
+        pending = [net]
+        visiting = set()
+        while pending:
+            current = pending[-1]
+            if current in self.clock_cones:
+                pending.pop()
+                continue
+            inputs, leaf = self.clock_step(current)
+            if leaf is not None:
+                self.clock_cones[current] = leaf
+                pending.pop()
+                continue
+            if current not in visiting:
+                visiting.add(current)
+                pending.extend(onward for onward in inputs if onward not in self.clock_cones and onward not in visiting)
+                continue
+            ports = set()
+            stops = set()
+            for onward in inputs:
+                if onward in self.clock_cones:
+                    ports |= self.clock_cones[onward][0]
+                    stops |= self.clock_cones[onward][1]
+                else:
+                    stops.add(f"a loop at net {onward}")
+            self.clock_cones[current] = (ports, stops)
+            pending.pop()
+        return self.clock_cones[net]
 
     # Follow a net back through buffers to its port, if it has one
     def buffered_root(self, net):
@@ -197,13 +230,11 @@ class Netlist:
         length = 0
         inversions = 0
         seen = set()
-        domains = set()
         while True:
             net = self.resolve(net)
             if net == f"scan_in[{index}]":
                 flops.reverse()
-                return {"length": length, "invert": inversions % 2, "flops": flops, "parts": parts[::-1],
-                        "domains": domains}
+                return {"length": length, "invert": inversions % 2, "flops": flops, "parts": parts[::-1]}
             if net in self.ports:
                 raise ScanError(f"chain {index} reaches port {net}")
             if net not in self.driven:
@@ -218,7 +249,6 @@ class Netlist:
                     raise ScanError(f"chain {index} is cut at {name}, whose SI is open")
                 if self.buffered_root(pins.get("SE")) != "scan_en":
                     raise ScanError(f"chain {index}: the scan enable of {name} does not come from scan_en")
-                domains.add(self.clock_root(pins["CLK"]))
                 flops.append(name)
                 length += 1
                 inversions += 1
@@ -230,7 +260,6 @@ class Netlist:
                 inner = self.part_chains[int(bit.group(1))]
                 if self.buffered_root(pins.get("scan_en")) != "scan_en":
                     raise ScanError(f"chain {index}: the scan enable of {name} does not come from scan_en")
-                domains.add(self.clock_root(pins["clk"]))
                 parts.append((name, int(bit.group(1))))
                 length += inner["length"]
                 inversions += inner["invert"]
@@ -247,8 +276,8 @@ class Netlist:
         return {name for name, (master, _) in self.cells.items() if master.startswith("SDF")}
 
 
-# Trace every chain of a level and hold it to full coverage and one clock a chain
-def trace_level(netlist, chain_count, domain_of, tag):
+# Trace every chain of a level and hold it to full coverage
+def trace_level(netlist, chain_count):
     chains = {}
     owner = {}
     for index in range(chain_count):
@@ -257,20 +286,154 @@ def trace_level(netlist, chain_count, domain_of, tag):
             if flop in owner:
                 raise ScanError(f"{flop} is on chains {owner[flop]} and {index}")
             owner[flop] = index
-        if len(chain["domains"]) != 1:
-            raise ScanError(f"chain {index} mixes clocks {sorted(chain['domains'])}")
-        chain["domain"] = next(iter(chain["domains"]))
-        expected = domain_of.get(index, "clk")
-        if chain["domain"] != expected:
-            raise ScanError(f"chain {index} is clocked by {chain['domain']}, not {expected}")
         chains[index] = chain
-        through = f", through {len(chain['parts'])} partition chain" if chain["parts"] else ""
-        log(tag, f"chain {index}: {chain['length']} flops ({len(chain['flops'])} own{through}), "
-                 f"{'inverting' if chain['invert'] else 'not inverting'}, on {chain['domain']}")
     missing = netlist.scan_flops() - set(owner)
     if missing:
         raise ScanError(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
     return chains
+
+
+# Name a set of chains by their runs of indices
+def chain_list(indices):
+    runs = []
+    for index in sorted(indices):
+        if runs and index == runs[-1][1] + 1:
+            runs[-1][1] = index
+        else:
+            runs.append([index, index])
+    text = ", ".join(f"{first} to {last}" if last > first else f"{first}" for first, last in runs)
+    return f"chain{'s' if len(indices) > 1 else ''} {text}"
+
+
+# Judge one clock pin by the ports and dead ends of its cone
+def clock_fault(ports, stops, expected):
+    if ports == {expected} and not stops:
+        return None, None
+    if not ports:
+        return "no port", f"reaches no port (stops at {sorted(stops)[0]})"
+    if len(ports) > 1:
+        return "more than one port", f"reaches both {' and '.join(sorted(ports))}"
+    if ports != {expected}:
+        return "another port", f"reaches {next(iter(ports))}, not {expected}"
+    return "a dead end", f"reaches {expected} but also stops at {sorted(stops)[0]}"
+
+
+# Trace the clock pin of every flop on a chain, and of every partition that a chain enters, to its port
+def check_clocks(netlist, chains, domain_of, tag):
+    unknown = set(domain_of) - set(chains)
+    if unknown:
+        raise ScanError(f"a clock is given for {chain_list(unknown)}, which the netlist lacks")
+    faults = []
+    kinds = {}
+    flops = {}
+    partitions = {}
+    for index, chain in chains.items():
+        expected = domain_of.get(index, "clk")
+        chain["domain"] = expected
+        pins = [(flop, "CLK") for flop in chain["flops"]] + [(name, "clk") for name, _ in chain["parts"]]
+        for name, pin in pins:
+            net = netlist.cells[name][1].get(pin)
+            if net is None:
+                kind, fault = "no port", "has no clock"
+            else:
+                kind, fault = clock_fault(*netlist.clock_sources(net), expected)
+            cell = "partition" if pin == "clk" else "flop"
+            if fault:
+                faults.append(f"chain {index} {cell} {name} {fault}")
+                kinds[kind] = kinds.get(kind, 0) + 1
+            elif cell == "flop":
+                flops.setdefault(expected, {}).setdefault(index, 0)
+                flops[expected][index] += 1
+            else:
+                partitions.setdefault(expected, {}).setdefault(name, set()).add(index)
+    total = sum(len(chain["flops"]) + len(chain["parts"]) for chain in chains.values())
+    if faults:
+        for fault in faults[:20]:
+            log(tag, f"clock: {fault}")
+        tally = ", ".join(f"{count} from {kind}" for kind, count in sorted(kinds.items()))
+        return [f"{len(faults)} of {total} clock pins on the chains are off their chain's clock ({tally}), "
+                f"first {faults[0]}"], None
+    groups = []
+    for port in sorted(set(flops) | set(partitions)):
+        if port in flops:
+            groups.append(f"{sum(flops[port].values())} flops of {chain_list(flops[port])} on {port}")
+        if port in partitions:
+            entered = set().union(*partitions[port].values())
+            groups.append(f"{len(partitions[port])} partitions entered by {chain_list(entered)} on {port}")
+    return [], f"clocks: {', '.join(groups)}"
+
+
+# Read the chain counts that scan insertion printed into a placement log
+def read_place_counts(path):
+    if not os.path.isfile(path):
+        raise ScanError(f"missing placement log {path}")
+    counts = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not re.search(r"\bscan:\s*chain\b", line):
+                continue
+            match = CHAIN_COUNT.fullmatch(line.strip())
+            if not match:
+                raise ScanError(f"{path} line {number}: unparsed chain count {line.strip()!r}")
+            index, count = (int(value) for value in match.groups())
+            if index in counts:
+                raise ScanError(f"{path} line {number}: chain {index} counted twice")
+            counts[index] = count
+    if not counts:
+        raise ScanError(f"{path} holds no scan chain counts")
+    return counts
+
+
+# Hold each traced chain to its own count plus those of the partition chains that it passes through
+def check_counts(chains, log_path, counts, part_counts):
+    faults = []
+    for index, chain in sorted(chains.items()):
+        own = len(chain["flops"])
+        logged = counts.get(index)
+        if logged is None and (own or not chain["parts"]):
+            faults.append(f"chain {index} has {own} flops of its own and no count in the log")
+            chain["expected"] = None
+            continue
+        expected = logged or 0
+        for _, bit in chain["parts"]:
+            if part_counts is None or bit not in part_counts:
+                raise ScanError(f"chain {index} passes partition chain {bit}, which no partition log counts")
+            expected += part_counts[bit]
+        chain["expected"] = expected
+        if expected != chain["length"]:
+            faults.append(f"chain {index} traced {chain['length']}, logged {expected}")
+    messages = []
+    if faults:
+        messages.append(f"{len(faults)} of {len(chains)} chains differ from the placement log {log_path}: "
+                        + ", ".join(faults))
+    extra = set(counts) - set(chains)
+    if extra:
+        messages.append(f"the placement log {log_path} counts {chain_list(extra)}, which the netlist lacks")
+    if messages:
+        return messages, None
+    logs = f"{log_path} and the partition's log" if part_counts else log_path
+    return [], f"counts: the {len(chains)} chain lengths match {logs}"
+
+
+def report_chains(chains, tag):
+    for index, chain in sorted(chains.items()):
+        through = "".join(f", through {name} chain {bit}" for name, bit in chain["parts"])
+        logged = "no count" if chain.get("expected") is None else f"{chain['expected']} logged"
+        log(tag, f"chain {index}: {chain['length']} flops ({len(chain['flops'])} own{through}), "
+                 f"{'inverting' if chain['invert'] else 'not inverting'}, on {chain['domain']}, {logged}")
+
+
+# Trace one level's chains and check them against their clocks and the placement log
+def check_level(netlist, domain_of, log_path, part_counts, tag):
+    chains = trace_level(netlist, chain_count_of(netlist))
+    counts = read_place_counts(log_path)
+    clock_faults, clock_summary = check_clocks(netlist, chains, domain_of, tag)
+    count_faults, count_summary = check_counts(chains, log_path, counts, part_counts)
+    report_chains(chains, tag)
+    for summary in (clock_summary, count_summary):
+        if summary:
+            log(tag, summary)
+    return chains, counts, clock_faults + count_faults
 
 
 def chain_count_of(netlist):
@@ -369,22 +532,30 @@ def prepare(args):
     start = time.time()
     kit_blocks = read_kit_models(args.kit)
 
-    # Trace the partition's own chains for the stubs
+    # Trace and check the partition's own chains for the stubs
     part_ports = None
     part_chains = None
+    part_counts = None
+    faults = []
     if args.part_netlist:
+        if not args.part_place_log:
+            raise ScanError("a partition netlist needs the partition's placement log")
         log(tag, f"tracing the partition chains in {args.part_netlist}")
         part = Netlist(args.part_netlist, kit_blocks)
         part_ports = part.ports
-        part_chains = trace_level(part, chain_count_of(part), {}, f"{tag} partition")
+        part_chains, part_counts, part_faults = check_level(part, {}, args.part_place_log, None, f"{tag} partition")
+        faults += [f"partition: {fault}" for fault in part_faults]
 
-    # Trace the level's chains, from the reference netlist when one is given
+    # Trace and check the level's chains, from the reference netlist when one is given
     domains = parse_domains(args.domains)
     traced = args.reference or args.netlist
     log(tag, f"tracing the chains in {traced}")
     netlist = Netlist(traced, kit_blocks, part_chains, part_ports)
-    chains = trace_level(netlist, chain_count_of(netlist), domains, tag)
+    chains, _, level_faults = check_level(netlist, domains, args.place_log, part_counts, tag)
+    faults += level_faults
     log(tag, f"traced {len(chains)} chains in {len(netlist.cells)} cells, {time.time() - start:.1f} s")
+    if faults:
+        raise ScanError("; ".join(faults))
     if args.reference:
         log(tag, f"simulating {args.netlist} against the chains of {args.reference}")
         netlist = Netlist(args.netlist, kit_blocks, part_chains, part_ports)
@@ -475,6 +646,8 @@ def main():
     setup.add_argument("--reference", help="netlist whose chains are expected, when it differs")
     setup.add_argument("--level", choices=["cpe_part", "cpe_top"], required=True)
     setup.add_argument("--part-netlist", help="routed partition netlist, for the top's stubs")
+    setup.add_argument("--place-log", required=True, help="placement log with the level's chain counts")
+    setup.add_argument("--part-place-log", help="the partition's placement log, with a partition netlist")
     setup.add_argument("--domains", default="", help="chains on another clock than clk, as INDEX=PORT")
     setup.add_argument("--kit", required=True, help="ASAP7 platform folder")
     setup.add_argument("--work", required=True)

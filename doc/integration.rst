@@ -141,14 +141,54 @@ Kit without SLVT
 ================
 
 The design uses no SLVT cell at any level, because the product family
-drops the SLVT implant. The flow's setup step copies the installed ASAP7
-platform to a run-time folder outside the repository and removes every
-SLVT library, timing view, netlist view and LEF macro from the copy. It
-changes nothing else, so the kit's stock rule decks still apply, and it
-fails when any SLVT file or cell is left. Every step of the flow,
-synthesis and repair included, reads that copy. If you re-run timing or
-ECOs at chip level, use a kit prepared the same way so that no tool can
-map to SLVT.
+drops the SLVT implant. The flow's setup step, ``make kit``, copies the
+installed ASAP7 platform (``$FLOW_HOME/platforms/asap7``) to
+``build/kit/asap7``, which git does not track, and removes every SLVT
+library, view and cell from the copy. Every step of the flow, synthesis
+and repair included, reads that copy. The copy loses 29 files and the
+SLVT macros of four LEF files, 225 SLVT cells in all (225 LEF macros,
+211 of them with Liberty models and 212 with GDS layouts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Removed from the copy
+   * - Liberty (NLDM)
+     - 24 files at FF, SS and TT: the AO, INVBUF, OA, SEQ and SIMPLE SLVT
+       libraries and the SLVT models of the DFFHQNH2V2X, DFFHQNV2X and
+       DFFHQNV4X flops
+   * - LEF
+     - ``asap7sc7p5t_28_SL_1x_220121a.lef`` (212 macros), and 13 SLVT
+       macros stripped from ``asap7sc7p5t_DFFHQNH2V2X.lef``,
+       ``asap7sc7p5t_DFFHQNV2X.lef``, ``asap7sc7p5t_DFFHQNV4X.lef`` and
+       ``asap7sc7p5t_DFHV2X.lef``
+   * - GDS
+     - ``asap7sc7p5t_28_SL_220121a.gds``
+   * - Synthesis cell maps
+     - ``yoSys/cells_adders_SL.v``, ``cells_clkgate_SL.v`` and
+       ``cells_latch_SL.v``
+
+The platform holds no CCS Liberty, CDL or SPICE netlist, and its Verilog
+models are RVT only. The technology LEF and the KLayout layer and DRC files
+name the SLVT implant layers but no cell, so they stay as they are, and the
+kit's stock rule decks still apply.
+
+The step checks its own copy before it replaces the previous one. It fails
+when a file name still marks SLVT or when any file, compressed or binary,
+still names an SLVT cell (``*_ASAP7_75t_SL``). It also compares the copy
+with the platform, and fails when anything differs but the removed files
+and the stripped LEF files, or when a stripped file has lost more than its
+SLVT macros or gained a line. The step prints the removed files and the
+cell count each time.
+
+If you re-run timing or ECOs at chip level, prepare your kit the same way,
+so that no tool can map to SLVT. Run ``make kit`` in a clean checkout with
+``FLOW_HOME`` pointing at your flow installation, or run
+``bash scripts/setup_kit.sh DIR`` to write the copy to a folder of your
+own. It takes about 10 s. Leave ``KIT_KEEP`` unset, because it keeps files
+from removal so that the selftest can show the check failing.
 
 Threshold-voltage census
 ========================

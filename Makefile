@@ -25,6 +25,14 @@ include model/model.mk
 include tools/scan.mk
 include tools/flat.mk
 
+# Rebuild every level from an empty build folder, sign each off and run the own checks on the same layouts
+# RELEASE=1 applies the release bars, RECORD=1 renews runs/signoff.csv.
+RELEASE ?= 0
+RECORD ?= 0
+signoff:
+	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
+		bash scripts/signoff.sh
+
 # Run what continuous integration runs
 ci:
 	bash scripts/ci.sh
@@ -37,11 +45,22 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 	@! $(PYTHON) scripts/check_floorplan.py --level cpe_top --def tests/cases/floorplan_top_bad.def \
 		--lef $(KIT_DIR)/lef $(BUILD)/cpe_part/cpe_part.lef --flow flow/cpe_top > $(BUILD)/check_floorplan_bad_top.log
 	@! $(PYTHON) scripts/vt_census.py --level cpe_part tests/cases/vt_census_bad.def > $(BUILD)/vt_census_bad.log
+	@! $(PYTHON) scripts/vt_census.py --level cpe_part tests/cases/vt_census_role_bad.def > $(BUILD)/vt_census_role_bad.log
+	@grep -q 'FAIL, 2 unclassified instances' $(BUILD)/vt_census_role_bad.log
+	@! KIT_KEEP='lib/NLDM/*SEQ_SLVT_TT*' bash scripts/setup_kit.sh $(BUILD)/kit_selftest/asap7 > $(BUILD)/setup_kit_bad.log 2>&1
+	@grep -q 'FAIL, 1 SLVT files left' $(BUILD)/setup_kit_bad.log
+	@rm -rf $(BUILD)/kit_selftest
 	@! $(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_bad.log \
 		--drc tests/cases/route_bad_drc.rpt --pending signoff/pending > $(BUILD)/check_route_bad.log
 	@! $(PYTHON) scripts/check_ir_sum.py --part tests/cases/ir_sum_bad/cpe_part.json \
 		--top tests/cases/ir_sum_bad/cpe_top.json > $(BUILD)/check_ir_sum_bad.log
 	@echo "check-selftest: each check fails on its bad input"
+
+# Census of both routed levels and the assembled design, by Vt and by role, into the committed report
+.PHONY: census-report
+census-report:
+	$(PYTHON) scripts/vt_census.py --level cpe_top --part $(BUILD)/cpe_part/8_finish.def \
+		--report runs/census.txt $(BUILD)/cpe_top/8_finish.def
 
 # Add the two levels' IR drops from their sign-off reports, against the 3% budget per rail
 SIGNOFF_OUT ?= $(BUILD)/signoff

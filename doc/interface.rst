@@ -685,6 +685,9 @@ Where requests meet
        block is dropped. Corrections keep running.
    * - Update pending when ``rst_n`` resets the core
      - See Resets at the ports.
+   * - AXI handshake at the edge that first samples ``s_axi_aresetn``
+       low
+     - See Resets at the ports.
 
 Resets at the ports
 ===================
@@ -693,9 +696,29 @@ When ``rst_n`` is first sampled low at edge t0, the core is reset from edge
 t0+4. The AXI ready outputs are 0 after every ``axi_clk`` edge that samples
 ``rst_n`` or any stage of the core reset line (rq1 to rq4) low. The last
 edge that can accept a transfer is therefore t0 when ``axi_clk`` rises at
-t0, and t0+1 when it rises at t0+1. A write accepted there acts in the
-``clk`` domain by edge t0+2, before the core reset, so no write acts on
-logic in reset and none is lost.
+t0, and t0+1 when it rises at t0+1. A write accepted there is done and
+answered as at any other edge. A W1C or counter clear accepted there acts
+by edge t0+2, before the core reset, so no write acts on logic in reset.
+A transfer offered after that edge waits for the end of the reset and is
+then done as usual. After the core reset, a register written at or before
+the last edge reads as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - Read after the core reset
+   * - RW
+     - The written bytes, and the old value in each byte whose strobe was 0.
+       The core reset keeps the value.
+   * - STATUS, counters
+     - The sticky bits and counts hold only the events from partition edge
+       0 on. The core reset zeroes them from edge t0+4, after the W1C or
+       clear has acted, so the write leaves no trace at the ports.
+   * - Snapshot
+     - The snapshot as it stood before the write, which is ignored. The
+       core reset keeps the snapshot.
 
 When ``rst_n`` is first sampled high at edge t1, the core runs from edge
 t1+4 (partition edge 0). The ready outputs rise after the first
@@ -739,6 +762,38 @@ line high, and a transfer can be accepted from the next ``axi_clk`` edge
    * - Register values
      - RW registers and the snapshot kept, ``clk`` registers zero
      - RW registers at reset values, snapshot zero, ``clk`` registers kept
+
+``s_axi_aresetn`` first sampled low at ``axi_clk`` edge A starts its reset
+at that edge. The ready and valid outputs are registers, so at A they still
+show the state from before it, and a handshake can complete at A on any
+channel. The register file treats A as an edge in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Channel
+     - Handshake at edge A
+   * - AW, W
+     - The transfer completes at the port, and the register file drops it
+       together with a channel held from an earlier edge. No write is done
+       in either domain (a W1C or counter clear never reaches the ``clk``
+       registers), and no response is sent.
+   * - B
+     - The response is taken. Its write was done at its accepting edge,
+       two or more edges before A. A W1C or counter clear has acted and
+       stands, and an RW register takes its reset value at A.
+   * - AR
+     - The transfer completes at the port, and no response is sent. A read
+       of PHI_X takes no snapshot.
+   * - R
+     - The response is taken, with the data shown before A.
+
+After A, the ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0,
+``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. A
+write or read whose address or data handshake falls on A is never
+answered, so a master that is not reset with ``s_axi_aresetn`` must not
+wait for its response.
 
 ``s_axi_aresetn`` first sampled high at ``axi_clk`` edge B ends its reset
 at that edge. The ready outputs rise after B, so a transfer can be

@@ -24,6 +24,7 @@ include tb/bench.mk
 include model/model.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 # Rebuild every level from an empty build folder, sign each off and run the own checks on the same layouts
 # RELEASE=1 applies the release bars, RECORD=1 renews runs/signoff.csv.

@@ -7,7 +7,7 @@ ROUTE_THREADS := 8
 
 ROUTE_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$* SDC=constraints/$*.func.sdc DONT_USE="$(LAYOUT_DONT_USE)"
 
-.PHONY: cts-part route-part finish-part gds-part routed-views-part image-route-part
+.PHONY: cts-part route-part eco-part finish-part gds-part routed-views-part image-route-part
 
 # Clock tree with setup and hold repair at SS and FF
 $(BUILD)/%/6_cts.odb: flow/%/cts.tcl flow/%/corners.tcl flow/%/open.tcl $(BUILD)/%/5_vt.odb
@@ -17,8 +17,20 @@ $(BUILD)/%/6_cts.odb: flow/%/cts.tcl flow/%/corners.tcl flow/%/open.tcl $(BUILD)
 $(BUILD)/%/7_route.odb: flow/%/route.tcl flow/%/corners.tcl $(BUILD)/%/6_cts.odb
 	$(call timed,$(BUILD)/$*/7_route.log,env $(ROUTE_ENV) THREADS=$(ROUTE_THREADS) $(LAYPNR) -exit $<)
 
+# Post-route ECO: both modes timed at SS and FF on sign-off's extraction, before and after, with sizing,
+# buffering and an incremental route in between where a bar is missed
+# ECO_HOLD_TARGET_PS above 0 makes hold under it a miss, to try the repair on a level that meets its bars.
+ECO_HOLD_TARGET_PS ?= 0
+ECO_ENV = $(ROUTE_ENV) SHIFT_SDC=constraints/$*.shift.sdc ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) THREADS=$(ROUTE_THREADS)
+
+$(BUILD)/%/7_eco.odb: flow/%/eco.tcl flow/common/eco.tcl flow/%/corners.tcl $(BUILD)/%/7_route.odb
+	$(call timed,$(BUILD)/$*/7_eco_before.log,env $(ECO_ENV) ECO_STEP=before $(LAYPNR) -exit $<)
+	$(call timed,$(BUILD)/$*/7_eco_repair.log,env $(ECO_ENV) ECO_STEP=repair $(LAYPNR) -exit $<)
+	$(call timed,$(BUILD)/$*/7_eco_after.log,env $(ECO_ENV) ECO_STEP=after $(LAYPNR) -exit $<)
+	@cat $(BUILD)/$*/7_eco_before.log $(BUILD)/$*/7_eco_repair.log $(BUILD)/$*/7_eco_after.log > $(BUILD)/$*/7_eco.log
+
 # Fill, final database, DEF and netlist
-$(BUILD)/%/8_finish.odb: flow/%/finish.tcl flow/%/open.tcl $(BUILD)/%/7_route.odb
+$(BUILD)/%/8_finish.odb: flow/%/finish.tcl flow/%/open.tcl $(BUILD)/%/7_eco.odb
 	$(call timed,$(BUILD)/$*/8_finish.log,env $(ROUTE_ENV) THREADS=$(PLACE_THREADS) $(LAYPNR) -exit $<)
 
 # GDS merged with the kit's cells
@@ -36,11 +48,12 @@ $(BUILD)/cpe_part/routed/cpe_part_%.lib: flow/cpe_part/routed_views.tcl flow/cpe
 		THREADS=$(PLACE_THREADS) CORNER=$(shell echo $* | tr a-z A-Z) SDC=constraints/cpe_part.func.sdc \
 		DONT_USE="$(LAYOUT_DONT_USE)" $(LAYPNR) -exit $<)
 
-.PRECIOUS: $(BUILD)/%/6_cts.odb $(BUILD)/%/7_route.odb $(BUILD)/%/8_finish.odb
+.PRECIOUS: $(BUILD)/%/6_cts.odb $(BUILD)/%/7_route.odb $(BUILD)/%/7_eco.odb $(BUILD)/%/8_finish.odb
 
 # Level aliases
 cts-part: $(BUILD)/cpe_part/6_cts.odb
 route-part: $(BUILD)/cpe_part/7_route.odb
+eco-part: $(BUILD)/cpe_part/7_eco.odb
 finish-part: $(BUILD)/cpe_part/8_finish.odb $(BUILD)/cpe_part/cpe_part.gds
 gds-part: $(BUILD)/cpe_part/cpe_part.gds
 routed-views-part: $(BUILD)/cpe_part/routed/cpe_part.lef $(BUILD)/cpe_part/routed/cpe_part_ss.lib \

@@ -3,14 +3,15 @@
 PART_ROUTED ?= $(BUILD)/cpe_part/routed
 PART_ROUTED_VIEWS := $(PART_ROUTED)/cpe_part_ss.lib $(PART_ROUTED)/cpe_part_ff.lib
 
-$(BUILD)/cpe_top/6_cts.odb $(BUILD)/cpe_top/7_route.odb: export PART_ROUTED := $(PART_ROUTED)
-$(BUILD)/cpe_top/6_cts.odb $(BUILD)/cpe_top/7_route.odb: export PART_LIB := $(PART_ROUTED)/cpe_part_ss.lib
+$(BUILD)/cpe_top/6_cts.odb $(BUILD)/cpe_top/7_route.odb $(BUILD)/cpe_top/7_eco.odb: export PART_ROUTED := $(PART_ROUTED)
+$(BUILD)/cpe_top/6_cts.odb $(BUILD)/cpe_top/7_route.odb $(BUILD)/cpe_top/7_eco.odb: export PART_LIB := $(PART_ROUTED)/cpe_part_ss.lib
 $(BUILD)/cpe_top/6_cts.odb: $(PART_ROUTED_VIEWS)
 
-.PHONY: cts-top route-top
+.PHONY: cts-top route-top eco-top
 
 cts-top: $(BUILD)/cpe_top/6_cts.odb
 route-top: $(BUILD)/cpe_top/7_route.odb
+eco-top: $(BUILD)/cpe_top/7_eco.odb
 
 # GDS merged with the routed partition's GDS and the kit's cells
 $(BUILD)/cpe_top/cpe_top.gds: flow/cpe_top/gds.py $(BUILD)/cpe_top/8_finish.odb $(BUILD)/cpe_part/cpe_part.gds \

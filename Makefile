@@ -53,6 +53,11 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 	@rm -rf $(BUILD)/kit_selftest
 	@! $(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_bad.log \
 		--drc tests/cases/route_bad_drc.rpt --pending signoff/pending > $(BUILD)/check_route_bad.log
+	@$(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_good.log --drc /dev/null \
+		--pending signoff/pending > $(BUILD)/check_route_good.log
+	@! $(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_good.log --drc /dev/null \
+		--pending signoff/pending --eco-log tests/cases/eco_bad.log --eco-drc tests/cases/eco_bad_drc.rpt \
+		> $(BUILD)/check_route_eco_bad.log
 	@! $(PYTHON) scripts/check_ir_sum.py --part tests/cases/ir_sum_bad/cpe_part.json \
 		--top tests/cases/ir_sum_bad/cpe_top.json > $(BUILD)/check_ir_sum_bad.log
 	@echo "check-selftest: each check fails on its bad input"
@@ -69,10 +74,13 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py --part $(SIGNOFF_OUT)/cpe_part/report.json --top $(SIGNOFF_OUT)/cpe_top/report.json
 
-# Hold each routed level to zero router violations and antennas, and to its slack unless pending lists it
+# Hold each routed level, and the ECO's route where it ran, to zero router violations and antennas, and the
+# slack after the ECO in both modes to zero unless pending lists it
 .PHONY: check-route
-check-route: $(BUILD)/cpe_part/7_route.odb $(BUILD)/cpe_top/7_route.odb
+check-route: $(BUILD)/cpe_part/7_eco.odb $(BUILD)/cpe_top/7_eco.odb
 	$(PYTHON) scripts/check_route.py --level cpe_part --log $(BUILD)/cpe_part/7_route.log \
-		--drc $(BUILD)/cpe_part/7_route_drc.rpt --pending signoff/pending
+		--drc $(BUILD)/cpe_part/7_route_drc.rpt --pending signoff/pending \
+		--eco-log $(BUILD)/cpe_part/7_eco.log --eco-drc $(BUILD)/cpe_part/7_eco_drc.rpt
 	$(PYTHON) scripts/check_route.py --level cpe_top --log $(BUILD)/cpe_top/7_route.log \
-		--drc $(BUILD)/cpe_top/7_route_drc.rpt --pending signoff/pending
+		--drc $(BUILD)/cpe_top/7_route_drc.rpt --pending signoff/pending \
+		--eco-log $(BUILD)/cpe_top/7_eco.log --eco-drc $(BUILD)/cpe_top/7_eco_drc.rpt

@@ -1,6 +1,6 @@
 # cpe_part finishing
 source [file join [file dirname [info script]] open.tcl]
-open_stage 7_route
+open_stage 7_eco
 
 # Fill the rows with fillers of both threshold voltages
 # Decap cells carry M1 that can break spacing to routed wires, so the rows get plain fillers only.

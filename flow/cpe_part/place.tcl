@@ -1,6 +1,7 @@
 # cpe_part placement
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 open_stage 3_pdn
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -13,6 +14,23 @@ global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
 
 # Stitch the chains on the first placement
 stitch_scan_chains 8
+
+# Add spare clusters over the lanes and the coefficient path
+# The coefficient path runs from the coefficient and latched registers through the unwrap and correction sets
+# to each lane's polynomial evaluators. Each cluster is 13 RVT gates and a tie cell, about 1% of the cells in all.
+# The library has no MUX2, so AO22x1 stands in for it.
+set spare_cells {
+    INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2
+}
+set spare_groups {
+    lane0 8 {^g_lane\[0\]\.}
+    lane1 8 {^g_lane\[1\]\.}
+    lane2 8 {^g_lane\[2\]\.}
+    lane3 8 {^g_lane\[3\]\.}
+    coef 8 {^(coef|latched|unwrap_e[12]|correction_s1)\[|\.u_(unwrap|correction)_eval\.}
+}
+place_spares $spare_groups $spare_cells TIELOx1_ASAP7_75t_R
 
 # Buffer the ports and repair slew, load and fan-out
 # This also builds the tree on scan_en, which reaches every scan flop and clock gate.

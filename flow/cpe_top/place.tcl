@@ -1,6 +1,7 @@
 # cpe_top placement
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 open_stage 3_pdn
 set reports $build/reports
 file mkdir $reports
@@ -22,6 +23,21 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Stitch the chains by location
 stitch_scan_chains
+
+# Add spare clusters over the fast loop, the solve, the register file and the slow loop
+# Each cluster is 13 RVT gates and a tie cell, about 1% of the cells in all. The library has no MUX2, so
+# AO22x1 stands in for it.
+set spare_cells {
+    INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2
+}
+set spare_groups {
+    fast_loop 6 {^u_fast_loop\.}
+    solve 12 {^u_solve_[xy]\.}
+    registers 6 {^u_(axi_regs|status)\.}
+    slow_loop 7 {^u_slow_loop\.}
+}
+place_spares $spare_groups $spare_cells TIELOx1_ASAP7_75t_R
 
 # Buffer the ports and repair slew and load
 # scan_en is held by case analysis, which buffer_ports skips, so repair_design buffers it with -case_ports.

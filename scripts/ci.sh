@@ -4,62 +4,129 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+# Thread budget
+# The layout runs at 8 threads, as in the release run, so that its databases repeat exactly. The function
+# checks take 7 cores beside it, and sign-off's layout checks share what the layout leaves.
+LAYOUT_THREADS=8
 OUT=build/ci
-mkdir -p "$OUT"
-passed=0
-failed=0
-failures=""
+rm -rf "$OUT"
+mkdir -p "$OUT/status"
+began=$(date +%s)
 
-# Run one named step and count its verdict
+# Run one named step, print its line and keep its verdict
 step() {
     local name=$1
     shift
-    local log="$OUT/$name.log"
-    local start=$(date +%s)
-    echo "== $name: $*"
+    local log="$OUT/$name.log" start=$(date +%s)
+    echo "$(date +%H:%M:%S) start $name: $*"
     if "$@" > "$log" 2>&1; then
-        echo "   pass ($(( $(date +%s) - start )) s)"
-        passed=$((passed + 1))
+        echo "pass $(( $(date +%s) - start ))" > "$OUT/status/$name"
+        echo "$(date +%H:%M:%S) pass  $name ($(( $(date +%s) - start )) s)"
     else
-        echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $log:"
-        tail -25 "$log" | sed 's/^/   | /'
-        failed=$((failed + 1))
-        failures="$failures $name"
+        echo "fail $(( $(date +%s) - start ))" > "$OUT/status/$name"
+        {
+            echo "$(date +%H:%M:%S) FAIL  $name ($(( $(date +%s) - start )) s), last lines of $log:"
+            tail -25 "$log" | sed 's/^/   | /'
+        } | cat
     fi
+}
+
+# Mark a step as failed because a step it needs failed
+skipped() {
+    echo "fail 0" > "$OUT/status/$1"
+    echo "$(date +%H:%M:%S) FAIL  $1 (not run, $2 failed)"
+}
+
+passed_step() {
+    grep -q '^pass' "$OUT/status/$1" 2> /dev/null
 }
 
 # Check that the required commands exist
 make --no-print-directory check-commands || exit 1
 
-# Model, testbench, coverage and mutants on the RTL
-step model-test make model-test
-step function-top signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/function-top" -j "$THREADS"
-step function-part signoff run signoff/cpe_part.toml --only lock,design,bench,coverage,mutants --out "$OUT/function-part" -j "$THREADS"
+# Model, testbench, coverage and mutants on the RTL, and the four-state reset check
+function_top() {
+    step function-top signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants \
+        --out "$OUT/function-top" -j 4
+}
+function_part() {
+    step model-test make model-test
+    step function-part signoff run signoff/cpe_part.toml --only lock,design,bench,coverage,mutants \
+        --out "$OUT/function-part" -j 3
+    step reset-xcheck make reset-xcheck reset-xcheck-selftest reset-edge-selftest
+}
 
-# Layout at full size through detailed routing, fill and GDS at every level
-step flow-part make finish-part routed-views-part PLACE_THREADS="$THREADS"
-step flow-top make finish-top PLACE_THREADS="$THREADS"
-step bump-points cmp build/cpe_top/power_sources.toml signoff/cpe_top.power.toml
-
-# Sign-off's layout checks on each routed level: constraints that match nothing, unconstrained endpoints,
-# slack, illegal macros, unconnected supplies, opens and router violations, unless signoff/pending lists them
+# Layout at full size through routing, the ECO stage, fill and GDS at every level, then the checks on it
+# Sign-off's layout checks: constraints that match nothing, unconstrained endpoints, slack, illegal macros,
+# unconnected supplies, opens and router violations, unless signoff/pending lists them.
 LAYOUT_CHECKS=sdc,constrained,exceptions,slack,electrical,clocks,placement,macros,grid,routing
-step layout-part signoff run signoff/cpe_part.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-part" -j "$THREADS"
-step layout-top signoff run signoff/cpe_top.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-top" -j "$THREADS"
+layout() {
+    local after_part=()
+    step flow-part make finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
+    if ! passed_step flow-part; then
+        for name in layout-part flow-top bump-points layout-top route census floorplan selftest scan \
+                flat-timing early equivalence handoff; do
+            skipped "$name" flow-part
+        done
+        return
+    fi
 
-# Project checks on the routed levels
-step route make check-route
-step census make census
-step floorplan make check-floorplan
-step selftest make check-selftest
-step scan make scan-sim scan-sim-selftest
-step flat-timing make flat-timing flat-timing-selftest
-step reset-xcheck make reset-xcheck reset-xcheck-selftest
-step early make early
-step equivalence make equivalence EQ_WALL=900
+    step layout-part signoff run signoff/cpe_part.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-part" -j 3 &
+    after_part+=($!)
+    step flow-top make finish-top PLACE_THREADS=$LAYOUT_THREADS
+    if ! passed_step flow-top; then
+        for name in bump-points layout-top route census floorplan selftest scan flat-timing early equivalence \
+                handoff; do
+            skipped "$name" flow-top
+        done
+        wait "${after_part[@]}"
+        return
+    fi
 
-echo "$passed passed, $failed failed"
+    step layout-top signoff run signoff/cpe_top.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-top" -j 8 &
+    after_part+=($!)
+
+    # Project checks on the routed levels, beside sign-off's
+    step bump-points cmp build/cpe_top/power_sources.toml signoff/cpe_top.power.toml
+    step route make check-route
+    step census make census
+    step floorplan make check-floorplan
+    step selftest make check-selftest
+    step scan make scan-sim scan-sim-selftest
+    step flat-timing make flat-timing flat-timing-selftest
+    step early make early
+    step equivalence make equivalence EQ_WALL=900
+    step handoff make handoff HANDOFF_THREADS=4
+    wait "${after_part[@]}"
+}
+
+function_top &
+lanes=($!)
+function_part &
+lanes+=($!)
+layout &
+lanes+=($!)
+wait "${lanes[@]}"
+
+# Count the verdicts, a step without one as failed
+STEPS="function-top model-test function-part reset-xcheck flow-part layout-part flow-top layout-top bump-points route
+    census floorplan selftest scan flat-timing early equivalence handoff"
+passed=0
+failed=0
+failures=""
+for name in $STEPS; do
+    if passed_step "$name"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+done
+echo "steps and seconds:"
+for file in "$OUT"/status/*; do
+    printf '   %-14s %s\n' "$(basename "$file")" "$(cat "$file")"
+done
+echo "$passed passed, $failed failed, $(( ($(date +%s) - began) / 60 )) min"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps:$failures"
     exit 1

@@ -86,7 +86,7 @@ step flat-timing layout-top make --no-print-directory flat-timing
 step scan layout-top make --no-print-directory scan-sim
 step reset-xcheck - make --no-print-directory reset-xcheck
 step ir-sum signoff-top make --no-print-directory check-ir-sum SIGNOFF_OUT="$BUILD/signoff"
-step census layout-top make --no-print-directory census
+step census layout-top make --no-print-directory census census-report
 step floorplan layout-top make --no-print-directory check-floorplan
 step route layout-top make --no-print-directory check-route
 

@@ -13,40 +13,128 @@ document.
 Views
 =====
 
-The hand-off views are built by ``make handoff`` from a clean checkout.
-None of them has been built yet. The first routed run of each level will
-produce them.
+You build the hand-off views with ``make handoff``, from a clean checkout or
+from a build that is already there. They are written to ``build/handoff/``
+(``HANDOFF`` names another folder), one file per view and level, and none of
+them is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 16 34 50
 
    * - View
-     - Levels
+     - Files
      - Content
    * - GDS
-     - ``cpe_top``
-     - Merged layout with the four partitions and the 34 SRAM macros
+     - ``cpe_top.gds``, ``cpe_part.gds``
+     - The top merged with the four partitions and the 34 SRAM sites, and
+       the partition alone. The SRAMs are black boxes with their LEF
+       outline, since the kit has no layout for them.
    * - LEF
-     - ``cpe_top``, ``cpe_part``
-     - Abstracts with pins and blockages on every layer the level uses
-       (M1 to M6 in a partition, M1 to M9 at the top), and the top's M9
-       pad areas
+     - ``cpe_top.lef``, ``cpe_part.lef``
+     - Abstracts. The top's signal pins lie on its edges, M1 to M9 are
+       blocked over the whole die (M7 to M9 carry its supply mesh), and its
+       VDD and VSS pins are the M9 strap pieces under the bump sites. The
+       partition blocks M1 to M6, which covers its eight SRAMs, and has its
+       pins on M5 and its supply straps on M6. M7 and above stay free over
+       a partition.
    * - Liberty
-     - ``cpe_top``, ``cpe_part``
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - Timing models at SS (0.63 V, 100 C), TT and FF
    * - Netlist
-     - ``cpe_top``, ``cpe_part``
-     - Routed Verilog netlists with scan chains stitched
+     - ``LEVEL.v``, ``LEVEL_power.v``
+     - Routed Verilog with the scan chains stitched, and the same with
+       supply pins, fillers and taps
    * - SPEF
-     - ``cpe_top``, ``cpe_part``
-     - Extracted parasitics of the routed layouts
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Parasitics of the routed layout. The kit has one set of extraction
+       rules, so the three files of a level hold the same extraction under
+       each corner's name.
    * - SDC
-     - ``cpe_top``, ``cpe_part``
-     - Constraints for ``func`` and ``shift``, one file per mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints for each mode, with every figure resolved
+
+``MANIFEST.tsv`` lists each file with its size, SHA-256, the commit and the
+make target that made it. ``make handoff`` then reads every view back once.
+OpenROAD reads the LEF, Liberty, netlists, SPEF and SDC of both levels and
+times both modes at SS, TT and FF, and KLayout opens each GDS and reports
+its top cell and cell count. The target fails on a view that is missing,
+empty or unreadable.
+
+Each Liberty model was written in a session with one corner loaded, from
+constraints without input drivers, and the top's model reads the partition
+through the partition's model of the same corner. The models' clock-to-output
+arcs carry no derate, while their setup and hold constraints do. Apply your
+own 5% cell derate to a model, as the block's constraints do. The
+partition's model then matches its routed netlist as follows (ps, both sides
+with zero port delays, no driver and a 4 fF load).
+
+The table below is ``model_compare.rpt`` of ``make handoff`` on the layouts
+of commit 9e2d33f (run signoff-2)::
+
+    group  dir  figure                 ss view  ss routed   diff   ff view  ff routed   diff
+    ----------------------------------------------------------------------------------------
+    pe     in   setup                     99.2       99.2   +0.0      42.1       42.0   +0.1
+    pe     in   hold                      88.4       88.5   -0.1      62.2       62.3   -0.1
+    coef   in   setup                     51.6       51.7   -0.1      19.3       19.3   +0.0
+    coef   in   hold                     103.2      103.2   +0.0      67.3       67.4   -0.1
+    reset  in   setup                    204.0      204.1   -0.1      99.3       99.2   +0.1
+    reset  in   hold                      77.9       77.8   +0.1      53.7       53.7   +0.0
+    scan   in   setup                      3.1        3.0   +0.1     -18.8      -18.7   -0.1
+    scan   in   hold                      93.3       93.4   -0.1      66.4       66.4   +0.0
+    corr   out  clock-to-output max      414.9      414.6   +0.3     217.5      217.3   +0.2
+    corr   out  clock-to-output min      276.8      276.8   +0.0     153.6      153.5   +0.1
+    sum    out  clock-to-output max      369.6      369.3   +0.3     198.3      198.1   +0.2
+    sum    out  clock-to-output min      263.1      263.2   -0.1     144.0      144.0   +0.0
+    scan   out  clock-to-output max      366.0      365.7   +0.3     190.0      189.7   +0.3
+    scan   out  clock-to-output min      271.0      271.1   -0.1     145.7      145.7   +0.0
+    
+    largest difference: 0.3 ps
 
 Every timing figure through an SRAM macro rests on its typical-only view
 and is an estimate, also in the Liberty models at SS and FF.
+
+Constraints
+-----------
+
+The hand-off SDC files read in any STA session and source nothing. The
+block's own constraints count each port delay from the mean clock arrival
+at the level's registers, and the hand-off files hold the result: each port
+delay counts from the clock arrival at a named register, the one nearest
+that mean at all three corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Level
+     - Port delays in ``func`` (max / min, ps)
+     - Clock arrival at the reference register, SS / TT / FF (ps)
+   * - ``cpe_part``
+     - ``pe_`` in 450/0, ``corr_`` out 500/0, ``sum_`` and status out
+       666/0, ``coef_`` in 666/0, ``rst_n`` and ``part_id`` in 476/0, scan
+       48/0
+     - ``clk`` 183.6 / 133.9 / 106.6
+   * - ``cpe_top``
+     - ``pe_`` in 430/0, ``corr_`` out 480/0, ``sym_in_`` 380/0,
+       ``sym_out_`` 420/0, ``cd_upd_`` 520/0, ``rst_n`` 476/0, ``s_axi_``
+       860/0 on ``axi_clk``, scan 476/0
+     - ``clk`` 339.6 / 249.9 / 200.3, ``axi_clk`` 363.6 / 266.8 / 210.6
+
+The arrival figures were read on the layouts before the spare cells and the
+ECO stage. In ``shift``, OpenSTA leaves the registers behind clock gates
+untimed (998 endpoints in the partition and 4,096 at the top), because a
+gate whose test enable is held at 1 passes no clock edge there. Sign-off
+times them.
+
+In ``shift``, every port has 5,000 ps of outside delay and 0 minimum. The
+uncertainty is 30 ps for setup and 10 ps for hold on each clock, and 50 ps
+and 30 ps between ``clk`` and ``axi_clk`` in both directions, which holds
+the 20 ps arrival requirement below. The derates are 5% on cells and nets
+and 10% on the SRAMs. Inputs are driven by a ``BUFx4`` (``BUFx2`` on the
+partition's ports) and outputs carry 4 fF. Hold at the top's first
+pass-through stage needs that input driver: with an ideal driver on
+``sym_in_`` it misses by 10 ps at SS.
 
 Clocks
 ======
@@ -78,6 +166,35 @@ path between the two clocks, so a larger difference is not covered by its
 sign-off. Both clock ports are at the south centre, and the block
 balances its own ``axi_clk`` tree against the ``clk`` tree.
 
+The clock trees' insertion delays, measured on the routed levels as the
+mean arrival at the registers, are below. The top's ``clk`` tree is delayed
+to meet each partition's clock pin at the partition's own insertion delay,
+so a partition register sees about the same arrival as a top register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Clock, level
+     - SS
+     - TT
+     - FF
+   * - ``clk``, ``cpe_part``
+     - 179 ps
+     - 131 ps
+     - 105 ps
+   * - ``clk``, ``cpe_top``
+     - 346 ps
+     - 256 ps
+     - 205 ps
+   * - ``axi_clk``, ``cpe_top``
+     - 342 ps
+     - 253 ps
+     - 200 ps
+
+These are sign-off's mean register arrivals in the run signoff-2 (commit
+9e2d33f). Skew is 18.7 ps in the partition and 18.1 ps at the top.
+
 Resets
 ======
 
@@ -105,7 +222,12 @@ A core reset withdraws a dispersion update that is still offered:
 ``cd_upd_valid`` drops without ``cd_upd_ready``, and the update is not
 sent again. The CD compensator must treat this as a withdrawn update and
 not wait for it. The AXI port accepts no transfer while either reset is
-active, so your controller must hold its request until ready is seen. The
+active, so your controller must hold its request until ready is seen. A
+handshake on the ``axi_clk`` edge that first samples ``s_axi_aresetn`` low
+completes at the port, but the register file drops an address, data or
+read request taken there and answers none of them (Interface, section
+Resets at the ports). A master that is not reset with ``s_axi_aresetn``
+must not wait for that response. The
 equalizer's bus on ``sym_in_`` and ``sym_out_`` never sees a reset and
 keeps its fixed latency of two cycles.
 
@@ -117,7 +239,54 @@ The ``pe_`` and ``corr_`` bits of partition p stand in a slice directly
 above it, so you can route each slice straight down from the carrier
 recovery. The ``sym_in_`` bus and the ``cd_upd_`` port are on the west
 edge, ``sym_out_`` is on the east edge, and the AXI port, the scan ports,
-both clocks and ``rst_n`` are on the south edge.
+both clocks and ``rst_n`` are on the south edge. The layers and pitches,
+read from the hand-off abstract, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 46
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch
+     - Ports
+   * - ``cpe_top`` north
+     - M5
+     - 784
+     - 0.432 um
+     - ``pe_`` and ``corr_``, in four slices from x = 26.5 to 513.3 um
+   * - ``cpe_top`` west
+     - M4, M6
+     - 464, 627
+     - 0.048 um, 0.064 um
+     - ``sym_in_`` and ``cd_upd_``, from y = 20.1 to 86.4 um
+   * - ``cpe_top`` east
+     - M4, M6
+     - 426, 599
+     - 0.048 um, 0.064 um
+     - ``sym_out_``, from y = 20.1 to 71.7 um
+   * - ``cpe_top`` south
+     - M5
+     - 193
+     - 0.096 um
+     - ``s_axi_``, scan, ``clk``, ``axi_clk`` and ``rst_n``, from x = 65.4
+       to 474.3 um
+   * - ``cpe_part`` north
+     - M5
+     - 196
+     - 0.432 um
+     - ``pe_`` and ``corr_``
+   * - ``cpe_part`` south
+     - M5
+     - 347
+     - 0.240 um
+     - ``sum_``, status, ``coef_``, ``part_id``, ``clk``, ``rst_n`` and
+       scan
+
+The pitch is the smallest distance between pin centres on that layer, which
+is one routing track on M4 and M6. Pin shapes are 24 x 84 nm on M4 and
+M5 and 32 x 70 nm on M6.
 
 Power
 =====
@@ -132,10 +301,13 @@ points every 2 um along the M9 straps under it. The file
 writes them. You must land a supply bump on every site.
 
 The static IR drop inside the block is held to 3% of the supply per rail,
-0.5% in a partition and 2.5% at the top, with 3 mW assumed for each of the
-34 SRAM macros. Your chip grid's own drop to the bumps is outside this
-budget. Sign-off measured 0.38% in a partition and 2.40% at the top, 2.77% together. These are estimates, because the
-SRAM power is assumed.
+shared out as 0.5% in a partition and 2.5% at the top, because the drops of
+the two levels add. Each assumes 3 mW for each of the 34 SRAM macros, which
+have no power view. The run signoff-2 (commit 9e2d33f) measured 0.42% in a
+partition and 2.39% at the top, 2.81% together, which leaves 0.19% of the
+3% unused. Your chip grid's own drop
+to the bumps is outside this budget. These figures are estimates, because
+the SRAM power is assumed.
 
 Kit without SLVT
 ================
@@ -193,30 +365,45 @@ from removal so that the selftest can show the check failing.
 Threshold-voltage census
 ========================
 
-The census counts every instance by threshold voltage at each level. RVT
-must be at least 30% of the cells at each level, and SLVT must be zero.
-No level has been counted yet. The census after the first routed run will
-fill this table.
+The census counts every instance of a routed level by threshold voltage
+and by the role that its name and master give it. RVT must be at least 30%
+of the cells at each level and of the assembled design, and SLVT must be
+zero. Taps, end caps and fillers are counted apart and stay out of the
+shares, and so do the SRAM macros and the hardened partitions. The cells
+of the assembled design are the top's own cells and four times the
+partition's. ``make census-report`` writes the full tables, with every
+role rule and its count, to ``runs/census.txt``, which is committed with
+the release layouts. The figures below come from the run
+signoff-2, on the layouts of commit 9e2d33f.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 28 14 14 14 14 16
 
    * - Level
      - Cells
-     - LVT
      - RVT
+     - LVT
      - SLVT
      - RVT share
    * - ``cpe_part``
-     - to be counted
-     - to be counted
-     - to be counted
-     - to be counted
-     - to be counted
+     - 57,004 (560 spares)
+     - 42,718
+     - 14,286
+     - 0
+     - 74.9%
    * - ``cpe_top`` (own cells)
-     - to be counted
-     - to be counted
-     - to be counted
-     - to be counted
-     - to be counted
+     - 44,319 (434 spares)
+     - 32,208
+     - 12,111
+     - 0
+     - 72.7%
+   * - Assembled (top and 4 partitions)
+     - 272,335
+     - 203,080
+     - 69,255
+     - 0
+     - 74.6%
+
+The assembled design holds 34 SRAM macros, 8 in each partition and 2 at
+the top.

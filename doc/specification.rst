@@ -759,6 +759,71 @@ delayed to match the partitions' own insertion delay. The SRAM clock pins
 hang on the register tree. ``axi_clk`` also enters at the south centre
 and is balanced against ``clk`` at the register file.
 
+Spare cells
+-----------
+
+Both levels carry spare gates for a later metal-only fix. They are added
+after global placement, before legalization, in clusters of 13 RVT gates
+and one ``TIELOx1`` cell that ties every spare input low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells in a cluster
+     - Count
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AO22x1``
+     - 2 each
+   * - ``BUFx4``, ``AOI21x1``, ``AOI22x1``, ``TIELOx1``
+     - 1 each
+
+The kit has no MUX2 cell, so ``AO22x1`` stands in for it. The clusters are
+centred by k-means over the registers of the logic that a late fix is most
+likely to touch. Every spare cell and tie net is marked ``dont_touch``, so
+that repair neither uses nor moves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Level
+     - Clusters
+     - Cells
+   * - ``cpe_part``
+     - 8 over each lane, and 8 over the coefficient path (the coefficient
+       and latched registers, the unwrap and correction sets and each
+       lane's polynomial evaluators)
+     - 40 clusters, 560 cells
+   * - ``cpe_top``
+     - 6 over the fast loop, 12 over the solve, 6 over the register file
+       and status registers, 7 over the slow loop, all in the strip
+     - 31 clusters, 434 cells
+
+That is about 1% of each level's placed cells. Spare flip-flops are left
+out, because the clock tree builder stops on a flop marked ``dont_touch``.
+The census lists spares in a row of their own, and the cell counts compared
+with the size estimates leave them out.
+
+Engineering changes
+-------------------
+
+A post-route ECO stage (``7_eco``) follows detailed routing at both levels,
+and finishing, the GDS and sign-off read its database. It extracts the
+routed wires as sign-off does and times both modes at SS and FF. Where a bar
+is missed (negative setup, hold under the level's floor, or any slew, load
+or fan-out violation), it sizes and buffers with every existing cell locked,
+routes the changed nets again incrementally, repairs antennas and connects
+the supplies of the new cells. Where nothing misses, it says so and copies
+its input unchanged.
+
+The partition's hold floor is 0. The top's is 5 ps, because flat timing
+counts the port budgets from the mean clock arrival over the partitions'
+registers too, which comes 7 ps ahead of the top's own at FF. Port paths
+that met hold by 1.5 ps at the top missed it by 5.3 ps in flat timing. The
+stage lifts the case analysis on ports while it counts slew, load and
+fan-out, because the timer checks no limit on a net held constant and
+sign-off does.
+
 Floorplan
 =========
 
@@ -1085,6 +1150,40 @@ targets gave, measured on the routed layouts, are:
 Measured figures
 ================
 
+The top holds 44,319 cells after routing against 23,050 after synthesis.
+The census of the run signoff-2 (commit 9e2d33f, ``runs/census.txt``)
+gives them by role. The pass-through bus's repeaters are counted under the
+router's repair buffers, whose names do not tell them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Role at the top
+     - Cells
+   * - Logic from synthesis (registers, clock gates, gates), less what
+       timing repair rebuilt
+     - 21,116
+   * - Timing repair (rebuffering and rebuilt logic)
+     - 10,074
+   * - Repeaters from slew, load and length repair, the bus's among them
+     - 5,735
+   * - Hold buffers (the ECO's 335 among them)
+     - 3,390
+   * - Port buffers
+     - 2,633
+   * - Tie cells
+     - 484
+   * - Clock trees
+     - 439
+   * - ``axi_clk`` delay chain
+     - 14
+   * - Spares
+     - 434
+   * - Taps and end caps, not counted
+     - 3,979
+
+
 The figures below come from the runs that the run records name, at the
 commits that the README gives. Slacks are sign-off's, on extracted wires
 with 5% OCV. Every figure that involves an SRAM rests on its typical-only
@@ -1102,29 +1201,29 @@ macro, so these are estimates.
      - 50,467 (9,048)
      - 23,050 (6,705), partitions aside
    * - Placed cells after routing, RVT share, SLVT
-     - 56,110, 66.0%, 0
-     - 43,371, 73.7%, 0
+     - 57,004, 74.9%, 0
+     - 44,319, 72.7%, 0
    * - Setup slack, func, at SS / TT / FF (ps)
-     - +22.2 / +91.7 / +128.4
-     - +44.5 / +177.7 / +238.8
+     - +22.7 / +90.2 / +126.6
+     - +50.7 / +204.9 / +256.4
    * - Hold slack, func, at SS / TT / FF (ps)
-     - +12.7 / +9.5 / +6.3
-     - +32.9 / +17.7 / +7.1
+     - +29.3 / +17.8 / +8.1
+     - +28.4 / +18.2 / +8.6
    * - Flat timing across both levels, func, setup at SS and hold at FF (ps)
-     - +21.6, +7.5
+     - +24.3, +7.7
      - the same run
    * - Clock skew, insertion delay at SS (ps)
-     - 13.9, 181.4
-     - 19.9, 363
+     - 18.7, 179
+     - 18.1, 346
    * - Router violations, DRC markers judged
      - 0, 0
      - 0, 0
    * - Power (mW)
-     - 79.8
-     - 359.9, the partitions included
+     - 79.5
+     - 359.1, the partitions included
    * - Static IR drop, worst rail
-     - 0.38%
-     - 2.40%; 2.77% with a partition's
+     - 0.42%
+     - 2.39%; 2.81% with a partition's
    * - Scan chains
      - 8 of 1,131 flops
      - 8 of 785 or 786 and 1 of 423, and 32 through the partitions

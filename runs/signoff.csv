@@ -2,31 +2,31 @@ name,figure,value
 cpe_part,bench_fast_loop_cycles,31
 cpe_part,bench_lanes,4
 cpe_part,bench_reestimate_cycles,16
-cpe_part,cell_area_um2,8435.68
+cpe_part,cell_area_um2,8488.13
 cpe_part,core_area_um2,15328
 cpe_part,die_area_um2,22495
 cpe_part,excepted_endpoints,0
 cpe_part,exceptions,2
-cpe_part,hold_slack_ns,0.006338
+cpe_part,hold_slack_ns,0.008072
 cpe_part,period_ns,0.952
-cpe_part,power_mw,79.7712
-cpe_part,setup_slack_ns,0.022205
+cpe_part,power_mw,79.5255
+cpe_part,setup_slack_ns,0.022685
 cpe_part,synth_cells,50467
 cpe_part,timed_endpoints,37766
-cpe_part,wire_length_um,259594
+cpe_part,wire_length_um,259420
 cpe_top,bench_fast_loop_cycles,31
 cpe_top,bench_lanes,4
 cpe_top,bench_reestimate_cycles,16
-cpe_top,cell_area_um2,5732.29
+cpe_top,cell_area_um2,5827.49
 cpe_top,core_area_um2,144055
 cpe_top,die_area_um2,145800
 cpe_top,excepted_endpoints,0
 cpe_top,exceptions,2
-cpe_top,hold_slack_ns,0.007088
+cpe_top,hold_slack_ns,0.00861
 cpe_top,lane_rate,64
 cpe_top,period_ns,0.952
-cpe_top,power_mw,359.913
-cpe_top,setup_slack_ns,0.044475
+cpe_top,power_mw,359.059
+cpe_top,setup_slack_ns,0.050714
 cpe_top,synth_cells,23050
 cpe_top,timed_endpoints,31356
-cpe_top,wire_length_um,1.01069e+06
+cpe_top,wire_length_um,1.00728e+06

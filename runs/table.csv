@@ -16,3 +16,5 @@ part-route-2,cpe_part,8_finish,2b34f6d,22.2,0.0,6.3,0,0,14119,56110
 top-route-1,cpe_top,7_global,29bf264,34.6,0.0,11.1,188,,,42472
 top-route-2,cpe_top,8_finish,8cce624,15.0,0.0,7.4,50,0,97264,43915
 top-route-3,cpe_top,8_finish,221b7b8,33.2,0.0,7.5,15,0,97233,43371
+signoff-2-part,cpe_part,8_finish,9e2d33f,22.7,0.0,8.1,0,0,,57004
+signoff-2-top,cpe_top,8_finish,9e2d33f,50.7,0.0,8.6,,0,,44319

@@ -3,7 +3,7 @@
 
 import argparse
 import collections
-import datetime
+import hashlib
 import os
 import re
 import sys
@@ -186,9 +186,13 @@ def bus_buffers(nets, rules, masters):
     return found
 
 
-def written(path):
-    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
-    return stamp.strftime("%Y-%m-%d %H:%M UTC")
+def checksum(path):
+    # The layout is named by its content, so that a rebuild of the same layout writes the same report.
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()[:16]
 
 
 def stage_of(path, given):
@@ -284,7 +288,7 @@ def count_level(level, path, stage):
     table, rule_counts, rules, unclassified = classify(components)
     stage = stage_of(path, stage)
     stage_note = f"stage {stage}" if stage is not None else "stage unknown, no rule required"
-    source = f"{path}, written {written(path)}, {stage_note}"
+    source = f"{path}, SHA-256 {checksum(path)}, {stage_note}"
     bus = None
     if any(inst == "PIN" and BUS_PORTS.search(pin) for connections in nets.values() for inst, pin in connections):
         bus = bus_buffers(nets, rules, dict(components))

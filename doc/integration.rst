@@ -69,8 +69,8 @@ own 5% cell derate to a model, as the block's constraints do. The
 partition's model then matches its routed netlist as follows (ps, both sides
 with zero port delays, no driver and a 4 fF load).
 
-The table below is ``model_compare.rpt`` of ``make handoff`` on the layouts
-of commit 9e2d33f (run signoff-2)::
+The table below is ``model_compare.rpt`` of ``make handoff`` on the
+release 1.0 build (commit dae7524)::
 
     group  dir  figure                 ss view  ss routed   diff   ff view  ff routed   diff
     ----------------------------------------------------------------------------------------
@@ -114,15 +114,15 @@ that mean at all three corners.
      - ``pe_`` in 450/0, ``corr_`` out 500/0, ``sum_`` and status out
        666/0, ``coef_`` in 666/0, ``rst_n`` and ``part_id`` in 476/0, scan
        48/0
-     - ``clk`` 183.6 / 133.9 / 106.6
+     - ``clk`` 180.9 / 132.1 / 105.5
    * - ``cpe_top``
      - ``pe_`` in 430/0, ``corr_`` out 480/0, ``sym_in_`` 380/0,
        ``sym_out_`` 420/0, ``cd_upd_`` 520/0, ``rst_n`` 476/0, ``s_axi_``
        860/0 on ``axi_clk``, scan 476/0
-     - ``clk`` 339.6 / 249.9 / 200.3, ``axi_clk`` 363.6 / 266.8 / 210.6
+     - ``clk`` 344.0 / 252.7 / 202.0, ``axi_clk`` 342.9 / 252.5 / 199.8
 
-The arrival figures were read on the layouts before the spare cells and the
-ECO stage. In ``shift``, OpenSTA leaves the registers behind clock gates
+The arrival figures are from ``clock_arrival.rpt`` of ``make handoff`` on
+the release 1.0 build (commit dae7524). In ``shift``, OpenSTA leaves the registers behind clock gates
 untimed (998 endpoints in the partition and 4,096 at the top), because a
 gate whose test enable is held at 1 passes no clock edge there. Sign-off
 times them.
@@ -192,8 +192,8 @@ so a partition register sees about the same arrival as a top register.
      - 253 ps
      - 200 ps
 
-These are sign-off's mean register arrivals in the run signoff-2 (commit
-9e2d33f). Skew is 18.7 ps in the partition and 18.1 ps at the top.
+These are sign-off's mean register arrivals in the release 1.0 run (commit
+dae7524, the same layouts as run signoff-2). Skew is 18.7 ps in the partition and 18.1 ps at the top.
 
 Resets
 ======
@@ -303,7 +303,7 @@ writes them. You must land a supply bump on every site.
 The static IR drop inside the block is held to 3% of the supply per rail,
 shared out as 0.5% in a partition and 2.5% at the top, because the drops of
 the two levels add. Each assumes 3 mW for each of the 34 SRAM macros, which
-have no power view. The run signoff-2 (commit 9e2d33f) measured 0.42% in a
+have no power view. The release 1.0 run (commit dae7524) measured 0.42% in a
 partition and 2.39% at the top, 2.81% together, which leaves 0.19% of the
 3% unused. Your chip grid's own drop
 to the bumps is outside this budget. These figures are estimates, because
@@ -373,8 +373,8 @@ shares, and so do the SRAM macros and the hardened partitions. The cells
 of the assembled design are the top's own cells and four times the
 partition's. ``make census-report`` writes the full tables, with every
 role rule and its count, to ``runs/census.txt``, which is committed with
-the release layouts. The figures below come from the run
-signoff-2, on the layouts of commit 9e2d33f.
+the release layouts. The figures below come from the
+release 1.0 run, on the layouts of commit dae7524.
 
 .. list-table::
    :header-rows: 1

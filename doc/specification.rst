@@ -1151,7 +1151,7 @@ Measured figures
 ================
 
 The top holds 44,319 cells after routing against 23,050 after synthesis.
-The census of the run signoff-2 (commit 9e2d33f, ``runs/census.txt``)
+The census of the release 1.0 run (commit dae7524, ``runs/census.txt``)
 gives them by role. The pass-through bus's repeaters are counted under the
 router's repair buffers, whose names do not tell them apart.
 

@@ -18,3 +18,5 @@ top-route-2,cpe_top,8_finish,8cce624,15.0,0.0,7.4,50,0,97264,43915
 top-route-3,cpe_top,8_finish,221b7b8,33.2,0.0,7.5,15,0,97233,43371
 signoff-2-part,cpe_part,8_finish,9e2d33f,22.7,0.0,8.1,0,0,,57004
 signoff-2-top,cpe_top,8_finish,9e2d33f,50.7,0.0,8.6,,0,,44319
+release-1.0-part,cpe_part,8_finish,dae7524,22.7,0.0,8.1,0,0,,57004
+release-1.0-top,cpe_top,8_finish,dae7524,50.7,0.0,8.6,,0,,44319

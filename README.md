@@ -10,17 +10,20 @@ cells only, for 1.05 GHz at SS (0.63 V, 100 C), with 34 SRAM macros.
 
 ![Routed top level: four partitions along the north edge, the top strip with the bus band along the south edge](runs/signoff-2-top.png)
 
-Both levels are signed off. One `make signoff RECORD=1` from a fresh clone of commit 9e2d33f with an empty `build/` rebuilt both
-levels to GDS, spare cells and the post-route ECO stage included, and gave SIGNOFF PASS for `cpe_part` and for `cpe_top`, every check
-in both modes at every corner, and passed every own check on the same layouts (`runs/signoff-2.rst`, 56 minutes, 14.0 GB).
-`signoff/pending` is empty. Release 1.0 (the same run under `--release`, and `make handoff` on it) has not been run yet.
+Both levels are signed off. Release 1.0 is commit dae7524, tagged `v1.0`; the commits after it change only records and documents,
+and the census report's naming of its layouts. One `make signoff RELEASE=1` from a fresh clone
+of that commit, with an empty `build/`, rebuilt both levels to GDS, spare cells and the post-route ECO stage included. It gave
+SIGNOFF PASS for `cpe_part` and for `cpe_top` under `--release` (every check in both modes at every corner, with `lock` and `record`
+judged), and every own check passed on the same layouts. It took 49 minutes. `make handoff` on that build then built and read back
+all 24 hand-off views (`runs/release-1.0.rst`). `signoff/pending` is empty.
 
 The RTL is frozen at commit 61703f1 (the last change to `rtl/`); the Specification, section RTL freeze, gives the outlines it closed
 at, which the locked limits now hold as goals.
 
 ## Targets and results
 
-Figures come from the run signoff-2 at commit 9e2d33f (`runs/signoff-2.rst`, `runs/signoff.csv`, `runs/census.txt`). Slacks are
+Figures come from the release 1.0 run at commit dae7524 (`runs/release-1.0.rst`, `runs/census.txt`). Its layouts are byte for byte
+those of run signoff-2 at commit 9e2d33f, and sign-off's figures equal those in `runs/signoff.csv`. Slacks are
 sign-off's at SS and FF with 5% OCV and the 30/10 ps uncertainty on extracted wires. Every figure that involves an SRAM rests on its
 typical-only view, and power and IR drop on the assumed 3 mW per SRAM, so those are estimates.
 
@@ -50,20 +53,26 @@ Closed:
   and scan check and the route check; it prints a line a step and exits non-zero on any failure. `RECORD=1` renews
   `runs/signoff.csv`, `RELEASE=1` applies the release bars (the two can't be combined: a release compares with the record).
 - Spare cells at both levels (Specification, section Spare cells) and the post-route ECO stage `7_eco` (section Engineering changes).
+- Release 1.0 at commit dae7524 (tag `v1.0`): `make signoff RELEASE=1` from a fresh clone, both levels SIGNOFF PASS under
+  `--release`, 15 of 15 steps passed, and `make handoff` on that build (`runs/release-1.0.rst`).
 - `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels into `build/handoff/` with a manifest,
-  each read back by OpenROAD or KLayout; `make kit` alone prepares the kit without SLVT and fails on any SLVT left.
+  each read back by OpenROAD or KLayout; the partition's timing model is within 0.3 ps of its routed timing on every arc group at SS
+  and FF. `make kit` alone prepares the kit without SLVT and fails on any SLVT left.
 - AXI handshakes at the edge that first samples `s_axi_aresetn` low, on all five channels, and writes just before a core reset read
   back with their strobes (Interface, section Resets at the ports).
 
-Open:
-- Release 1.0: `make signoff RELEASE=1` from a fresh clone, `make handoff` on that build, `runs/release-1.0.rst` and the tag `v1.0`.
+Open: nothing is pending in `signoff/pending`. The weaknesses below stay.
 
 Weaknesses found and not removed:
 - Every SRAM figure rests on its typical-only view, and the fakeram has no layout (a black box in the GDS).
 - Hold is thinnest at FF (+8.1 ps partition, +8.6 ps top, +7.7 ps flat). The top's ECO repairs hold under 5 ps for that reason.
 - The flow's corner set reads two releases of the SIMPLE library, so its setup at the top reads about 16 ps worse than sign-off's.
 - The ECO's setup repair and its retry after a pin without access have never run.
-- In shift mode, OpenSTA leaves registers behind clock gates untimed with the hand-off SDC (sign-off times them).
+- In shift mode, OpenSTA leaves registers behind clock gates untimed with the hand-off SDC (998 endpoints in the partition, 4,096 at
+  the top; sign-off times them).
+- DRC runs on sampled windows (47 of 234 in the partition, 292 of 1,458 at the top). ASAP7 has no LVS deck: sign-off traces the metal
+  and extracts no device. Sign-off's RTL comparison rests on random cycles for 1,415 of 27,989 compare points in the partition and 1
+  of 22,820 at the top.
 - Three partition mutants change no output for any input (`tb/README.rst`); one top branch (saturation of `blocks_since_handshake`)
   stays uncovered. The scan simulation checks no timing.
 
@@ -77,17 +86,25 @@ which runs `scripts/ci.sh`: the model's unit tests; sign-off's function checks (
 levels; the layout flow at full size through detailed routing, fill and GDS at both levels; sign-off's layout checks on each routed
 level (constraints that match nothing, unconstrained endpoints, slack, clocks, slew and load, placement, macros, the grid, opens and
 router violations), failing on any miss that `signoff/pending` does not list; the route check, the Vt census and the floorplan and
-scan check; the scan shift simulation and flat timing with their bad inputs; the four-state reset check; sign-off's early checks on
-both placed levels; and the equivalence of both levels' final netlists with the RTL. It prints one line a step and ends with
-`N passed, N failed`, with each step's time; its steps run in three lanes side by side. A fresh clone of 9e2d33f passed all 18
-steps in 33 minutes on 15 cores, with a sign-off run sharing the machine. CI leaves out the whole sign-off runs (about 15 minutes for the partition and 33 for the top on 8
-cores), the IR-drop sum, which needs them, and the DRC and LVS checks.
+scan check; the scan shift simulation and flat timing with their bad inputs; the four-state reset check and the AXI reset-edge test
+with their bad inputs; sign-off's early checks on both placed levels; the equivalence of both levels' final netlists with the RTL;
+and `make handoff`, which builds every hand-off view and reads it back. It prints one line a step and ends with
+`N passed, N failed`, with each step's time; its steps run in three lanes side by side. CI passed all 18 steps at commit dae7524
+in 28 minutes on 15 cores. CI leaves out the whole sign-off runs (12 minutes for the partition and 31 for the top at
+`-j 8` in release 1.0), the IR-drop sum, which needs them, and the DRC and LVS checks.
 
-Whole sign-off, from an empty `build/` (about an hour on 15 cores):
+Whole sign-off, from an empty `build/` (about 50 minutes on 15 cores); `RELEASE=1` applies the release bars, and `RECORD=1` instead
+renews `runs/signoff.csv`:
 
-    make signoff RECORD=1
+    make signoff RELEASE=1
 
-The hand-off views are built by `make handoff` into `build/handoff/` (about 8 minutes from built layouts).
+The hand-off views are built into `build/handoff/`, from an empty `build/` or from the layouts that are already there (7 minutes
+after `make signoff`):
+
+    make handoff
+
+It writes the views listed in the Integration Notes, section Views, with `MANIFEST.tsv` (size, SHA-256, commit and make target of
+each file), reads each back, and fails on a view that is missing, empty or unreadable. No view is committed.
 
 Other targets: `make sim` (every testbench run in Verilator), `make sim-4state` and `make reset-xcheck` (four-state simulation),
 `make cases`, `make place-part`, `make finish-part`, `make routed-views-part`, `make finish-top`, `make image-route-part`,

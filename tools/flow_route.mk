@@ -60,6 +60,9 @@ routed-views-part: $(BUILD)/cpe_part/routed/cpe_part.lef $(BUILD)/cpe_part/route
 	$(BUILD)/cpe_part/routed/cpe_part_tt.lib $(BUILD)/cpe_part/routed/cpe_part_ff.lib
 
 # Picture of the routed partition
+PART_IMAGE ?= $(BUILD)/cpe_part/routed.png
+
 image-route-part: $(BUILD)/cpe_part/8_finish.odb
-	env KIT_DIR=$(KIT_DIR) IMAGE_DEF=$(BUILD)/cpe_part/8_finish.def IMAGE_PNG=$(BUILD)/cpe_part/routed.png \
+	@mkdir -p $(dir $(PART_IMAGE))
+	env KIT_DIR=$(KIT_DIR) IMAGE_DEF=$(BUILD)/cpe_part/8_finish.def IMAGE_PNG=$(PART_IMAGE) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/cpe_part/image.tcl

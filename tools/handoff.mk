@@ -197,19 +197,24 @@ $(HANDOFF)/MANIFEST.tsv: scripts/handoff_manifest.py $(addprefix $(HANDOFF)/,$(H
 		$(foreach name,$(HANDOFF_SPEF),handoff-spef=$(name)) $(foreach name,$(HANDOFF_SDC),handoff-sdc=$(name)) \
 		handoff-sdc=clock_arrival.rpt handoff-readback=readback.rpt handoff-compare=model_compare.rpt
 
-.PHONY: handoff-readback handoff-compare handoff-selftest
+.PHONY: handoff-readback handoff-compare handoff-selftest handoff-views
 
 handoff-readback: $(HANDOFF)/readback.rpt
 handoff-compare: $(HANDOFF)/model_compare.rpt
-handoff: $(HANDOFF)/MANIFEST.tsv
+handoff-views: $(HANDOFF)/MANIFEST.tsv
 	@grep '^handoff:' $(HANDOFF)/readback.rpt
 
-.NOTPARALLEL: handoff handoff-selftest
+.NOTPARALLEL: handoff-views handoff-selftest
 
 # Show that the read-back fails on damaged views
 # Each case is a copy of the folder, linked file by file, with one view replaced. It must fail the check for its
 # own reason.
 HANDOFF_BAD := $(HANDOFF_WORK)/selftest
+
+# The untimed case puts the scan enable's case value back on its port, as release 1.0 delivered it, which leaves
+# the registers behind the clock gates without a clock in the read-back.
+HANDOFF_PORT_CASE = grep -v -e '^set_case_analysis 1 \[get_pins ' -e '^set_input_delay .*\[get_ports {scan_en}\]$$' \
+	$(HANDOFF)/cpe_part.shift.sdc > $$bad; echo 'set_case_analysis 1 [get_ports {scan_en}]' >> $$bad
 
 # $(1): case, $(2): view, $(3): command that writes the bad view to $$bad, $(4): text that the check must print
 define handoff_bad_case
@@ -230,4 +235,5 @@ handoff-selftest: $(HANDOFF)/MANIFEST.tsv
 	$(call handoff_bad_case,cut_gds,cpe_part.gds,head -c 30000000 $(HANDOFF)/cpe_part.gds > $$bad,cpe_part.gds: unreadable)
 	$(call handoff_bad_case,cut_lef,cpe_top.lef,cp tests/cases/handoff_cut.lef $$bad,cpe_top.lef: no complete MACRO)
 	$(call handoff_bad_case,sourced_sdc,cpe_part.func.sdc,cp tests/cases/handoff_sourced.sdc $$bad,still uses 'source')
+	$(call handoff_bad_case,untimed_shift,cpe_part.shift.sdc,$(HANDOFF_PORT_CASE),readback_cpe_part_shift.rpt: sdc .* [1-9][0-9]* unconstrained endpoints)
 	@echo "handoff-selftest: every damaged view fails the check"

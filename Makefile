@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: all ci test cases model-test sim handoff signoff clean-signoff
+.PHONY: all ci test cases model-test sim handoff signoff signoff-eco1 clean-signoff
 
 all: handoff
 
@@ -25,6 +25,8 @@ include model/model.mk
 include tools/scan.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/eco.mk
+include tools/eco_bench.mk
 
 # Rebuild every level from an empty build folder, sign each off and run the own checks on the same layouts
 # RELEASE=1 applies the release bars, RECORD=1 renews runs/signoff.csv.
@@ -33,6 +35,12 @@ RECORD ?= 0
 signoff:
 	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
 		bash scripts/signoff.sh
+
+# Rebuild release 1.0, apply engineering change 1 to its routed top, sign off the partition and the changed top,
+# and run the own checks on the changed layout
+signoff-eco1:
+	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
+		bash scripts/signoff_eco1.sh
 
 # Run what continuous integration runs
 ci:
@@ -84,3 +92,5 @@ check-route: $(BUILD)/cpe_part/7_eco.odb $(BUILD)/cpe_top/7_eco.odb
 	$(PYTHON) scripts/check_route.py --level cpe_top --log $(BUILD)/cpe_top/7_route.log \
 		--drc $(BUILD)/cpe_top/7_route_drc.rpt --pending signoff/pending \
 		--eco-log $(BUILD)/cpe_top/7_eco.log --eco-drc $(BUILD)/cpe_top/7_eco_drc.rpt
+
+include tools/eco_pictures.mk

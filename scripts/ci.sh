@@ -44,6 +44,9 @@ passed_step() {
 # Check that the required commands exist
 make --no-print-directory check-commands || exit 1
 
+# Apply engineering change 1's patches to a copy of the sources once, before the lanes that read it
+make --no-print-directory eco1-src || exit 1
+
 # Model, testbench, coverage and mutants on the RTL, and the four-state reset check
 function_top() {
     step function-top signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants \
@@ -54,6 +57,7 @@ function_part() {
     step function-part signoff run signoff/cpe_part.toml --only lock,design,bench,coverage,mutants \
         --out "$OUT/function-part" -j 3
     step reset-xcheck make reset-xcheck reset-xcheck-selftest reset-edge-selftest
+    step eco-bench make eco1-sim eco1-bench-selftest eco1-reset-xcheck
 }
 
 # Layout at full size through routing, the ECO stage, fill and GDS at every level, then the checks on it
@@ -65,7 +69,7 @@ layout() {
     step flow-part make finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-part; then
         for name in layout-part flow-top bump-points layout-top route census floorplan selftest scan \
-                flat-timing early equivalence handoff; do
+                flat-timing early equivalence eco-layout eco-frozen eco-equivalence handoff; do
             skipped "$name" flow-part
         done
         return
@@ -76,7 +80,7 @@ layout() {
     step flow-top make finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-top; then
         for name in bump-points layout-top route census floorplan selftest scan flat-timing early equivalence \
-                handoff; do
+                eco-layout eco-frozen eco-equivalence handoff; do
             skipped "$name" flow-top
         done
         wait "${after_part[@]}"
@@ -96,6 +100,17 @@ layout() {
     step flat-timing make flat-timing flat-timing-selftest
     step early make early
     step equivalence make equivalence EQ_WALL=900
+
+    # Engineering change 1 on the routed top, its frozen figures and its proof against the patched RTL
+    step eco-layout make eco1-tree check-route-eco1
+    if passed_step eco-layout; then
+        step eco-frozen signoff run signoff/cpe_top_eco1.toml --only frozen --out "$OUT/eco-frozen" -j 1 &
+        after_part+=($!)
+        step eco-equivalence make eco1-equivalence eco1-equivalence-release EQ_WALL=900
+    else
+        skipped eco-frozen eco-layout
+        skipped eco-equivalence eco-layout
+    fi
     step handoff make handoff HANDOFF_THREADS=4
     wait "${after_part[@]}"
 }
@@ -109,8 +124,8 @@ lanes+=($!)
 wait "${lanes[@]}"
 
 # Count the verdicts, a step without one as failed
-STEPS="function-top model-test function-part reset-xcheck flow-part layout-part flow-top layout-top bump-points route
-    census floorplan selftest scan flat-timing early equivalence handoff"
+STEPS="function-top model-test function-part reset-xcheck eco-bench flow-part layout-part flow-top layout-top bump-points
+    route census floorplan selftest scan flat-timing early equivalence eco-layout eco-frozen eco-equivalence handoff"
 passed=0
 failed=0
 failures=""

@@ -26,17 +26,19 @@ BUS_REGISTERS = re.compile(r"^u_pass_through\.")
 
 
 class Rule:
-    def __init__(self, role, label, name=None, master=None, stage=None, levels=None):
+    def __init__(self, role, label, name=None, master=None, stage=None, levels=None, used=False):
         self.role = role
+        self.used = used
         self.label = label
         self.name = re.compile(name) if name else None
         self.master = re.compile(master) if master else None
         self.stage = stage
         self.levels = levels
 
-    def matches(self, name, master):
+    def matches(self, name, master, driving=()):
         return ((self.name is None or self.name.search(name))
-                and (self.master is None or self.master.search(master)))
+                and (self.master is None or self.master.search(master))
+                and (not self.used or name in driving))
 
     def required(self, level, stage):
         if self.stage is None or stage is None or stage < self.stage:
@@ -52,6 +54,8 @@ RULES = (
          name=r"^(TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)", master=r"^TAPCELL", stage=2),
     Rule("SRAM macros", "fakeram master", master=r"^fakeram", stage=2),
     Rule("hardened partitions", f"{PARTITION} master", master=rf"^{PARTITION}$", stage=2, levels=("cpe_top",)),
+    Rule("logic", "spare_ name with its output connected (a spare that an engineering change used)",
+         name=r"^spare_(?!tie_)", master=r"_ASAP7_75t_", used=True),
     Rule("spares", "spare_tie_ name, TIE master (spare tie cells)", name=r"^spare_tie_", master=r"^TIE", stage=4),
     Rule("spares", "spare_ name (spare cells)", name=r"^spare_", master=r"_ASAP7_75t_", stage=4),
     Rule("tie cells", "TIEHI or TIELO master (synthesis, repair_design tie fan-out)", master=r"^TIE(HI|LO)"),
@@ -133,7 +137,7 @@ def read_def(path):
     return design, components, nets
 
 
-def classify(components):
+def classify(components, driving=()):
     """Give each instance a role and a threshold voltage, and count the instances of each rule."""
     table = collections.defaultdict(collections.Counter)
     rule_counts = collections.Counter()
@@ -144,7 +148,7 @@ def classify(components):
         vt = VT_SUFFIX[match.group(2)] if match else "macro"
         role = "unclassified"
         for rule in RULES:
-            if rule.matches(name, master) and (rule.role in MACROS) == (vt == "macro"):
+            if rule.matches(name, master, driving) and (rule.role in MACROS) == (vt == "macro"):
                 role = rule.role
                 rule_counts[rule] += 1
                 rules[name] = rule
@@ -285,7 +289,10 @@ def count_level(level, path, stage):
         raise ValueError(f"{path} has no instance")
     if design and design != level:
         raise ValueError(f"{path} holds design {design}, not {level}")
-    table, rule_counts, rules, unclassified = classify(components)
+    # Spares whose output drives a net serve the function
+    driving = {inst for connections in nets.values() for inst, pin in connections
+               if pin == "Y" and inst.startswith("spare_")}
+    table, rule_counts, rules, unclassified = classify(components, driving)
     stage = stage_of(path, stage)
     stage_note = f"stage {stage}" if stage is not None else "stage unknown, no rule required"
     source = f"{path}, SHA-256 {checksum(path)}, {stage_note}"

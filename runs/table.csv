@@ -1,22 +1,22 @@
 run,level,stage,commit,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells
-top-place-1,cpe_top,4_place,de453d6,-155.1,-16769.7,2.0,773,,,
-top-place-2,cpe_top,4_place,228f8c9,-133.5,-10500.2,0.0,246,,4961.2,34860
-part-place-1,cpe_part,5_vt,68c2524,-157.0,-45597.3,13.9,,,13466,
-part-place-2,cpe_part,5_vt,629f780,-54.9,-12301.3,12.9,,,13757,
-part-diag-1,cpe_part,4_place,629f780,0.0,0.0,14.7,,,13499,50630
-part-place-3,cpe_part,5_vt,f6499b3,-43.8,-7380.8,13.5,,,13760,53175
-part-place-4,cpe_part,5_vt,432a457,-28.7,-4932.9,13.7,,,14217,56773
-top-place-3,cpe_top,4_place,c32fb9c,-130.5,-379.1,29.0,235,,4940.7,35040
-part-place-5,cpe_part,5_vt,ba9cd8d,12.0,0.0,16.2,,,13822,53277
-top-place-4,cpe_top,5_vt,ba9cd8d,25.1,0.0,20.6,829,,96567,34762
-top-place-5,cpe_top,5_vt,d001894,39.5,0.0,20.2,67,,96604,34774
-top-place-6,cpe_top,5_vt,c4cba28,47.0,0.0,20.0,139,,96604,34934
+top-place-1,cpe_top,4_place,de453d6,-155.1,-16769.7,2.0,773,not routed,not recorded,not recorded
+top-place-2,cpe_top,4_place,228f8c9,-133.5,-10500.2,0.0,246,not routed,4961.2,34860
+part-place-1,cpe_part,5_vt,68c2524,-157.0,-45597.3,13.9,no global route,not routed,13466,not recorded
+part-place-2,cpe_part,5_vt,629f780,-54.9,-12301.3,12.9,no global route,not routed,13757,not recorded
+part-diag-1,cpe_part,4_place,629f780,0.0,0.0,14.7,no global route,not routed,13499,50630
+part-place-3,cpe_part,5_vt,f6499b3,-43.8,-7380.8,13.5,no global route,not routed,13760,53175
+part-place-4,cpe_part,5_vt,432a457,-28.7,-4932.9,13.7,no global route,not routed,14217,56773
+top-place-3,cpe_top,4_place,c32fb9c,-130.5,-379.1,29.0,235,not routed,4940.7,35040
+part-place-5,cpe_part,5_vt,ba9cd8d,12.0,0.0,16.2,no global route,not routed,13822,53277
+top-place-4,cpe_top,5_vt,ba9cd8d,25.1,0.0,20.6,829,not routed,96567,34762
+top-place-5,cpe_top,5_vt,d001894,39.5,0.0,20.2,67,not routed,96604,34774
+top-place-6,cpe_top,5_vt,c4cba28,47.0,0.0,20.0,139,not routed,96604,34934
 part-route-1,cpe_part,8_finish,f7272fd,25.3,0.0,8.7,0,0,14179,57022
 part-route-2,cpe_part,8_finish,2b34f6d,22.2,0.0,6.3,0,0,14119,56110
-top-route-1,cpe_top,7_global,29bf264,34.6,0.0,11.1,188,,,42472
+top-route-1,cpe_top,7_global,29bf264,34.6,0.0,11.1,188,no detailed route,not recorded,42472
 top-route-2,cpe_top,8_finish,8cce624,15.0,0.0,7.4,50,0,97264,43915
 top-route-3,cpe_top,8_finish,221b7b8,33.2,0.0,7.5,15,0,97233,43371
-signoff-2-part,cpe_part,8_finish,9e2d33f,22.7,0.0,8.1,0,0,,57004
-signoff-2-top,cpe_top,8_finish,9e2d33f,50.7,0.0,8.6,,0,,44319
-release-1.0-part,cpe_part,8_finish,dae7524,22.7,0.0,8.1,0,0,,57004
-release-1.0-top,cpe_top,8_finish,dae7524,50.7,0.0,8.6,,0,,44319
+signoff-2-part,cpe_part,8_finish,9e2d33f,22.7,0.0,8.1,0,0,14172,57004
+signoff-2-top,cpe_top,8_finish,9e2d33f,50.7,0.0,8.6,29,0,97328,44319
+release-1.0-part,cpe_part,8_finish,dae7524,22.7,0.0,8.1,0,0,14172,57004
+release-1.0-top,cpe_top,8_finish,dae7524,50.7,0.0,8.6,29,0,97328,44319

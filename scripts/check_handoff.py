@@ -147,13 +147,15 @@ def check_sdc(check, path, level, mode):
     inter = re.findall(r"^set_clock_uncertainty -\w+_from \[get_clocks \{(\S+)\}\] -\w+_to \[get_clocks \{(\S+)\}\]\s+"
                        r"-(setup|hold) ([\d.]+)", text, re.M)
     latencies = len(re.findall(r"-reference_pin", text))
+    cases = re.findall(r"^set_case_analysis \S+ \[get_(port|pin)s ", text, re.M)
     budgets = {}
     for direction, value, side in delays:
         budgets.setdefault((direction, side), set()).add(float(value))
     summary = ", ".join(f"{direction} {side[1:]} " + "/".join(f"{value:g}" for value in sorted(values))
                         for (direction, side), values in sorted(budgets.items()))
     check.note(f"sdc {level}.{mode}: clocks {', '.join(clocks)}, {len(delays)} port delays ({summary}),"
-               f" {latencies} against a reference register")
+               f" {latencies} against a reference register, case values on "
+               + ", ".join(f"{cases.count(kind)} {kind}{'' if cases.count(kind) == 1 else 's'}" for kind in ("port", "pin")))
     if not delays or not clocks:
         check.fail(f"{path}: no port delays or no clock")
     if level == "cpe_top":
@@ -166,16 +168,14 @@ def check_sdc(check, path, level, mode):
 
 
 def check_readback(check, path, level, mode, ports):
-    """Views of one read-back session.
-
-    An ICG whose SE is held at 1 passes no clock edge in OpenSTA, so in shift mode the registers behind the
-    clock gates are untimed in any session of it, and only the functional mode is held to no unconstrained
-    endpoint.
-    """
+    """Views of one read-back session, with every endpoint timed in both modes."""
     lines = report_lines(check, path)
     found = {"lef": 0, "lib": 0, "netlist": 0, "spef": 0, "sdc": 0, "slack": 0}
     for line in lines:
         kind = line.split(" ", 1)[0]
+        if kind == "untimed":
+            check.note(f"readback {level} {mode}: {line}")
+            continue
         if kind not in found or line.startswith("slack ") and " ss:" not in line and " ff:" not in line and " tt:" not in line:
             continue
         found[kind] += 1
@@ -191,7 +191,7 @@ def check_readback(check, path, level, mode, ports):
                 check.fail(f"{path}: {match.group(4)} ports against {ports} signal pins in the abstract")
         elif kind == "spef" and not re.search(r": 0 unannotated", line):
             check.fail(f"{path}: {line}")
-        elif kind == "sdc" and mode == "func" and not re.search(r", 0 unconstrained endpoints", line):
+        elif kind == "sdc" and not re.search(r", 0 unconstrained endpoints$", line):
             check.fail(f"{path}: {line}")
         elif kind == "slack":
             values = re.findall(r"(setup|hold) (-?[\d.]+) ps", line)

@@ -106,10 +106,16 @@ puts $out "spef $level: $loaded unannotated drivers with loads"
 
 # Report the constraints as read
 set clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
-with_output_to_variable text {check_setup -unconstrained_endpoints}
-set unconstrained 0
-regexp {(\d+) unconstrained endpoints?} $text -> unconstrained
+with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+set unconstrained [expr {[string match -nocase *unconstrained* $text] ? "unread" : 0}]
+set untimed {}
+if {[regexp {(\d+) unconstrained endpoints?[^\n]*(.*)} $text -> unconstrained listed]} {
+    set untimed [lmap row [split [string trim $listed] \n] {string trim $row}]
+}
 puts $out "sdc $level.$mode: clocks [join $clocks {, }], $unconstrained unconstrained endpoints"
+if {[llength $untimed]} {
+    puts $out "untimed $level.$mode: [join [lrange $untimed 0 4] {, }]"
+}
 
 # Report setup and hold at each corner
 foreach corner $corners {

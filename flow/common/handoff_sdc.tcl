@@ -31,6 +31,69 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Keep case values of 1 off the clock gates' pins
+# The kit's clock gate has its rising clock-to-output arc only as the default arc, and OpenSTA drops that arc once
+# an input holds the gate's condition at 1, so every register behind the gate loses its clock. The port's value
+# moves onto its other loads, and the port gets the mode's half-period budget so that the gates' pins are timed.
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {[sta::pin_sim_logic_value [sta::find_pin $name]] ni {0 1}} {
+        continue
+    }
+
+    # Find the loads past the buffers and inverters
+    set loads {}
+    set nets [list [get_nets $name]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_lib_cells -of_objects $cell]
+            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend loads $pin
+            }
+        }
+    }
+
+    # Split off the pins held at 1 on cells that take a clock and pass it on
+    set gates {}
+    set values {}
+    foreach pin $loads {
+        set value [sta::pin_sim_logic_value $pin]
+        set cell [get_cells -of_objects $pin]
+        set master [get_full_name [get_lib_cells -of_objects $cell]]
+        set clocked [lmap input [get_pins -of_objects $cell -filter "direction == input"] {
+            get_property [get_lib_pins $master/[get_property $input lib_pin_name]] is_clock
+        }]
+        set passed [lmap output [get_pins -of_objects $cell -filter "direction == output"] {
+            get_property $output clocks
+        }]
+        if {$value == 1 && 1 in $clocked && [llength [join $passed]]} {
+            lappend gates $pin
+            set clock [lindex [join $passed] 0]
+        } else {
+            dict lappend values $value $pin
+        }
+    }
+    if {![llength $gates]} {
+        continue
+    }
+
+    # Move the value and time the port
+    unset_case_analysis $port
+    dict for {value pins} $values {
+        set_case_analysis $value $pins
+    }
+    set budget [expr {[get_property $clock period] / 2.0}]
+    set reference [at_mean_arrival [get_full_name $clock]]
+    set_input_delay {*}$reference -max $budget $port
+    set_input_delay {*}$reference -min 0 $port
+    puts "sdc: $name held on [llength $loads] loads but [llength $gates] clock gate pins,\
+        [format %g $budget] ps input delay on [get_full_name $clock]"
+}
 write_sdc -digits 3 $::env(OUT)
 
 # Drop the library names from the drivers

@@ -10,6 +10,14 @@ on ASAP7 with RVT and LVT cells only. The function, floorplan and budgets
 are in the Specification, and the ports and registers in the Interface
 document.
 
+These notes describe release 1.1. It differs from release 1.0 in one
+function: CTRL resets to 0x0000_0005, so SLOW_EN is 0 after
+``s_axi_aresetn`` and the block offers no dispersion update on ``cd_upd_``
+until your software writes SLOW_EN = 1 (section Resets). The change was
+made in metal on the routed top, so the partition's views, the pins, the
+outline and the clock trees are those of release 1.0, and only the top's
+GDS, netlists, SPEF and timing views change.
+
 Views
 =====
 
@@ -122,10 +130,48 @@ that mean at all three corners.
      - ``clk`` 344.0 / 252.7 / 202.0, ``axi_clk`` 342.9 / 252.5 / 199.8
 
 The arrival figures are from ``clock_arrival.rpt`` of ``make handoff`` on
-the release 1.0 build (commit dae7524). In ``shift``, OpenSTA leaves the registers behind clock gates
-untimed (998 endpoints in the partition and 4,096 at the top), because a
-gate whose test enable is held at 1 passes no clock edge there. Sign-off
-times them.
+the release 1.0 build (commit dae7524).
+
+In ``shift``, the block's own constraints hold the port ``scan_en`` at 1.
+The hand-off files instead hold every load of ``scan_en`` at 1 except the
+test pins (``SE``) of the clock gates, which stay free, and they give
+``scan_en`` the mode's 5,000 ps input budget on ``clk`` so that these pins
+are timed too. The partition has 4 clock gates and the top 16.
+
+You need this form in the OpenSTA of OpenROAD 26Q2, which the read-back
+uses. The kit's ``ICGx1`` carries its rising ``CLK`` to ``GCLK``
+arc only in a timing group without a ``when`` condition, and its
+conditional groups carry the falling edge alone. OpenSTA disables such a
+default group once the condition of another group between the same pins
+evaluates to 1 under case analysis. With ``SE`` at 1 the condition
+``ENA + !ENA*SE`` is 1, so ``GCLK`` passes only the falling edge, and
+every rising-edge register behind the gate has neither a launch nor a
+capture. Sign-off's timer keeps the default group and times these
+registers with the block's own constraints. If you write your own shift
+constraints for OpenSTA, keep case values of 1 off the clock gates' pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Read-back in ``shift`` (OpenROAD, SS, TT and FF)
+     - ``cpe_part``
+     - ``cpe_top``
+   * - Untimed endpoints, ``scan_en`` held at the port
+     - 998
+     - 4,096
+   * - Untimed endpoints, hand-off file
+     - 0
+     - 0
+   * - Setup / hold slack at SS, hand-off file (ps)
+     - 3,928.4 / 31.0
+     - 3,719.7 / 31.1
+   * - Hold slack at FF, hand-off file (ps)
+     - 8.7
+     - 8.8
+
+The read-back of ``make handoff`` fails on any untimed endpoint in either
+mode.
 
 In ``shift``, every port has 5,000 ps of outside delay and 0 minimum. The
 uncertainty is 30 ps for setup and 10 ps for hold on each clock, and 50 ps
@@ -217,6 +263,14 @@ domain. They can be asserted and released in any order.
      - 2 ``axi_clk`` cycles
      - Returns the register file to its reset values. The core keeps
        running and takes them at its next block start.
+
+From release 1.1 the register file's reset values leave the slow loop off
+(SLOW_EN = 0). After ``s_axi_aresetn`` your software must load the CD
+compensator and CD_STEP_LIMIT first and then write CTRL = 0x0000_0007 (or
+set SLOW_EN alone). With the reset values the first update then follows
+after 1,536 blocks at the earliest (Specification, section Slow loop). A
+core reset alone keeps CTRL as written, so a running slow loop restarts
+with its settle count after it, as in release 1.0.
 
 A core reset withdraws a dispersion update that is still offered:
 ``cd_upd_valid`` drops without ``cd_upd_ready``, and the update is not

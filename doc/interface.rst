@@ -451,7 +451,7 @@ Register map
    * - 0x000
      - CTRL
      - RW
-     - 0x0000_0007
+     - 0x0000_0005
      - [0] FAST_EN, [1] SLOW_EN, [2] OFFSET_EN, [3] FREEZE
    * - 0x004
      - GAINS
@@ -564,6 +564,12 @@ Registers marked ``clk`` are kept in the ``clk`` domain and cleared by the
 core reset. All others are kept in the ``axi_clk`` domain and cleared by
 ``s_axi_aresetn``. Bits outside the listed fields read as 0 and ignore
 writes.
+
+CTRL resets to 0x0000_0005 from release 1.1, so SLOW_EN is 0 after
+``s_axi_aresetn`` and the slow loop offers no update on ``cd_upd_`` until
+software writes SLOW_EN = 1. Write it only after the CD compensator and
+CD_STEP_LIMIT are loaded. A core reset alone leaves CTRL as written. In
+release 1.0 CTRL reset to 0x0000_0007.
 
 STATUS fields
 -------------

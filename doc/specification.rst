@@ -449,6 +449,16 @@ A block lasts 16 × 0.952 ns = 15.2 ns at plan. With the reset values
 previous handshake after 1,536 blocks at the earliest, about 23.4 us.
 CD_INTERVAL (512 at reset) only matters when it is set above 1,536.
 
+From release 1.1, SLOW_EN is 0 after ``s_axi_aresetn`` (CTRL resets to
+0x0000_0005), and so is its shadow after the core reset. The slow loop
+then keeps its window empty and offers no update until software writes
+SLOW_EN = 1, which it must do only after it has loaded the CD compensator
+and CD_STEP_LIMIT. The shadow takes the 1 at the next block start, and
+from that block on the settle count and the window fill run as above, so
+with the reset values the first update can follow the write after
+1,536 blocks at the earliest. In release 1.0 CTRL reset to 0x0000_0007,
+and the slow loop started on its own after every ``s_axi_aresetn``.
+
 Register file
 -------------
 
@@ -702,7 +712,9 @@ every edge that samples it low and rises after the first edge that samples
 it high, so a transfer can be accepted from the edge after that one. Every
 register it clears is reset at the first ``axi_clk`` edge that samples it
 low, and the second cycle is margin. The core keeps running and takes the
-reset values at its next block start, through the shadow copy. A write
+reset values at its next block start, through the shadow copy. The
+shadow's own reset values, which the core reset sets, are the register
+file's, SLOW_EN = 0 among them from release 1.1. A write
 accepted before the reset has already acted in the ``clk`` domain, because
 it acts on the first ``clk`` cycle after it is accepted and the reset can
 be sampled no earlier than the next ``axi_clk`` edge.
@@ -823,6 +835,121 @@ that met hold by 1.5 ps at the top missed it by 5.3 ps in flat timing. The
 stage lifts the case analysis on ports while it counts slew, load and
 fan-out, because the timer checks no limit on a net held constant and
 sign-off does.
+
+Change 1: SLOW_EN off after reset
+---------------------------------
+
+Release 1.1 carries one functional change, made as a metal-only change on
+release 1.0's routed top. System software must load the CD compensator and
+CD_STEP_LIMIT before the slow loop may offer its first dispersion update,
+so CTRL now resets to 0x0000_0005 and SLOW_EN is 0 until software sets it.
+The RTL change (``CTRL_RESET`` in the package) and the matching model,
+testbench and case changes are patches that make applies to a copy of the
+released sources. The released sources, constraints and flow stay as they
+are, so that make still rebuilds release 1.0's layouts byte for byte. The
+partitions do not change.
+
+Two registers hold SLOW_EN's reset value: ``u_axi_regs.slow_en`` on
+``axi_clk``, reset by ``s_axi_aresetn``, and ``u_combine.shadow_slow_en``
+on ``clk``, reset by the core reset. Synthesis built each reset to 1 into
+the gate in front of the D pin as an OR with the next state, so the old D
+net equals the next state whenever the reset is released. The change puts
+an AND in front of each D pin::
+
+    before:  D = reset OR next          reset value 1
+    after:   D = next AND released      reset value 0
+
+where ``released`` is 1 exactly when the register's reset is not asserted.
+A spare ``AO22x1`` forms the AND (A1 takes the old D net, A2 the released
+reset, B1 and B2 stay on the cluster's tie-low net). For the shadow,
+``released`` is ``core_rst_n``, the inverted output of rq4 that the
+netlist already holds. For ``slow_en`` the nearest such net is the output
+of the ``s_axi_aresetn`` input buffer, but a path from that port straight
+into the gate held only 7 ps at FF, less than the 7 ps that flat timing
+takes from port paths (section Engineering changes above). A spare
+``INVx2`` therefore inverts the register file's reset-asserted net
+instead, which keeps the path at 25 ps.
+
+``u_slow_loop.previous_slow_en`` keeps its reset value 1. It is the
+memory of the rise detector, not a copy of SLOW_EN, and with 1 at reset
+the end of a core reset loads ``settle`` once, as in release 1.0, while
+the first rise of SLOW_EN after it loads it again.
+
+The change script (``eco/eco1/eco_top.tcl``) finds both registers by
+their RTL names, the reset nets by query from the port and from rq4, and
+the spares in the register file's cluster nearest each register with the
+cells it needs free. It rewires the spares, drops the wires of every net
+whose pins changed, and routes those nets on M2 to M4 in a session in
+which every other signal net is held as special wiring, so the router
+cannot move a neighbour. Their wiring is then spliced into the rewired
+layout. No cell is added, removed, moved or resized, and the fill stays as
+it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 14 28
+
+   * - Register
+     - Spare
+     - Cell
+     - Place (um), distance
+   * - ``u_axi_regs.slow_en``
+     - ``spare_registers_5_11``
+     - AO22x1
+     - (189.70, 24.30), 11.7
+   * - ``u_axi_regs.slow_en``
+     - ``spare_registers_5_0``
+     - INVx2
+     - (185.87, 24.57), 8.2
+   * - ``u_combine.shadow_slow_en``
+     - ``spare_registers_5_12``
+     - AO22x1
+     - (190.19, 24.30), 15.4
+
+Each register's gate touches four nets: the old D net, the gate's output
+to D, the reset net and the cluster's tie-low net, and the inverter adds
+its output net. The change can therefore reroute at most 9 nets, and 8
+when both registers take spares of one cluster, as they do. That bound is
+the goal on ``nets_rerouted`` in the change's sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Net rerouted
+     - Pins
+     - Role
+   * - ``_24809_``
+     - 2
+     - ``slow_en``'s old D net, now into the gate
+   * - ``eco1_slow_en_d``
+     - 2
+     - the gate's output to ``slow_en``'s D pin (new)
+   * - ``_07974_``
+     - 7
+     - the register file's reset-asserted net, now also into the inverter
+   * - ``eco1_slow_en_release``
+     - 2
+     - the inverter's output to the gate (new)
+   * - ``net24026``
+     - 2
+     - the shadow's old D net, now into its gate
+   * - ``eco1_shadow_slow_en_d``
+     - 2
+     - the gate's output to the shadow's D pin (new)
+   * - ``_07567_``
+     - 3
+     - ``core_rst_n``, now also into the shadow's gate
+   * - ``spare_low_registers_5``
+     - 24
+     - the cluster's tie-low net, which loses the three spares' inputs
+
+The change fits in metal because the register file's six spare clusters
+each hold two ``AO22x1`` and two ``INVx2`` and cluster 5 lies within 16 um
+of both registers, and because an AND in front of a D pin needs no new
+register and no clock. Sign-off's ``frozen`` check holds the ports, pins,
+outline, placement, base layers and clock tree, and every metal and via
+layer from V4 up, with V0, to release 1.0's routed top.
 
 Floorplan
 =========

@@ -30,3 +30,19 @@ cpe_top,setup_slack_ns,0.050714
 cpe_top,synth_cells,23050
 cpe_top,timed_endpoints,31356
 cpe_top,wire_length_um,1.00728e+06
+cpe_top_eco1,bench_fast_loop_cycles,31
+cpe_top_eco1,bench_lanes,4
+cpe_top_eco1,bench_reestimate_cycles,16
+cpe_top_eco1,cell_area_um2,5827.49
+cpe_top_eco1,core_area_um2,144055
+cpe_top_eco1,die_area_um2,145800
+cpe_top_eco1,excepted_endpoints,0
+cpe_top_eco1,exceptions,2
+cpe_top_eco1,hold_slack_ns,0.00861
+cpe_top_eco1,lane_rate,64
+cpe_top_eco1,period_ns,0.952
+cpe_top_eco1,power_mw,359.058
+cpe_top_eco1,setup_slack_ns,0.050719
+cpe_top_eco1,synth_cells,23048
+cpe_top_eco1,timed_endpoints,31356
+cpe_top_eco1,wire_length_um,1.00737e+06

@@ -101,15 +101,18 @@ layout() {
     step early make early
     step equivalence make equivalence EQ_WALL=900
 
-    # Engineering change 1 on the routed top, its frozen figures and its proof against the patched RTL
+    # Engineering change 1 on the routed top, its frozen figures, its proof against the patched RTL and its
+    # ctrl_reset run on the changed netlist
     step eco-layout make eco1-tree check-route-eco1
     if passed_step eco-layout; then
         step eco-frozen signoff run signoff/cpe_top_eco1.toml --only frozen --out "$OUT/eco-frozen" -j 1 &
         after_part+=($!)
         step eco-equivalence make eco1-equivalence eco1-equivalence-release EQ_WALL=900
+        step eco-gate-sim make eco1-gate-sim eco1-gate-selftest ECO1_GATE_RUNS=test=ctrl_reset
     else
         skipped eco-frozen eco-layout
         skipped eco-equivalence eco-layout
+        skipped eco-gate-sim eco-layout
     fi
     step handoff make handoff HANDOFF_THREADS=4
     wait "${after_part[@]}"

@@ -12,8 +12,10 @@ def drop_pct(path, level):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         sys.exit(f"check_ir_sum: FAIL {level}: {path} cannot be read ({error})")
-    if report.get("name") != level:
-        sys.exit(f"check_ir_sum: FAIL {path} is the report of {report.get('name')}, not {level}")
+    # A configuration of its own, such as an engineering change's, names the level's design as its top
+    design = report.get("top", report.get("name"))
+    if design != level:
+        sys.exit(f"check_ir_sum: FAIL {path} is the report of {design}, not {level}")
     figure = report.get("figures", {}).get("ir_drop_pct")
     if not isinstance(figure, (int, float)):
         sys.exit(f"check_ir_sum: FAIL {level}: {path} gives no ir_drop_pct")

@@ -96,11 +96,37 @@ $(ECO1_TREE)/ready: $(ECO1_TOP)/cpe_top_eco1.odb $(ECO1_TOP)/cpe_top_eco1.gds $(
 
 eco1-tree: $(ECO1_TREE)/ready
 
-# Prove the changed layout's netlist equal to the patched RTL
-eco1-equivalence: $(ECO1_TREE)/ready
-	@env KIT_DIR=$(KIT_DIR) EQ_STAGE=8_finish RTL="$(ECO1_RTL)" CLOCKS="$(EQ_CLOCKS_cpe_top)" \
-		BLACKBOXES="$(SYNTH_BLACKBOXES_cpe_top)" EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) LAYPNR=$(LAYPNR) \
-		GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/eqcheck.sh cpe_top $(ECO1_TREE)
+# Prove the changed layout's netlist equal to the patched RTL, in two links of mode replace
+# First the patched RTL's synthesized netlist against the RTL, with synthesis's stages as hints, then the changed
+# layout's netlist against that synthesized netlist, whose registers pair with the layout's by name. A direct proof of
+# the layout against the patched RTL, with the patched synthesis's stages or release 1.0's, ended with no answer
+# after 470 to 670 s: the slow loop's window SRAM address stayed unproved, under a relation that names alone do not give.
+ECO1_EQ_ENV = KIT_DIR=$(KIT_DIR) EQ_STAGE=8_finish RTL="$(ECO1_RTL)" CLOCKS="$(EQ_CLOCKS_cpe_top)" \
+	BLACKBOXES="$(SYNTH_BLACKBOXES_cpe_top)" EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) LAYPNR=$(LAYPNR) \
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK)
+ECO1_SYNTH_COMPARED := $(ECO1)/synth/synth_compared.v
+
+# The synthesized netlist without scan_out, which the RTL ties low and the layout drives from the chains
+$(ECO1_SYNTH_COMPARED): $(ECO1)/synth/synth.v scripts/drop_port.py
+	$(PYTHON) scripts/drop_port.py --top cpe_top --port scan_out -o $@ $<
+
+.PHONY: eco1-equivalence-synth eco1-equivalence-layout eco1-equivalence-selftest
+
+eco1-equivalence-synth: $(ECO1_TREE)/ready $(ECO1_SYNTH_COMPARED)
+	@env $(ECO1_EQ_ENV) EQ_WORK=eq_synth EQ_NETLIST=$(ECO1_SYNTH_COMPARED) bash tools/eqcheck.sh cpe_top $(ECO1_TREE)
+
+eco1-equivalence-layout: $(ECO1_TREE)/ready $(ECO1_SYNTH_COMPARED)
+	@env $(ECO1_EQ_ENV) EQ_GOLDEN=$(ECO1_SYNTH_COMPARED) bash tools/eqcheck.sh cpe_top $(ECO1_TREE)
+
+eco1-equivalence: eco1-equivalence-synth eco1-equivalence-layout
+	@echo "eco1-equivalence: PASS, the changed layout's netlist equals the patched synthesized netlist, which equals the patched RTL"
+
+# Show that the layout link fails on release 1.0's routed top, first at SLOW_EN's read-back bit
+eco1-equivalence-selftest: $(BUILD)/cpe_top/8_finish.odb $(ECO1_SYNTH_COMPARED)
+	@if env $(ECO1_EQ_ENV) EQ_WORK=eq_eco1_selftest EQ_GOLDEN=$(ECO1_SYNTH_COMPARED) bash tools/eqcheck.sh cpe_top $(BUILD) \
+		> $(ECO1)/equivalence-selftest.log 2>&1; then \
+		echo "eco1-equivalence-selftest: FAIL, release 1.0's routed top passes against the patched netlist"; exit 1; fi
+	@$(PYTHON) tools/eq_differences.py $(BUILD)/eq_eco1_selftest/cpe_top/report.json 's_axi_rdata[1]'
 
 # Census of the changed top with release 1.0's partition, into the committed report
 # Spares that the change used count as logic, and the rest stay in the spare row.

@@ -21,8 +21,9 @@ fail() {
 }
 
 # Resolve the working folder
-# The checker refuses paths through a symbolic link, and build/ is one.
-work=$(realpath -m "$build/eq/$level")
+# The checker refuses paths through a symbolic link, and build/ is one. EQ_WORK names another folder than eq/, so
+# that the links of a chain of proofs keep their own.
+work=$(realpath -m "$build/${EQ_WORK:-eq}/$level")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 echo "eqcheck $level: working in $work"
@@ -61,9 +62,19 @@ done
     > "$work/ref.log" 2>&1 || fail "reference not written, see $work/ref.log"
 grep -v -E '^(wire|module|memory|file|box) ' "$work/in/ref.findings" | sed "s/^/eqcheck $level: reference finding: /"
 
-# Copy the synthesis stages as hints
-[ -d "$build/$level/stages" ] || fail "$build/$level/stages is missing, synthesize with -stages"
-cp -r "$build/$level/stages" "$work/in/stages"
+# Take the golden from the RTL's reference, or from a netlist
+# EQ_GOLDEN names a netlist without scan_out, such as the synthesized one, to stand for the RTL. Its registers pair
+# with the candidate's by name, so it needs no hints; the reference above still gives the black boxes.
+golden=in/ref.v
+if [ -n "${EQ_GOLDEN:-}" ]; then
+    echo "eqcheck $level: the golden is $EQ_GOLDEN, not the RTL"
+    cp "$EQ_GOLDEN" "$work/in/golden.v" || fail "cannot read $EQ_GOLDEN"
+    golden=in/golden.v
+else
+    # Copy the synthesis stages as hints
+    [ -d "$build/$level/stages" ] || fail "$build/$level/stages is missing, synthesize with -stages"
+    cp -r "$build/$level/stages" "$work/in/stages"
+fi
 
 # Write the job
 # The control rule is turned off with two clocks, so glitches and crossings go unchecked at the top.
@@ -77,7 +88,7 @@ quoted() {
 }
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['$golden', 'in/ref.v.boxes']"
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$level'"
     echo "verilog_design2_top: '$level'"
@@ -90,7 +101,9 @@ quoted() {
         echo "control_rule: off"
     fi
     echo "constants: {scan_en: 0}"
-    echo "hints: ['in/stages']"
+    if [ -d "$work/in/stages" ]; then
+        echo "hints: ['in/stages']"
+    fi
     echo "threads: $EQ_THREADS"
     echo "budget_wall_s: $EQ_WALL"
     echo "report_json: 'report.json'"

@@ -107,7 +107,7 @@ layout() {
     if passed_step eco-layout; then
         step eco-frozen signoff run signoff/cpe_top_eco1.toml --only frozen --out "$OUT/eco-frozen" -j 1 &
         after_part+=($!)
-        step eco-equivalence make eco1-equivalence eco1-equivalence-release EQ_WALL=900
+        step eco-equivalence make eco1-equivalence eco1-equivalence-selftest eco1-equivalence-release EQ_WALL=900
         step eco-gate-sim make eco1-gate-sim eco1-gate-selftest ECO1_GATE_RUNS=test=ctrl_reset
     else
         skipped eco-frozen eco-layout

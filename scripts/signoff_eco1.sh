@@ -54,7 +54,7 @@ step signoff-top eco-layout signoff_level cpe_top_eco1
 # Run the project's own checks on the changed layout and the patched RTL
 step bench-release sources make --no-print-directory eco1-bench-selftest
 step gate-sim eco-layout make --no-print-directory eco1-gate-sim eco1-gate-selftest
-step equivalence eco-layout make --no-print-directory eco1-equivalence eco1-equivalence-release
+step equivalence eco-layout make --no-print-directory eco1-equivalence eco1-equivalence-selftest eco1-equivalence-release
 step flat-timing eco-layout make --no-print-directory flat-timing BUILD=$ECO/tree
 step scan eco-layout make --no-print-directory scan-sim SCAN_NETLIST_cpe_top=$ECO/cpe_top/cpe_top_eco1.v \
     SCAN_WORK=$ECO/scansim

@@ -69,7 +69,7 @@ layout() {
     step flow-part make finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-part; then
         for name in layout-part flow-top bump-points layout-top route census floorplan selftest scan \
-                flat-timing early equivalence eco-layout eco-frozen eco-equivalence handoff; do
+                flat-timing early equivalence eco-layout eco-frozen eco-equivalence eco-gate-sim handoff; do
             skipped "$name" flow-part
         done
         return
@@ -80,7 +80,7 @@ layout() {
     step flow-top make finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-top; then
         for name in bump-points layout-top route census floorplan selftest scan flat-timing early equivalence \
-                eco-layout eco-frozen eco-equivalence handoff; do
+                eco-layout eco-frozen eco-equivalence eco-gate-sim handoff; do
             skipped "$name" flow-top
         done
         wait "${after_part[@]}"
@@ -128,7 +128,7 @@ wait "${lanes[@]}"
 
 # Count the verdicts, a step without one as failed
 STEPS="function-top model-test function-part reset-xcheck eco-bench flow-part layout-part flow-top layout-top bump-points
-    route census floorplan selftest scan flat-timing early equivalence eco-layout eco-frozen eco-equivalence handoff"
+    route census floorplan selftest scan flat-timing early equivalence eco-layout eco-frozen eco-equivalence eco-gate-sim handoff"
 passed=0
 failed=0
 failures=""

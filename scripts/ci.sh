@@ -140,6 +140,14 @@ for name in $STEPS; do
         failures="$failures $name"
     fi
 done
+# A step that ran but is not listed above fails too, so that none goes uncounted
+for file in "$OUT"/status/*; do
+    name=$(basename "$file")
+    if ! tr -s " \n" "\n" <<< "$STEPS" | grep -qx -- "$name"; then
+        failed=$((failed + 1))
+        failures="$failures $name (not counted in STEPS)"
+    fi
+done
 echo "steps and seconds:"
 for file in "$OUT"/status/*; do
     printf '   %-14s %s\n' "$(basename "$file")" "$(cat "$file")"

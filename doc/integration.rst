@@ -102,6 +102,15 @@ release 1.0 build (commit dae7524)::
 Every timing figure through an SRAM macro rests on its typical-only view
 and is an estimate, also in the Liberty models at SS and FF.
 
+If you simulate the delivered netlists at gate level, expect ``scan_out``
+to read X in function mode. The RTL ties ``scan_out`` low, but in the
+netlist each bit is a chain's last flop, which starts at X and, where it has
+no reset, stays so until it is loaded. Every other output is known after
+reset. The block's own gate-level runs (``make eco1-gate-sim``) run
+the top's netlist with the partition's, from X, with the kit's cell models
+without their specify blocks, and leave only ``scan_out`` out of the check
+of unknown outputs.
+
 Constraints
 -----------
 

@@ -20,3 +20,6 @@ signoff-2-part,cpe_part,8_finish,9e2d33f,22.7,0.0,8.1,0,0,14172,57004
 signoff-2-top,cpe_top,8_finish,9e2d33f,50.7,0.0,8.6,29,0,97328,44319
 release-1.0-part,cpe_part,8_finish,dae7524,22.7,0.0,8.1,0,0,14172,57004
 release-1.0-top,cpe_top,8_finish,dae7524,50.7,0.0,8.6,29,0,97328,44319
+eco-1-top,cpe_top,eco1,d65e9bd,50.7,0.0,8.6,0,0,97328,44319
+release-1.1-part,cpe_part,8_finish,814e57d,22.7,0.0,8.1,0,0,14172,57004
+release-1.1-top,cpe_top,eco1,814e57d,50.7,0.0,8.6,0,0,97328,44319

@@ -116,8 +116,9 @@ of hold at FF in both modes (+9.8 ps at SS), with 0 unconstrained
 endpoints, as in release 1.0. The census counts the three spares that the
 change used as logic and the other 431 of the top's spares in the spare
 row (``runs/census-eco1.txt``, which the run wrote unchanged). The
-pictures it drew are byte for byte ``runs/eco-1-top.png`` and
-``runs/eco-1-close.png``.
+pictures it drew are byte for byte ``runs/eco-1-top.png``,
+``runs/eco-1-close.png`` and ``runs/release-1.1-part.png`` (the routed
+partition with its wiring).
 
 Figures
 -------

@@ -27,13 +27,16 @@ the flow or a check of the release run.
 
 Release 1.0 (tag `v1.0`, commit dae7524) stays as it was: `make signoff RELEASE=1` from a fresh clone of that commit gave SIGNOFF
 PASS for `cpe_part` and `cpe_top` under `--release`, 15 of 15 steps, in 49 minutes, and `make handoff` built and read back all 24
-views (`runs/release-1.0.rst`). `make signoff` still rebuilds it, and in the release 1.1 run its routed DEFs came out with release
-1.0's SHA-256 (`eco/eco1/release-1.0.sha256`).
+views (`runs/release-1.0.rst`). The release 1.1 run rebuilt its layouts with the make targets that `make signoff` uses, and their
+routed DEFs came out with release 1.0's SHA-256 (`eco/eco1/release-1.0.sha256`).
 
 The RTL of release 1.0 is frozen at commit 61703f1 (the last change to `rtl/`); the Specification, section RTL freeze, gives the
 outlines it closed at, which the locked limits now hold as goals.
 
 ![Close-up of the register file's cluster 5 with the eight rerouted nets highlighted](runs/eco-1-close.png)
+
+The routed partition with its wiring is `runs/release-1.1-part.png`. The release 1.1 run drew all three pictures byte for byte as
+committed.
 
 ## Targets and results
 

@@ -208,3 +208,11 @@ on 7 of the 15 cores beside the release run: 22 passed, 0 failed, in 41
 minutes. The ``eco-gate-sim`` step ran and passed (62 s) but was not in CI's
 count; commit 58885cd adds it, and commit 7cb21af makes CI fail any step
 that runs without being counted.
+
+CI at commit 7c27cac (this record's first commit), from a fresh clone with
+an empty HOME and nothing else on the machine: 23 passed, 0 failed, in 31
+min 15 s with at most 8,178,080 kB resident. Its longest steps were
+sign-off's layout checks on the routed top (1,524 s) and on the partition
+(915 s); the change's steps took ``eco-layout`` 123 s, ``eco-frozen``
+197 s, ``eco-equivalence`` 82 s, ``eco-gate-sim`` 37 s and ``eco-bench``
+657 s.

@@ -126,7 +126,9 @@ for engineering change 1, the patches applied to a copy, the patched bench on th
 route check, sign-off's `frozen` check, the two-link equivalence with the patched RTL and its bad inputs, and the `ctrl_reset` run at
 gate level on the changed netlist and on release 1.0's; and `make handoff`, which builds every hand-off view of release 1.1 and reads
 it back. It prints one line a step and ends with `N passed, N failed`, with each step's time; its steps run in three lanes side by
-side. «CI-RESULT» CI leaves out the whole sign-off runs (14 minutes for the partition and 35 for the changed top at `-j 8` in the
+side. CI passed all 23 steps at commit 7c27cac from a fresh clone with an empty HOME, alone on 15 cores, in 31 min 15 s, a minute
+over the 30-minute aim; sign-off's layout checks on the routed top (25 minutes) set its length. The change's own steps took 2 to
+11 minutes each beside it (`runs/release-1.1.rst`, section CI). CI leaves out the whole sign-off runs (14 minutes for the partition and 35 for the changed top at `-j 8` in the
 release 1.1 run), the IR-drop sum, which needs them, the DRC and LVS checks, and eleven of the twelve gate-level bench runs.
 
 Release 1.1's sign-off, from an empty `build/` (about 80 minutes on 15 cores). It rebuilds release 1.0, checks its routed DEFs'

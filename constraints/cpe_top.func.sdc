@@ -1,7 +1,11 @@
 # cpe_top functional mode
 
 # Core clock
-create_clock -name clk -period 952 [get_ports clk]
+# The period is 952 ps in the 1050 MHz grade. The 1100 MHz grade's build and its sign-off configuration name
+# 909 in CPE_CLK_PERIOD_PS; axi_clk follows as its half, and so do the budgets below that are half a cycle.
+set cpe_period [expr {[info exists ::env(CPE_CLK_PERIOD_PS)] ? $::env(CPE_CLK_PERIOD_PS) : 952}]
+set cpe_half [expr {round(0.5 * $cpe_period)}]
+create_clock -name clk -period $cpe_period [get_ports clk]
 
 # AXI4-Lite clock
 # The chip's clock controller divides clk by two and delivers the result on a port of its own, so axi_clk is
@@ -71,7 +75,7 @@ set_output_delay {*}$core -max 520 $cd_outputs
 set_output_delay {*}$core -min 0 $cd_outputs
 
 # Core reset
-set_input_delay {*}$core -max 476 [get_ports rst_n]
+set_input_delay {*}$core -max $cpe_half [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # AXI4-Lite port and its reset
@@ -88,11 +92,11 @@ set scan_axi_in [get_ports {scan_in[40]}]
 set scan_axi_out [get_ports {scan_out[40]}]
 set scan_core_in [get_ports -filter "full_name != scan_in\[40\]" scan_in*]
 set scan_core_out [get_ports -filter "full_name != scan_out\[40\]" scan_out*]
-set_input_delay {*}$core -max 476 $scan_core_in
+set_input_delay {*}$core -max $cpe_half $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 476 $scan_core_out
+set_output_delay {*}$core -max $cpe_half $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$axi -max 476 $scan_axi_in
+set_input_delay {*}$axi -max $cpe_half $scan_axi_in
 set_input_delay {*}$axi -min 0 $scan_axi_in
-set_output_delay {*}$axi -max 476 $scan_axi_out
+set_output_delay {*}$axi -max $cpe_half $scan_axi_out
 set_output_delay {*}$axi -min 0 $scan_axi_out

@@ -12,6 +12,9 @@ RTL := rtl/cpe_pkg.sv $(sort $(filter-out rtl/cpe_pkg.sv,$(wildcard rtl/*.sv)))
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 # Per-level settings
+# A grade's settings may name another source list for the top (GRADE_TOP_RTL).
+LEVEL_RTL_cpe_part = $(RTL)
+LEVEL_RTL_cpe_top = $(or $(GRADE_TOP_RTL),$(RTL))
 SYNTH_BLACKBOXES_cpe_part :=
 SYNTH_BLACKBOXES_cpe_top := cpe_part
 SYNTH_MACRO_LIBS_cpe_part :=
@@ -44,7 +47,7 @@ $(KIT_STAMP): scripts/setup_kit.sh
 # Synthesis
 $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(KIT_STAMP)
 	$(call timed,$(BUILD)/$*/synth.log,env KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
-		SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$*.func.sdc \
+		SYNTH_RTL="$(LEVEL_RTL_$*)" SYNTH_SDC=constraints/$*.func.sdc \
 		SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
 		$(GATESYN) tools/synth.tcl $* $(BUILD)/$*)
 
@@ -102,5 +105,7 @@ check-floorplan:
 
 # Sign-off's early checks on each placed level
 early: $(BUILD)/cpe_part/5_vt.def $(BUILD)/cpe_top/5_vt.def
-	signoff run signoff/cpe_part.toml --early $(BUILD)/cpe_part/5_vt.def --out $(BUILD)/signoff/cpe_part.early -j $(THREADS)
-	signoff run signoff/cpe_top.toml --early $(BUILD)/cpe_top/5_vt.def --out $(BUILD)/signoff/cpe_top.early -j $(THREADS)
+	signoff run signoff/cpe_part$(GRADE_SUFFIX).toml --early $(BUILD)/cpe_part/5_vt.def \
+		--out $(BUILD)/signoff/cpe_part.early -j $(THREADS)
+	signoff run signoff/cpe_top$(GRADE_SUFFIX).toml --early $(BUILD)/cpe_top/5_vt.def \
+		--out $(BUILD)/signoff/cpe_top.early -j $(THREADS)

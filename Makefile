@@ -4,12 +4,24 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
 
+# Speed grade
+# 1050 builds releases 1.0 and 1.1 in build/. GRADE=1100 builds the 1100 MHz grade in build/g1100 from the same
+# sources, constraints and flow, with the grade's period and layout settings from flow/grade_1100.mk.
+GRADE ?= 1050
+GRADE_SUFFIX :=
+ifeq ($(GRADE),1100)
+BUILD := build/g1100
+include flow/grade_1100.mk
+else ifneq ($(GRADE),1050)
+$(error GRADE is 1050 or 1100, not $(GRADE))
+endif
+
 # Installed flow scripts and process kits, where the environment does not name them
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: all ci test cases model-test sim handoff signoff signoff-eco1 clean-signoff
+.PHONY: all ci test cases model-test sim handoff signoff signoff-eco1 signoff-1100 clean-signoff
 
 all: handoff
 
@@ -42,6 +54,12 @@ signoff-eco1:
 	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
 		bash scripts/signoff_eco1.sh
 
+# Build the 1100 MHz grade from an empty build/g1100, sign off its partition and then its top, and run the own
+# checks on the same layouts
+signoff-1100:
+	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
+		bash scripts/signoff_1100.sh
+
 # Run what continuous integration runs
 ci:
 	bash scripts/ci.sh
@@ -58,6 +76,9 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 	@grep -q 'FAIL, 2 unclassified instances' $(BUILD)/vt_census_role_bad.log
 	@! KIT_KEEP='lib/NLDM/*SEQ_SLVT_TT*' bash scripts/setup_kit.sh $(BUILD)/kit_selftest/asap7 > $(BUILD)/setup_kit_bad.log 2>&1
 	@grep -q 'FAIL, 1 SLVT files left' $(BUILD)/setup_kit_bad.log
+	@! KIT_ONE_RELEASE=1 KIT_KEEP='*SIMPLE_RVT_FF_nldm_250407*' bash scripts/setup_kit.sh $(BUILD)/kit_selftest/asap7 \
+		> $(BUILD)/setup_kit_release_bad.log 2>&1
+	@grep -q 'FAIL, 1 libraries in several releases' $(BUILD)/setup_kit_release_bad.log
 	@rm -rf $(BUILD)/kit_selftest
 	@! $(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_bad.log \
 		--drc tests/cases/route_bad_drc.rpt --pending signoff/pending > $(BUILD)/check_route_bad.log
@@ -72,15 +93,17 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 
 # Census of both routed levels and the assembled design, by Vt and by role, into the committed report
 .PHONY: census-report
+CENSUS_REPORT ?= runs/census.txt
 census-report:
 	$(PYTHON) scripts/vt_census.py --level cpe_top --part $(BUILD)/cpe_part/8_finish.def \
-		--report runs/census.txt $(BUILD)/cpe_top/8_finish.def
+		--report $(CENSUS_REPORT) $(BUILD)/cpe_top/8_finish.def
 
 # Add the two levels' IR drops from their sign-off reports, against the 3% budget per rail
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: check-ir-sum
 check-ir-sum:
-	$(PYTHON) scripts/check_ir_sum.py --part $(SIGNOFF_OUT)/cpe_part/report.json --top $(SIGNOFF_OUT)/cpe_top/report.json
+	$(PYTHON) scripts/check_ir_sum.py --part $(SIGNOFF_OUT)/cpe_part$(GRADE_SUFFIX)/report.json \
+		--top $(SIGNOFF_OUT)/cpe_top$(GRADE_SUFFIX)/report.json
 
 # Hold each routed level, and the ECO's route where it ran, to zero router violations and antennas, and the
 # slack after the ECO in both modes to zero unless pending lists it
@@ -94,3 +117,8 @@ check-route: $(BUILD)/cpe_part/7_eco.odb $(BUILD)/cpe_top/7_eco.odb
 		--eco-log $(BUILD)/cpe_top/7_eco.log --eco-drc $(BUILD)/cpe_top/7_eco_drc.rpt
 
 include tools/eco_pictures.mk
+
+# The 1100 MHz grade's top is release 1.1's function: its synthesis reads the patched copy of the sources
+ifeq ($(GRADE),1100)
+$(BUILD)/cpe_top/synth.v: $(ECO1_SRC)/patched.stamp
+endif

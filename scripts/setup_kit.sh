@@ -54,6 +54,47 @@ done < <(cd "$work_dir" && find . -mindepth 1 \( -type f -o -type l \) -printf '
 echo "setup_kit: removed ${#removed[@]} SLVT files"
 printf 'setup_kit:   %s\n' "${removed[@]}"
 
+# Keep one file name of each cell library where KIT_ONE_RELEASE is 1: the release that sign-off reads
+# The platform names its SIMPLE RVT library at FF twice, as release 211120 and release 250407, and the first name
+# is a link to the second, so a corner that globs both reads the same tables twice. The other names are removed,
+# and a kept name that links to a removed one becomes a copy of its file.
+releases="AO=211120 INVBUF=220122 OA=211120 SEQ=220123 SIMPLE=211120"
+older=()
+resolved=()
+if [ "${KIT_ONE_RELEASE:-0}" = 1 ]; then
+    while IFS= read -r file; do
+        name=$(basename "$file")
+        [[ $name =~ ^asap7sc7p5t_([A-Z]+)_[A-Z]+_[A-Z]+_nldm_([0-9]+)\. ]] || continue
+        family=${BASH_REMATCH[1]}
+        release=${BASH_REMATCH[2]}
+        wanted=$(tr ' ' '\n' <<< "$releases" | sed -n "s/^$family=//p")
+        if [ -z "$wanted" ]; then
+            echo "setup_kit: FAIL, no release named for the library family of $file" >&2
+            exit 1
+        fi
+        [ "$release" = "$wanted" ] && continue
+        if kept "$file"; then
+            echo "setup_kit: keeping $file (KIT_KEEP)"
+            continue
+        fi
+        older+=("$file")
+    done < <(cd "$work_dir" && find . \( -type f -o -type l \) -name 'asap7sc7p5t_*_nldm_*' -printf '%P\n' | sort)
+    while IFS= read -r link; do
+        target=$(dirname "$link")/$(readlink "$work_dir/$link")
+        [[ " ${older[*]} " == *" $target "* ]] || continue
+        cp --remove-destination "$work_dir/$target" "$work_dir/$link"
+        resolved+=("$link")
+    done < <(cd "$work_dir" && find . -type l -name 'asap7sc7p5t_*_nldm_*' -printf '%P\n' | sort)
+    for file in "${older[@]}"; do
+        rm -f "$work_dir/$file"
+        removed+=("$file")
+    done
+    echo "setup_kit: removed ${#older[@]} library files of other releases than $releases"
+    printf 'setup_kit:   %s\n' "${older[@]}"
+    echo "setup_kit: ${#resolved[@]} links to them replaced by copies of their files"
+    printf 'setup_kit:   %s\n' "${resolved[@]}"
+fi
+
 # Strip SLVT macros from LEF files that mix threshold voltages
 stripped=()
 while IFS= read -r lef; do
@@ -90,12 +131,24 @@ while IFS= read -r file; do
 done < <(cd "$work_dir" && find . -type f -printf '%P\n' | sort)
 [ "$left_views" -eq 0 ] || failures+=("$left_views files naming SLVT cells")
 
+# Refuse, where one release is asked for, a library that is left in several releases at one corner
+if [ "${KIT_ONE_RELEASE:-0}" = 1 ]; then
+    several=$(cd "$work_dir" && find . \( -type f -o -type l \) -name 'asap7sc7p5t_*_nldm_[0-9]*' -printf '%f\n' \
+        | sed -E 's/_nldm_[0-9]+\..*$//' | sort | uniq -d | wc -l)
+    [ "$several" -eq 0 ] || failures+=("$several libraries in several releases")
+fi
+
 # Compare the copy with the platform
 # Nothing may differ but the removed files and the stripped LEF files, and these may only lose SLVT macro lines.
 changed=0
-expected=$(listing "$source_dir" | awk -v removed="$(printf '%s\n' "${removed[@]}")" '
-    BEGIN { count = split(removed, names, "\n"); for (i = 1; i <= count; i++) gone[names[i]] = 1 }
-    !($3 in gone) { print }')
+expected=$(listing "$source_dir" | awk -v removed="$(printf '%s\n' "${removed[@]}")" \
+    -v resolved="$(printf '%s\n' "${resolved[@]}")" '
+    BEGIN {
+        count = split(removed, names, "\n"); for (i = 1; i <= count; i++) gone[names[i]] = 1
+        count = split(resolved, names, "\n"); for (i = 1; i <= count; i++) copied[names[i]] = 1
+    }
+    ($3 in copied) { print "f 644 " $3 " "; next }
+    !($3 in gone) { print }' | sort)
 if ! diff <(echo "$expected") <(listing "$work_dir") > "$work_dir.listing.diff"; then
     echo "setup_kit: the copy's files, links or modes differ from the platform's beyond the removals:" >&2
     head -20 "$work_dir.listing.diff" >&2

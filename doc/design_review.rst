@@ -208,6 +208,86 @@ a sign-off check is named. The status of each is given below the table.
        during the fill.
      - ``framing``, short blocks during the fill, and ``history``.
 
+The 1100 MHz grade
+------------------
+
+The plan of the 1100 MHz grade was reviewed once against its budgets, with
+the requirements, the plan, the grade's limits and release 1.0's figures,
+and five faults were found (G1 to G5). The plan was fixed for each of
+them, and the Specification's section The 1100 MHz grade follows the
+fixes. The last column names the grade's own runs and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top's IR drop would exceed its share. Release 1.0's 2.389%,
+       scaled by the clock and by the 3.15 mW SRAMs, gives about 2.50%
+       against the top's 2.5%, before any leakage of the LVT cells that the
+       grade adds.
+     - serious
+     - The grade's top grid is designed for at most about 2.35% at
+       1.10 GHz, with the M8 and M9 straps and the bump columns over the
+       seams. The 0.5% and 2.5% split stays.
+     - Sign-off's IR check of ``cpe_top_1100``, and the IR-drop sum in
+       ``make signoff-1100``
+   * - G2
+     - The plan's +8 ps estimate at the top covered register-to-register
+       paths only, while the output ports lose the full 43 ps as well.
+       Counted against the top's 346 ps insertion delay, the ``cd_upd_``
+       (520 ps) and ``corr_`` (480 ps) outputs have little or no room at
+       0.909 ns. The same count predicts a miss at 0.952 ns, which
+       sign-off passed, so the margins must come from release 1.0's port
+       paths.
+     - serious
+     - The Specification takes each port group's slack from release 1.0's
+       sign-off and subtracts what the shorter period takes, which leaves
+       +84.5 ps for ``corr_`` and +158.0 ps for ``cd_upd_``. The launch
+       registers (the ``cd_upd_`` slice, the correction registers) take an
+       early clock branch, at most 40 ps ahead, only if the grade's
+       measured slack needs it.
+     - Sign-off timing of ``cpe_top_1100`` per port group, reported in
+       ``runs/release-1.2.rst``
+   * - G3
+     - Two more full-size levels, built after the released pair, take CI
+       to about 60 minutes against its 30-minute aim.
+     - serious
+     - The grade's flow runs in a lane of its own beside the released
+       levels' flow, and each chain has a time budget taken from the
+       grade's first CI run.
+     - CI's step times, and the chain that sets its length, in
+       ``runs/release-1.2.rst``
+   * - G4
+     - Two of the plan's sources of speed give no sign-off slack. Keeping
+       one release of each cell library changes what the flow reads and
+       no delay, and the partition's worst register path is already LVT
+       in all but one of its data cells.
+     - minor
+     - The partition's shortfall and its margin are counted against
+       synthesis for the period, sizing, placement and clock skew. The
+       library change is counted as the flow's correlation with
+       sign-off.
+     - Placed and routed timing of ``cpe_part_1100`` at SS in the grade's
+       run records (``runs/g1100-*.rst``), and its sign-off slack
+   * - G5
+     - Useful skew costs hold. A capture 20 ps later at SS is about 10 ps
+       later at FF, more than the partition's +8.1 ps and flat timing's
+       +7.7 ps of hold at FF. A partition tree and the top's matching
+       delay in different threshold voltages drift about 8 ps apart at
+       FF.
+     - minor
+     - Skew is paired with hold repair at FF, and the cells that repair
+       adds are counted. The partition's tree and the top's matching
+       delay use the same threshold voltage.
+     - Sign-off hold at FF of ``cpe_part_1100`` and ``cpe_top_1100``, and
+       flat timing at 0.909 ns
+
 Status
 ------
 
@@ -243,3 +323,6 @@ whole sign-off runs pass (signoff-1). The layout rows stand as follows.
    * - R14
      - The partition places at 63% with scan flops counted.
      - part-place-5
+
+The grade's findings G1 to G5 stay open until the grade's release run,
+which ``runs/release-1.2.rst`` records.

@@ -18,6 +18,10 @@ made in metal on the routed top, so the partition's views, the pins, the
 outline and the clock trees are those of release 1.0, and only the top's
 GDS, netlists, SPEF and timing views change.
 
+Release 1.1 is the 1050 MHz grade. A second grade at 1.10 GHz is built from
+the same sources with release 1.1's function, and section Speed grades
+gives what differs between them.
+
 Views
 =====
 
@@ -470,3 +474,102 @@ release 1.0 run, on the layouts of commit dae7524.
 
 The assembled design holds 34 SRAM macros, 8 in each partition and 2 at
 the top.
+
+Speed grades
+============
+
+The block comes in two speed grades built from the same sources: the
+1050 MHz grade of releases 1.0 and 1.1, and the 1100 MHz grade. The
+1100 MHz grade has release 1.1's function, so CTRL resets to 0x0000_0005
+and section Resets applies as it stands. It is synthesized and laid out
+anew for the faster clock. Its outline, pins, pin edges and layers and its
+partition sites are those of the 1050 MHz grade, so either grade drops
+into the same place on your floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1050 MHz grade
+     - 1100 MHz grade
+   * - ``clk`` in ``func``
+     - 0.952 ns
+     - 0.909 ns
+   * - ``axi_clk`` in ``func``
+     - 1.904 ns
+     - 1.818 ns
+   * - Both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - ``axi_clk`` against ``clk`` at the ports
+     - within 20 ps
+     - within 20 ps
+   * - ``pe_``, ``corr_``, ``sym_in_``, ``sym_out_``, ``cd_upd_`` and
+       ``s_axi_`` budgets
+     - as in section Constraints
+     - the same, in picoseconds
+   * - ``rst_n`` and scan ports of ``cpe_top``
+     - 476 ps, half a cycle
+     - 455 ps, half a cycle
+   * - SRAM power assumed for IR drop
+     - 3 mW per macro
+     - 3.15 mW per macro
+   * - Static IR drop
+     - 0.5% in a partition, 2.5% at the top
+     - the same split
+   * - Threshold voltage
+     - no SLVT, RVT at least 30% at each level
+     - the same rule
+   * - Outline, pins, pin edges, partition sites
+     - 540 × 270 um, section Pins
+     - the same
+
+Figures that the block gives in cycles do not change with the grade, the
+two-cycle pass-through and the reset lengths among them, so their times
+shrink with the period. With the reset values, for example, the first
+dispersion update follows your write of SLOW_EN after 1,536 blocks at the
+earliest, about 22.3 us in the 1100 MHz grade against 23.4 us.
+
+Inside the hardened partition, the budgets that are shares of the cycle
+follow the period too. ``sum_``, status and ``coef_`` keep 636 ps outside,
+``rst_n`` and ``part_id`` 455 ps, and the scan ports 45 ps.
+
+The grade's power, IR drop, threshold-voltage shares, clock insertion
+delays and slack come from its own sign-off, and its release record,
+``runs/release-1.2.rst``, gives them. The grade's top grid is designed for a
+lower drop than the 1050 MHz grade's, so take its supply sites from
+``signoff/cpe_top_1100.power.toml`` and land a bump on every site listed
+there.
+
+Building each grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Grade
+     - Build and sign-off
+     - Build folder
+   * - Release 1.1, 1050 MHz
+     - ``make signoff-eco1 RELEASE=1``
+     - ``build/``, the change in ``build/eco1/``
+   * - 1100 MHz
+     - ``make signoff-1100 RELEASE=1``
+     - ``build/g1100/``
+
+``make signoff-eco1`` rebuilds release 1.0, applies engineering change 1 to
+its routed top and signs off both levels. ``make signoff-1100`` builds the
+grade from an empty ``build/g1100``, signs off ``cpe_part_1100`` and then
+``cpe_top_1100``, and runs the block's own checks on the same layouts. You
+build the grade's hand-off views with ``make handoff-1100``.
+
+The block's functional constraints read the core period in picoseconds
+from the environment variable ``CPE_CLK_PERIOD_PS``, and use 952 when it is
+unset. The hand-off SDC files hold every figure resolved, but if you time
+the 1100 MHz grade with the block's own constraints, set the variable to
+909. The grade's kit also keeps one file name for each cell library, the
+one that sign-off reads, where the platform names the SIMPLE RVT library
+at FF twice. The delays are the same either way. To prepare your kit like
+the grade's, run ``KIT_ONE_RELEASE=1 bash scripts/setup_kit.sh DIR``.

@@ -18,7 +18,8 @@ stages.
 The block is built on ASAP7 with RVT and LVT cells only and runs at
 1.05 GHz in the SS corner (0.63 V, 100 C). Its ports, registers and the
 outcome of every request that can meet another are given in the Interface
-document. What an integrator needs is in the Integration Notes.
+document. What an integrator needs is in the Integration Notes. A second
+speed grade at 1.10 GHz is described in section The 1100 MHz grade.
 
 Names
 =====
@@ -1360,3 +1361,414 @@ macro, so these are estimates.
    * - Lines, branches, mutants caught
      - 100%, 100%, 96.7%
      - 100%, 99.6%, 100%
+
+The 1100 MHz grade
+==================
+
+The 1100 MHz grade is a second speed grade of the same design, with the
+core clock at 1.10 GHz in the SS corner (0.63 V, 100 C). Its function is
+release 1.1's, the released RTL with engineering change 1's patch, so CTRL
+resets to 0x0000_0005. The grade changes no RTL, model, testbench or case,
+and it differs from release 1.1 only in its implementation. Its levels
+``cpe_part_1100`` and ``cpe_top_1100`` are sign-off configurations of the
+modules ``cpe_part`` and ``cpe_top``. Clock names, modes and port prefixes
+are those of the sections above.
+
+The grade keeps the 1050 MHz grade's floorplan, so you can place either
+grade in the same place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kept from the 1050 MHz grade
+     - Value
+   * - ``cpe_part`` outline
+     - 127.98 × 175.77 um, for a goal of 22,500 um²
+   * - ``cpe_top`` outline
+     - 540 × 270 um (145,800 um²)
+   * - Pins
+     - Edges, layers and slices as in section Macros and pins
+   * - Partition sites
+     - Four in a row along the north edge, as in section Floorplan
+   * - Spare cells
+     - 40 clusters in the partition and 31 at the top, as in section Spare
+       cells
+
+Clocks of the grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 0.909 ns (1.10 GHz)
+     - Core clock, input port of ``cpe_top`` and ``cpe_part``
+   * - ``axi_clk``
+     - 1.818 ns (550 MHz)
+     - ``clk`` divided by two, as in the 1050 MHz grade
+   * - Both, in ``shift``
+     - 10 ns (100 MHz)
+     - Scan shift, unchanged
+
+The uncertainty (30 ps setup, 10 ps hold, and 20 ps more between ``clk``
+and ``axi_clk``), the 5% derate of cells and nets and the 10% derate of
+the SRAMs are those of section Timing budgets. Each pipeline stage has
+909 - 30 = 879 ps before the derate. Every figure that the function gives
+in cycles stays, the fast loop's 31 of 32 cycles among them, so times in
+nanoseconds shrink with the period. A block lasts 16 × 0.909 = 14.5 ns,
+and with the reset values the first dispersion update can follow a
+handshake or the write of SLOW_EN after about 22.3 us (1,536 blocks).
+``cd_upd_ready`` leaves 909 - 520 - 30 = 359 ps inside the top.
+
+Both grades share one set of constraint files. Each functional SDC reads
+the core period in picoseconds from the environment variable
+``CPE_CLK_PERIOD_PS`` and uses 952 when it is unset. The grade's build
+(``make GRADE=1100``, into ``build/g1100`` with the settings of
+``flow/grade_1100.mk``) and its sign-off configurations
+(``signoff/cpe_part_1100.toml`` and ``signoff/cpe_top_1100.toml``, in the
+variables of mode ``func``) set it to 909.
+
+Budgets of the grade
+--------------------
+
+Port budgets that stand for the neighbours stay in picoseconds, because
+the neighbours' output delays and the wires to them do not scale with this
+block's clock. Budgets that split one cycle between the two sides of a port
+are shares of the cycle and follow the period. The constraints round each
+share to whole picoseconds. Every budget counts from the mean register
+clock arrival, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 14 18
+
+   * - Level
+     - Ports
+     - 1050 MHz
+     - 1100 MHz
+     - Rule
+   * - ``cpe_top``
+     - ``pe_`` in
+     - 430 ps
+     - 430 ps
+     - picoseconds
+   * - ``cpe_top``
+     - ``corr_`` out
+     - 480 ps
+     - 480 ps
+     - picoseconds
+   * - ``cpe_top``
+     - ``sym_in_`` in, ``sym_out_`` out
+     - 380, 420 ps
+     - 380, 420 ps
+     - picoseconds
+   * - ``cpe_top``
+     - ``cd_upd_`` in and out
+     - 520 ps
+     - 520 ps
+     - picoseconds
+   * - ``cpe_top``
+     - ``s_axi_`` in and out, on ``axi_clk``
+     - 860 ps
+     - 860 ps
+     - picoseconds
+   * - ``cpe_top``
+     - ``rst_n``, ``scan_in``, ``scan_out``
+     - 476 ps
+     - 455 ps
+     - half the cycle
+   * - ``cpe_part``
+     - ``pe_`` in, ``corr_`` out
+     - 450, 500 ps
+     - 450, 500 ps
+     - the top's budget and 20 ps of feed
+   * - ``cpe_part``
+     - ``sum_``, ``frame_err``, ``hist_full`` out, ``coef_`` in
+     - 666 ps
+     - 636 ps
+     - 70% of the cycle
+   * - ``cpe_part``
+     - ``rst_n``, ``part_id``
+     - 476 ps
+     - 455 ps
+     - half the cycle
+   * - ``cpe_part``
+     - ``scan_in``, ``scan_out``
+     - 48 ps
+     - 45 ps
+     - 5% of the cycle
+
+The other budgets follow from the 1050 MHz grade's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Budget
+     - 1050 MHz
+     - 1100 MHz
+   * - SRAM power assumption
+     - 3 mW per ``fakeram_256x64``, 102 mW for all 34
+     - 3.15 mW per macro (3 mW × 1100/1050, rounded up), 107.1 mW for
+       all 34
+   * - Static IR drop per rail
+     - 0.5% in the partition, 2.5% at the top, 3% summed
+     - the same split
+   * - Threshold voltage
+     - No SLVT, RVT at least 30% of the cells at each level
+     - the same rule
+
+The grade's extra speed comes from synthesis for the new period, sizing,
+placement, clock skew and LVT cells where slack needs them, and not from a
+new cell class. Useful skew is paired with hold repair at FF, and the cells
+that repair adds are counted. The partition's clock tree and the top's
+delay that matches it use the same threshold voltage, because trees of
+different threshold voltage drift about 8 ps apart at FF.
+
+Cell libraries
+--------------
+
+The kit names the SIMPLE RVT library at FF twice, as release 211120 and
+release 250407, and the 211120 name is a symbolic link to the 250407 file.
+The 1050 MHz grade's flow reads every release of a library by a file-name
+pattern at each corner, so at FF it read the same tables twice. Sign-off
+reads the 211120 name, which is the same file. The grade's kit keeps one
+name for each library, the one that sign-off reads (``KIT_ONE_RELEASE=1``
+in the kit's setup step). This changes what the flow reads but not any
+delay, so it gives no sign-off slack.
+
+Estimated slack at 0.909 ns
+---------------------------
+
+The estimate starts from release 1.0's layouts rebuilt at commit aa7f45a,
+sign-off slack check. Its worst setup and hold slacks at every corner
+equal those of the release run (section Measured figures). Each group
+below takes the worst setup slack at SS in ``func`` over the endpoints
+whose worst path starts or ends at the group's ports, from the check's
+per-endpoint slacks of each level (``timing/func/SS/sta.tsv``).
+
+The period shrinks by 43 ps, and the estimate moves each group as follows.
+
+* A register-to-register path loses 43 ps, and so does a port path whose
+  budget is in picoseconds.
+* A port whose budget is a share of the cycle loses 43 ps less the change
+  of its budget. That is 13 ps at 70% (666 to 636 ps), 22 ps at half the
+  cycle (476 to 455 ps) and 40 ps at 5% (48 to 45 ps).
+* Paths between ``clk`` and ``axi_clk`` are timed at one ``clk`` period
+  and lose 43 ps. Paths on ``axi_clk`` alone lose 86 ps, which is what its
+  period shrinks by, and so do the ``s_axi_`` ports.
+* Hold does not move, because it compares one edge with itself and every
+  port's minimum delay stays 0.
+
+A per-endpoint slack names only the worst path to its endpoint, so a group
+whose paths are never the worst at any endpoint has no figure of its own.
+``part_id`` is such a group. Its paths have at least the slack of the
+endpoints they reach, and its row takes the figure of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 14 22
+
+   * - ``cpe_part`` group
+     - Release 1.0 (ps)
+     - Change (ps)
+     - At 0.909 ns (ps)
+   * - Register to register (lane 0, CORDIC stage 3 to 4)
+     - +29.0
+     - -43
+     - -14.0
+   * - ``pe_`` in, 450 ps
+     - +265.4
+     - -43
+     - +222.4
+   * - ``corr_`` out, 500 ps
+     - +178.9
+     - -43
+     - +135.9
+   * - ``coef_`` in, 70%
+     - +22.7
+     - -13
+     - +9.7
+   * - ``sum_``, ``frame_err``, ``hist_full`` out, 70%
+     - +54.3
+     - -13
+     - +41.3
+   * - ``rst_n``, ``part_id`` in, half
+     - +51.4
+     - -22
+     - +29.4
+   * - ``scan_in``, ``scan_out``, 5% (worst of the two, out)
+     - +680.2
+     - -40
+     - +640.2
+   * - Level
+     - +22.7
+     -
+     - -14.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 14 22
+
+   * - ``cpe_top`` group
+     - Release 1.0 (ps)
+     - Change (ps)
+     - At 0.909 ns (ps)
+   * - Register to register on ``clk``
+     - +50.7
+     - -43
+     - +7.7
+   * - Partition outputs to top registers (``sum_`` to the pair
+       registers)
+     - +61.8
+     - -43
+     - +18.8
+   * - Top registers to partition inputs
+     - +152.8
+     - -43
+     - +109.8
+   * - Minimum period of the partition's model at its ``clk`` pin
+       (927.7 ps)
+     - +24.3
+     - -43
+     - -18.7
+   * - Between ``clk`` and ``axi_clk``
+     - +196.3
+     - -43
+     - +153.3
+   * - ``axi_clk`` to ``axi_clk``
+     - +1,617.6
+     - -86
+     - +1,531.6
+   * - ``pe_`` in, 430 ps
+     - +119.0
+     - -43
+     - +76.0
+   * - ``corr_`` out, 480 ps
+     - +127.5
+     - -43
+     - +84.5
+   * - ``sym_in_`` in, 380 ps
+     - +178.0
+     - -43
+     - +135.0
+   * - ``sym_out_`` out, 420 ps
+     - +126.1
+     - -43
+     - +83.1
+   * - ``cd_upd_ready`` in, 520 ps
+     - +142.5
+     - -43
+     - +99.5
+   * - ``cd_upd_valid``, ``cd_upd_data`` out, 520 ps
+     - +201.0
+     - -43
+     - +158.0
+   * - ``s_axi_`` in, 860 ps
+     - +256.7
+     - -86
+     - +170.7
+   * - ``s_axi_`` out, 860 ps
+     - +795.0
+     - -86
+     - +709.0
+   * - ``rst_n`` in, half
+     - +98.2
+     - -22
+     - +76.2
+   * - ``scan_in``, half, into the partitions' chains
+     - +146.5
+     - -22
+     - +124.5
+   * - ``scan_out``, half, from the partitions' chains
+     - +132.2
+     - -22
+     - +110.2
+   * - Level, setup
+     - +50.7
+     -
+     - +7.7
+
+Bit 40 of the scan ports is on ``axi_clk``, whose period shrinks by 86 ps
+while its half-cycle budget shrinks by 21 ps. It keeps about +1,080 ps.
+Flat timing across both levels gave +24.3 ps of setup at SS in release 1.0
+(``make flat-timing``, ``runs/release-1.0.rst``). The partitions' ports lie
+inside the design there, so the estimate takes its worst path as register
+to register and subtracts 43 ps, which gives -18.7 ps. Hold at FF stays
+at the release's +8.1 ps in the partition, +8.6 ps at the top and +7.7 ps
+flat.
+
+The partition's release figure of +22.7 ps is its ``coef_valid`` input,
+whose budget shrinks with the cycle, so the level's estimate is set by its
+register paths at -14.0 ps and not by that figure less 43 ps. The top's
+setup stays positive, but its minimum-period check at the partitions'
+``clk`` pins and flat timing carry the partition's register paths as the
+top sees them, at -18.7 ps. The grade's synthesis, sizing,
+placement and clock skew must recover about 19 ps in the partition's
+register paths and a margin. Every port group keeps a positive estimate,
+the smallest being ``coef_`` at the partition (+9.7 ps), and the top's own
+register paths keep +7.7 ps.
+
+Output ports and early clocks
+-----------------------------
+
+The ``corr_`` and ``cd_upd_`` outputs have budgets in picoseconds, so
+they lose the full 43 ps. Their estimates are
++84.5 ps and +158.0 ps at the top and +135.9 ps for ``corr_`` at the
+partition, so no change is planned for them. If the grade's sign-off shows
+either group short, its launch registers (the ``cd_upd_`` slice at the
+top, the correction registers of each lane) take an early branch of the
+clock tree. The branch may arrive at most 40 ps ahead of the level's mean
+register arrival at SS. This budget is set by what the branch costs
+elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path that the early branch shortens
+     - At 0.909 ns (ps)
+     - With the branch (ps)
+   * - Setup into the ``cd_upd_`` slice at SS, from +99.2 ps
+     - +56.2
+     - +16.2
+   * - Setup into the correction registers at SS, from at least +114.5 ps
+     - at least +71.5
+     - at least +31.5
+   * - Hold of the ``cd_upd_`` outputs at FF
+     - +58.1
+     - about +34
+   * - Hold of the partition's ``corr_`` outputs at FF
+     - +55.0
+     - about +31
+
+At FF the branch arrives about 24 ps early, in the ratio of the insertion
+delays at FF and SS (205 to 346 ps at the top, 105 to 179 ps in the
+partition).
+
+Top grid
+--------
+
+Release 1.0's top dropped 2.389% of its 2.5% share at 1.05 GHz, with
+0.418% in the partition and 2.807% together. The current scales with the
+clock by 1100/1050 = 1.048, and the SRAM assumption rises from 3 to
+3.15 mW, by 1.05, which adds less than 0.01% to the drop. On the same grid
+the top would drop about 2.389 × 1.048 = 2.50%, at its share before any
+leakage of the LVT cells that the grade adds, and the partition about
+0.44%.
+
+The grade's top grid is therefore designed for at most about 2.35% at
+1.10 GHz. That leaves 0.15% for the added leakage and for the estimate
+itself, and about 2.79% with the partition against the 3%. The drop must
+fall by about 6% for the same current. The grid lowers the resistance from
+the bumps to the partitions' M7 pick-ups with wider or more closely spaced
+M8 and M9 straps, and with bump columns over the three seams, where the
+SRAM columns of neighbouring partitions face each other. The partition's
+grid stays as it is. Sign-off's IR check of ``cpe_top_1100`` and the IR-drop
+sum of ``make signoff-1100`` measure the result, and the grade's release
+record (``runs/release-1.2.rst``) gives it.

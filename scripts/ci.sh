@@ -5,8 +5,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Thread budget
-# The layout runs at 8 threads, as in the release run, so that its databases repeat exactly. The function
-# checks take 7 cores beside it, and sign-off's layout checks share what the layout leaves.
+# Every flow step places and routes at 8 threads, as the release runs did, so that its databases repeat exactly.
+# The released lane and the 1100 MHz lane start their flows together, so for their first 8 minutes or so 16 layout
+# threads and the function checks' 7 share the 15 cores, and each runs slower than it would alone. Once the grade's
+# top is routed, its sign-off takes 11 threads (3 for the partition and 4 for each half of the top), and the change's
+# steps and the hand-off (4) in the released lane use the rest.
 LAYOUT_THREADS=8
 OUT=build/ci
 rm -rf "$OUT"
@@ -44,8 +47,9 @@ passed_step() {
 # Check that the required commands exist
 make --no-print-directory check-commands || exit 1
 
-# Apply engineering change 1's patches to a copy of the sources once, before the lanes that read it
+# Apply engineering change 1's patches to each grade's copy of the sources once, before the lanes that read it
 make --no-print-directory eco1-src || exit 1
+make --no-print-directory GRADE=1100 eco1-src || exit 1
 
 # Model, testbench, coverage and mutants on the RTL, and the four-state reset check
 function_top() {
@@ -60,62 +64,103 @@ function_part() {
     step eco-bench make eco1-sim eco1-bench-selftest eco1-reset-xcheck
 }
 
-# Layout at full size through routing, the ECO stage, fill and GDS at every level, then the checks on it
-# Sign-off's layout checks: constraints that match nothing, unconstrained endpoints, slack, illegal macros,
-# unconnected supplies, opens and router violations, unless signoff/pending lists them.
-LAYOUT_CHECKS=sdc,constrained,exceptions,slack,electrical,clocks,placement,macros,grid,routing
+# Released levels through routing, the ECO stage, fill and GDS, then engineering change 1 on the routed top
 layout() {
-    local after_part=()
     step flow-part make finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-part; then
-        for name in layout-part flow-top bump-points layout-top route census floorplan selftest scan \
-                flat-timing early equivalence eco-layout eco-frozen eco-equivalence eco-gate-sim handoff; do
+        for name in flow-top release-defs bump-points route census floorplan selftest eco-layout release-1.1-def \
+                eco-frozen eco-equivalence eco-gate-sim handoff; do
             skipped "$name" flow-part
         done
         return
     fi
 
-    step layout-part signoff run signoff/cpe_part.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-part" -j 3 &
-    after_part+=($!)
     step flow-top make finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-top; then
-        for name in bump-points layout-top route census floorplan selftest scan flat-timing early equivalence \
-                eco-layout eco-frozen eco-equivalence eco-gate-sim handoff; do
+        for name in release-defs bump-points route census floorplan selftest eco-layout release-1.1-def eco-frozen \
+                eco-equivalence eco-gate-sim handoff; do
             skipped "$name" flow-top
         done
-        wait "${after_part[@]}"
         return
     fi
 
-    step layout-top signoff run signoff/cpe_top.toml --only "$LAYOUT_CHECKS" --out "$OUT/layout-top" -j 8 &
-    after_part+=($!)
+    # Compare the routed DEFs with release 1.0's
+    # Sign-off's layout checks are not run again on these levels, because release 1.0 passed them on the same DEFs.
+    step release-defs sha256sum -c eco/eco1/release-1.0.sha256
 
-    # Project checks on the routed levels, beside sign-off's
+    # Project checks on the routed levels
     step bump-points cmp build/cpe_top/power_sources.toml signoff/cpe_top.power.toml
     step route make check-route
     step census make census
     step floorplan make check-floorplan
     step selftest make check-selftest
-    step scan make scan-sim scan-sim-selftest
-    step flat-timing make flat-timing flat-timing-selftest
-    step early make early
-    step equivalence make equivalence EQ_WALL=900
 
-    # Engineering change 1 on the routed top, its frozen figures, its proof against the patched RTL and its
-    # ctrl_reset run on the changed netlist
+    # Scan, flat timing, the early checks and equivalence run in the 1100 MHz lane only. When release-defs passes,
+    # these layouts are the signed-off ones byte for byte, and the checks would repeat the release runs' results.
+
+    # Engineering change 1 on the routed top, its DEF against release 1.1's, its frozen figures, its proof against
+    # the patched RTL, its ctrl_reset run on the changed netlist and the hand-off views
     step eco-layout make eco1-tree check-route-eco1
     if passed_step eco-layout; then
+        step release-1.1-def sha256sum -c eco/eco1/release-1.1.sha256
         step eco-frozen signoff run signoff/cpe_top_eco1.toml --only frozen --out "$OUT/eco-frozen" -j 1 &
-        after_part+=($!)
         step eco-equivalence make eco1-equivalence eco1-equivalence-selftest eco1-equivalence-release EQ_WALL=900
         step eco-gate-sim make eco1-gate-sim eco1-gate-selftest ECO1_GATE_RUNS=test=ctrl_reset
+        step handoff make handoff HANDOFF_THREADS=4
     else
-        skipped eco-frozen eco-layout
-        skipped eco-equivalence eco-layout
-        skipped eco-gate-sim eco-layout
+        for name in release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff; do
+            skipped "$name" eco-layout
+        done
     fi
-    step handoff make handoff HANDOFF_THREADS=4
-    wait "${after_part[@]}"
+    wait
+}
+
+# Sign-off's layout checks: constraints that match nothing, unconstrained endpoints, slack, illegal macros,
+# unconnected supplies, opens and router violations, unless signoff/pending lists them.
+# The routed top's are split into a timing run and a physical run side by side, because as one run at -j 8 they
+# took 25 minutes and set CI's length.
+TIMING_CHECKS=sdc,constrained,exceptions,slack,electrical,clocks
+PHYSICAL_CHECKS=placement,macros,grid,routing
+LAYOUT_CHECKS=$TIMING_CHECKS,$PHYSICAL_CHECKS
+
+# 1100 MHz grade in build/g1100, from its own kit, with sign-off's layout checks and the project's checks
+layout_1100() {
+    step flow-1100-part make GRADE=1100 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
+    if ! passed_step flow-1100-part; then
+        for name in layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100 \
+                route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100; do
+            skipped "$name" flow-1100-part
+        done
+        return
+    fi
+
+    step layout-1100-part signoff run signoff/cpe_part_1100.toml --only "$LAYOUT_CHECKS" \
+        --out "$OUT/layout-1100-part" -j 3 &
+    step flow-1100-top make GRADE=1100 finish-top PLACE_THREADS=$LAYOUT_THREADS
+    if ! passed_step flow-1100-top; then
+        for name in layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 census-1100 \
+                floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100; do
+            skipped "$name" flow-1100-top
+        done
+        wait
+        return
+    fi
+
+    step layout-1100-top-timing signoff run signoff/cpe_top_1100.toml --only "$TIMING_CHECKS" \
+        --out "$OUT/layout-1100-top-timing" -j 4 &
+    step layout-1100-top-layout signoff run signoff/cpe_top_1100.toml --only "$PHYSICAL_CHECKS" \
+        --out "$OUT/layout-1100-top-layout" -j 4 &
+
+    # Project checks on the grade's levels, beside sign-off's
+    step bump-points-1100 cmp build/g1100/cpe_top/power_sources.toml signoff/cpe_top_1100.power.toml
+    step route-1100 make GRADE=1100 check-route
+    step census-1100 make GRADE=1100 census
+    step floorplan-1100 make GRADE=1100 check-floorplan
+    step scan-1100 make GRADE=1100 scan-sim scan-sim-selftest
+    step flat-timing-1100 make GRADE=1100 flat-timing flat-timing-selftest
+    step early-1100 make GRADE=1100 early
+    step equivalence-1100 make GRADE=1100 equivalence EQ_WALL=900
+    wait
 }
 
 function_top &
@@ -124,11 +169,16 @@ function_part &
 lanes+=($!)
 layout &
 lanes+=($!)
+layout_1100 &
+lanes+=($!)
 wait "${lanes[@]}"
 
 # Count the verdicts, a step without one as failed
-STEPS="function-top model-test function-part reset-xcheck eco-bench flow-part layout-part flow-top layout-top bump-points
-    route census floorplan selftest scan flat-timing early equivalence eco-layout eco-frozen eco-equivalence eco-gate-sim handoff"
+STEPS="function-top model-test function-part reset-xcheck eco-bench
+    flow-part flow-top release-defs bump-points route census floorplan selftest
+    eco-layout release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff
+    flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100
+    route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100"
 passed=0
 failed=0
 failures=""
@@ -150,7 +200,7 @@ for file in "$OUT"/status/*; do
 done
 echo "steps and seconds:"
 for file in "$OUT"/status/*; do
-    printf '   %-14s %s\n' "$(basename "$file")" "$(cat "$file")"
+    printf '   %-22s %s\n' "$(basename "$file")" "$(cat "$file")"
 done
 echo "$passed passed, $failed failed, $(( ($(date +%s) - began) / 60 )) min"
 if [ "$failed" -ne 0 ]; then

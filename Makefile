@@ -60,6 +60,11 @@ signoff-1100:
 	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
 		bash scripts/signoff_1100.sh
 
+# Hand-off views of the 1100 MHz grade, from its own layouts, into build/g1100/handoff
+.PHONY: handoff-1100
+handoff-1100:
+	@$(MAKE) --no-print-directory GRADE=1100 handoff-views
+
 # Run what continuous integration runs
 ci:
 	bash scripts/ci.sh

@@ -44,7 +44,8 @@ if {$side eq "netlist"} {
 
 # Time every port against the clock edge at clk, with no driver and the 4 fF load
 # Both sides take the partition's derates, as the top's constraints put theirs on the view too.
-create_clock -name clk -period 952 [get_ports clk]
+set period [expr {[info exists ::env(CPE_CLK_PERIOD_PS)] ? $::env(CPE_CLK_PERIOD_PS) : 952}]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_load 4 [all_outputs]
@@ -97,10 +98,10 @@ foreach {group direction patterns} $groups {
         continue
     }
     if {$direction eq "in"} {
-        set late [expr {952.0 - $setup}]
+        set late [expr {$period - $setup}]
         set early [expr {-$hold}]
     } else {
-        set late [expr {952.0 - $setup}]
+        set late [expr {$period - $setup}]
         set early $hold
     }
     puts $out [format "%s %s %.1f %.1f %d" $group $direction $late $early [llength $ports]]

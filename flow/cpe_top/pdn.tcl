@@ -19,8 +19,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
+# A grade's settings may widen the M8/M9 mesh (TOP_MESH_WIDTH, TOP_MESH_SPACING, in um at the same pitch).
+set mesh_width [expr {[info exists ::env(TOP_MESH_WIDTH)] ? $::env(TOP_MESH_WIDTH) : 1.6}]
+set mesh_spacing [expr {[info exists ::env(TOP_MESH_SPACING)] ? $::env(TOP_MESH_SPACING) : 2.72}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 8.64 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
@@ -57,9 +60,10 @@ set columns {}
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
     lappend columns [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
 }
+set shares [expr {[info exists ::env(TOP_BUMP_SHARES)] ? $::env(TOP_BUMP_SHARES) : {0.25 0.5 0.75}}]
 foreach part $partitions {
     lassign $part west east
-    foreach share {0.25 0.5 0.75} {
+    foreach share $shares {
         lappend columns [expr {$west + $share * ($east - $west)}]
     }
 }

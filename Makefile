@@ -126,4 +126,7 @@ include tools/eco_pictures.mk
 # The 1100 MHz grade's top is release 1.1's function: its synthesis reads the patched copy of the sources
 ifeq ($(GRADE),1100)
 $(BUILD)/cpe_top/synth.v: $(ECO1_SRC)/patched.stamp
+
+# Rebuild the grade when its settings change: they set the period, the kit and the top grid
+$(KIT_STAMP) $(BUILD)/cpe_part/synth.v $(BUILD)/cpe_top/synth.v $(BUILD)/cpe_top/3_pdn.odb: flow/grade_1100.mk
 endif

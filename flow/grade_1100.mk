@@ -14,3 +14,10 @@ GRADE_TOP_RTL = $(ECO1_RTL)
 
 # Write the grade's Vt census beside the 1050 MHz grade's
 CENSUS_REPORT := runs/census-1100.txt
+
+# Widen the top's M8/M9 mesh to the layers' 2 um limit, and set five bump columns over each partition
+# At the grade's current the 1050 MHz grade's grid read 2.51% on VSS at the top, at u_part1's supply pins; the
+# wider mesh gave 2.42% and the denser columns 2.35% (runs/g1100-2.rst).
+export TOP_MESH_WIDTH := 2.0
+export TOP_MESH_SPACING := 2.32
+export TOP_BUMP_SHARES := 0.1667 0.3333 0.5 0.6667 0.8333

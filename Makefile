@@ -60,6 +60,13 @@ signoff-1100:
 	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
 		bash scripts/signoff_1100.sh
 
+# Small picture of the routed top, which the README opens with
+.PHONY: image-small-top
+image-small-top: $(BUILD)/cpe_top/8_finish.odb
+	env KIT_DIR=$(KIT_DIR) PART_LEF=$(BUILD)/cpe_part/routed/cpe_part.lef IMAGE_DEF=$(BUILD)/cpe_top/8_finish.def \
+		IMAGE_RESOLUTION=0.6 IMAGE_PNG=$(BUILD)/cpe_top/routed_small.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/cpe_top/image.tcl
+
 # Hand-off views of the 1100 MHz grade, from its own layouts, into build/g1100/handoff
 .PHONY: handoff-1100
 handoff-1100:

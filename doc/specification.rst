@@ -1772,3 +1772,31 @@ SRAM columns of neighbouring partitions face each other. The partition's
 grid stays as it is. Sign-off's IR check of ``cpe_top_1100`` and the IR-drop
 sum of ``make signoff-1100`` measure the result, and the grade's release
 record (``runs/release-1.2.rst``) gives it.
+
+On the 1050 MHz grade's grid the grade's first routed top dropped 2.512% on
+VSS, at ``u_part1``'s supply pins, with the partitions at their own
+sign-off power of 83.65 mW each (0.464% inside the partition). The grade's
+grid therefore differs from the 1050 MHz grade's in two settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setting
+     - 1050 MHz grade
+     - 1100 MHz grade
+   * - M8 and M9 straps (width, spacing, pitch)
+     - 1.6, 2.72, 8.64 um
+     - 2.0, 2.32, 8.64 um
+   * - Bump columns over each partition, besides those over the seams
+     - 3, at the quarters
+     - 5, at the sixths
+   * - Top drop on VSS at 1.10 GHz
+     - 2.512%
+     - 2.351%
+
+2.0 um is the widest strap that M8 and M9 allow. The bumps still alternate
+VDD and VSS every 17.28 um along a column, with 16 um pads. The settings
+are ``TOP_MESH_WIDTH``, ``TOP_MESH_SPACING`` and ``TOP_BUMP_SHARES`` in
+``flow/grade_1100.mk``, and the feed points that sign-off reads are in
+``signoff/cpe_top_1100.power.toml`` (runs/g1100-2.rst).

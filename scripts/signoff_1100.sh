@@ -43,7 +43,7 @@ step sources - grade eco1-src
 step layout-part kit grade finish-part routed-views-part PLACE_THREADS=$PLACE_THREADS
 step layout-top layout-part grade finish-top PLACE_THREADS=$PLACE_THREADS
 step bump-points layout-top cmp "$BUILD/cpe_top/power_sources.toml" signoff/cpe_top_1100.power.toml
-step pictures layout-top grade image-route-part image-route-top
+step pictures layout-top grade image-route-part image-route-top image-small-top
 
 # Sign off the partition, then the top, which reads the partition's run
 step signoff-part layout-part signoff_level cpe_part_1100

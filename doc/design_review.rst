@@ -324,5 +324,43 @@ whole sign-off runs pass (signoff-1). The layout rows stand as follows.
      - The partition places at 63% with scan flops counted.
      - part-place-5
 
-The grade's findings G1 to G5 stay open until the grade's release run,
-which ``runs/release-1.2.rst`` records.
+The grade's findings stand as follows. Each figure is sign-off's unless
+another check is named, on the grade's layouts, which the release run
+rebuilt byte for byte (``runs/release-1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - ID
+     - Result
+     - Run
+   * - G1
+     - Closed. On the 1050 MHz grade's grid the grade's top dropped 2.512%
+       on VSS, at ``u_part1``'s supply pins. M8 and M9 straps of 2.0 um and
+       five bump columns over each partition bring it to 2.351%, with
+       0.464% in the partition and 2.815% together against 3%.
+     - g1100-2, release-1.2, IR-drop sum
+   * - G2
+     - Closed without the early clock branch. Every port group keeps room:
+       ``cd_upd_`` outputs +130.3 ps, ``corr_`` outputs +138.8 ps, and the
+       closest groups are the ``rst_n`` input (+46.7 ps) and the ``pe_``
+       inputs (+62.7 ps).
+     - g1100-1, release-1.2
+   * - G3
+     - Closed. The grade runs in a lane of its own, and CI's 32 steps took
+       23 min 36 s alone on 15 cores at commit a1dab47. The grade's flow
+       and its top's timing checks set CI's length (``runs/release-1.2.rst``).
+     - release-1.2, section CI
+   * - G4
+     - Confirmed. The kit's two SIMPLE RVT names at FF are one file, so
+       reading one of them changed no delay. The partition met 0.909 ns
+       from synthesis for the period alone (+3.0 ps setup), with its
+       worst register path at +11.4 ps, and no other means were needed.
+     - g1100-1
+   * - G5
+     - No useful skew was used, so no hold was spent on it. Hold at FF is
+       +8.4 ps in the partition, +5.5 ps at the top and +6.7 ps in flat
+       timing. Both trees are LVT (360 buffers in the partition, 400 and
+       the 16 cells of the ``axi_clk`` delay chain at the top).
+     - release-1.2, ``make flat-timing``, ``runs/census-1100.txt``

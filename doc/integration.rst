@@ -535,12 +535,41 @@ Inside the hardened partition, the budgets that are shares of the cycle
 follow the period too. ``sum_``, status and ``coef_`` keep 636 ps outside,
 ``rst_n`` and ``part_id`` 455 ps, and the scan ports 45 ps.
 
-The grade's power, IR drop, threshold-voltage shares, clock insertion
-delays and slack come from its own sign-off, and its release record,
-``runs/release-1.2.rst``, gives them. The grade's top grid is designed for a
-lower drop than the 1050 MHz grade's, so take its supply sites from
+The grade's own figures differ where the faster clock and the new layout
+move them. They are sign-off's, at SS for power and insertion delay, from
+the release runs of each grade (``runs/release-1.1.rst``,
+``runs/release-1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1050 MHz grade (release 1.1)
+     - 1100 MHz grade (release 1.2)
+   * - Power, one partition
+     - 79.5 mW
+     - 83.6 mW
+   * - Power, whole block with four partitions
+     - 359.1 mW
+     - 377.5 mW
+   * - Static IR drop, partition and top (VSS), summed
+     - 0.42%, 2.39%, 2.81%
+     - 0.46%, 2.35%, 2.82%
+   * - RVT share, partition, top, assembled
+     - 74.9%, 72.7%, 74.6%
+     - 64.6%, 71.5%, 65.7%
+   * - ``clk`` insertion delay, partition and top (mean register arrival)
+     - 179 ps, 346 ps
+     - 198 ps, 368 ps
+   * - Bump columns over each partition, M8/M9 strap width
+     - 3, 1.6 um
+     - 5, 2.0 um
+
+The grade's top grid is designed for a lower drop than the 1050 MHz grade's,
+with more bump sites, so take its supply sites from
 ``signoff/cpe_top_1100.power.toml`` and land a bump on every site listed
-there.
+there. The 1050 MHz grade's sites are in ``signoff/cpe_top.power.toml``.
 
 Building each grade
 -------------------

@@ -26,3 +26,5 @@ release-1.1-top,cpe_top,eco1,814e57d,50.7,0.0,8.6,0,0,97328,44319
 g1100-1-part,cpe_part_1100,8_finish,aa7f45a,3.0,0.0,8.4,1,0,14077.5,56210
 g1100-1-top,cpe_top_1100,8_finish,aa7f45a,30.0,0.0,7.6,35,0,not recorded,45855
 g1100-2-top,cpe_top_1100,8_finish,1436bee,32.1,0.0,5.5,35,0,97180.9,43922
+release-1.2-part,cpe_part_1100,8_finish,a1dab47,3.0,0.0,8.4,1,0,14077.5,56210
+release-1.2-top,cpe_top_1100,8_finish,a1dab47,32.1,0.0,5.5,35,0,97180.9,43922

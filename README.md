@@ -11,15 +11,15 @@ loops, the AXI4-Lite register file and the equalizer's 1,024-bit pass-through. I
 
 | Release | Tag, commit | Grade | What it is |
 | --- | --- | --- | --- |
-| 1.2 | `v1.2`, to be tagged after its release run | 1100 MHz (0.909 ns) | release 1.1's function laid out anew at both levels (`cpe_part_1100`, `cpe_top_1100`) |
+| 1.2 | `v1.2`, a1dab47 | 1100 MHz (0.909 ns) | release 1.1's function laid out anew at both levels (`cpe_part_1100`, `cpe_top_1100`) |
 | 1.1 | `v1.1`, 814e57d | 1050 MHz (0.952 ns) | release 1.0 with engineering change 1 (CTRL resets to 0x0000_0005), a metal-only ECO on its top |
 | 1.0 | `v1.0`, dae7524 | 1050 MHz (0.952 ns) | first release |
 
 ## Targets and results
 
-The 1100 MHz column comes from the grade's sign-off runs on the layouts of commit 1436bee (`runs/g1100-1.rst`, `runs/g1100-2.rst`,
-`runs/census-1100.txt`); the release run of the grade, from a fresh clone, has not run yet. The 1050 MHz column from the release 1.1 run at commit 814e57d (`runs/release-1.1.rst`), whose partition
-and top are release 1.0's layouts. Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
+The 1100 MHz column comes from the release 1.2 run at commit a1dab47 (`make signoff-1100 RELEASE=1` from a fresh clone,
+`runs/release-1.2.rst`, `runs/census-1100.txt`), the 1050 MHz column from the release 1.1 run at commit 814e57d
+(`runs/release-1.1.rst`), whose partition and top are release 1.0's layouts. Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
 wires. SRAM figures rest on a typical-only view and power and IR drop on an assumed SRAM power, so those are estimates.
 
 | Target | Specification | 1100 MHz grade, release 1.2 | 1050 MHz grade, release 1.1 |
@@ -27,20 +27,20 @@ wires. SRAM figures rest on a typical-only view and power and IR drop on an assu
 | `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +3.0 ps, +8.4 ps; top +32.1 ps, +5.5 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps |
 | Flat timing across the hierarchy | met, 0 unconstrained | +3.9 ps setup, +6.7 ps hold, 0 unconstrained | +24.3 ps, +7.7 ps, 0 |
 | Scan shift | 10 ns | partition +4,598 ps; top +4,295 ps | partition +4,575 ps; top +4,212 ps |
-| Port budgets | as locked, in picoseconds | every group met (`runs/g1100-1.rst`) | every group met |
+| Port budgets | as locked, in picoseconds | every group met, the closest `rst_n` at +46.7 ps (`runs/release-1.2.rst`) | every group met |
 | SLVT, RVT share | none; RVT at least 30% at each level | 0; partition 64.6%, top 71.5%, assembled 65.7% | 0; 74.9%, 72.7%, 74.6% |
 | Static IR drop per rail | 0.5% partition, 2.5% top, 3% summed | 0.46% and 2.35%; sum 2.82% | 0.42% and 2.39%; sum 2.81% |
 | Outline, channels | 22,500 and 145,800 um2; channels at most 12 um | 22,495 and 145,800 um2; 6.23 um | the same |
 | Fast loop, lane rate | at most 32 cycles; 16 x 4 at most 64 | 31 cycles; 64 | the same |
 | Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 |
-| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` PASS (28 passed); `cpe_top_1100` 28 passed, `levels` failed on a rewritten partition GDS (`runs/g1100-2.rst`) | `cpe_part` and `cpe_top_eco1` |
+| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29 passed) and `cpe_top_1100` (30 passed) | `cpe_part` (29) and `cpe_top_eco1` (31) |
 
 ## What is closed and what is open
 
-Closed: releases 1.0 and 1.1, each from one run of its sign-off target from a fresh clone, with its hand-off views read back
-(`make handoff`). The 1100 MHz grade is built, signed off level by level and read back (`make handoff-1100`: 24 views, 0 untimed
-endpoints in shift, the partition's timing view within 0.5 ps of its routed timing); its release run is open. The records are in `runs/` (one file a run, `runs/table.csv` for the layout
-runs, `runs/signoff.csv` for sign-off's recorded figures). `signoff/pending` is empty.
+Closed: releases 1.0, 1.1 and 1.2, each from one run of its sign-off target from a fresh clone with `--release`, and its hand-off
+views read back (`make handoff`, `make handoff-1100`). The 1100 MHz grade's records are `runs/g1100-1.rst` (first build),
+`runs/g1100-2.rst` (top grid) and `runs/release-1.2.rst`; all records are in `runs/`, with `runs/table.csv` for the layout runs and
+`runs/signoff.csv` for sign-off's recorded figures. `signoff/pending` is empty.
 
 Weaknesses that stay (detail in the run records and `tb/README.rst`):
 - The 1100 MHz grade's margins are thin: the partition's worst path (the `coef_valid` input into a clock gate) has +3.0 ps, the
@@ -50,7 +50,13 @@ Weaknesses that stay (detail in the run records and `tb/README.rst`):
 - Gate-level bench runs are zero-delay; CI runs only `ctrl_reset` at gate level.
 - DRC runs on sampled windows, ASAP7 has no LVS deck, and sign-off's RTL comparison rests partly on random cycles.
 - Every SRAM figure rests on a typical-only view, and the fakeram has no layout.
-- Three partition mutants change no output, and one top branch stays uncovered.
+- Three partition mutants change no output, and one top branch stays uncovered. The scan simulation checks no timing.
+- Hold is thinnest at FF in both grades (+5.5 ps at the 1100 MHz top). The ECO stage's setup repair and its retry after a pin
+  without access have never run.
+- Release 1.1's `ctrl_reset` first-update edge (16,799) is written in both the bench and the model's test; the case
+  `settings_mid_block` sets SLOW_EN with its CTRL writes; the change's close-up picture draws only the changed nets.
+- CI leaves out the whole sign-off runs, the IR-drop sum, DRC, LVS and the grade's function checks (release 1.1's function), and
+  eleven of the twelve gate-level bench runs.
 
 ## Running it
 
@@ -62,10 +68,11 @@ The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints 
   scan, flat-timing and equivalence checks;
 - the project's checks on bad inputs.
 
-CI's step times and the chain that sets its length are in `runs/release-1.2.rst`, section CI.
+CI passed all 32 steps at commit a1dab47 from a fresh clone with an empty HOME, alone on 15 cores, in 23 min 36 s; its step times
+and the chain that sets its length are in `runs/release-1.2.rst`, section CI.
 
 Sign-off and hand-off, each from an empty build folder:
-- `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (about 70 minutes).
+- `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (56 minutes in the release run).
 - `make signoff-eco1 RELEASE=1`: release 1.1 (about 80 minutes); `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
 - `make handoff-1100` and `make handoff` write the grade's and release 1.1's views with their read-back; no view is committed.

@@ -48,11 +48,11 @@ Runs
 Two steps of the first run failed, and both were mended in the project's
 own checks, not in the design:
 
-- ``equivalence``: eqcheck of the changed layout's netlist against the
+- ``equivalence``: the equivalence check of the changed layout's netlist against the
   patched RTL, with the patched synthesis's stages as hints, ended with no
   answer (exit 2) after 470 s. Two more tries, one with release 1.0's
   stages and one with both resets named, also gave none (483 s and 672 s).
-  ``eqcheck open`` showed 30,191 of 30,695 goals proved and the slow loop's
+  The checker's report of open goals showed 30,191 of 30,695 proved and the slow loop's
   window SRAM address (``u_slow_loop.u_window_x.u_macro.addr_in``)
   unproved, under a relation that names alone do not give. The proof now
   runs in two links of the same mode: the patched RTL's synthesized netlist

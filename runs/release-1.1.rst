@@ -95,8 +95,8 @@ The project's own checks on the same layouts::
     pass  eco1-bench-selftest: ctrl_reset fails on release 1.0's RTL with the expected errors
     pass  gate-level RUN on build/eco1/cpe_top/cpe_top_eco1.v   for each of the 12 runs of the patched bench
     pass  eco1-gate-selftest: ctrl_reset fails on release 1.0's routed top with the expected errors
-    eqcheck cpe_top: PASS in 15 s                     the patched synthesized netlist against the patched RTL
-    eqcheck cpe_top: PASS in 18 s                     the changed layout's netlist against that netlist
+    equivalence proof 1: PASS in 15 s                 the patched synthesized netlist against the patched RTL
+    equivalence proof 2: PASS in 18 s                 the changed layout's netlist against that netlist
     equivalence: PASS, the designs differ first at s_axi_rdata[1], as expected    release 1.0's top against the patched netlist
     equivalence: PASS, the designs differ first at s_axi_rdata[1], as expected    the changed netlist against release 1.0's RTL
     check_flat_timing: PASS 4 report(s)
@@ -111,7 +111,8 @@ The project's own checks on the same layouts::
     check_floorplan: cpe_top PASS
     check_route: cpe_top PASS
 
-Flat timing's four reports give +24.3 ps of setup at SS in func and +7.7 ps
+The two proofs' own lines stand in ``tools/logs/release-1.1-equivalence.txt``;
+they are given here in the project's words. Flat timing's four reports give +24.3 ps of setup at SS in func and +7.7 ps
 of hold at FF in both modes (+9.8 ps at SS), with 0 unconstrained
 endpoints, as in release 1.0. The census counts the three spares that the
 change used as logic and the other 431 of the top's spares in the spare

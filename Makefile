@@ -39,6 +39,7 @@ include tools/flat.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/eco_bench.mk
+include flow/power_breakdown.mk
 
 # Rebuild every level from an empty build folder, sign each off and run the own checks on the same layouts
 # RELEASE=1 applies the release bars, RECORD=1 renews runs/signoff.csv.

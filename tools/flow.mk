@@ -34,7 +34,13 @@ define timed
 endef
 
 LAYOUT_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$* THREADS=$(PLACE_THREADS) \
-	SDC=constraints/$*.func.sdc DONT_USE="$(LAYOUT_DONT_USE)"
+	SDC=constraints/$*.func.sdc DONT_USE="$(LAYOUT_DONT_USE)" $(POWER_LAYOUT_ENV)
+
+# Workload power in synthesis and layout, where a grade's settings set POWER_HOOK
+# The workload's port dump of each level comes from tools/power.mk.
+POWER_LAYOUT_ENV = $(if $(POWER_HOOK),POWER_HOOK=$(POWER_HOOK) POWER_VCD=$(POWER_WORK)/workload_$*.vcd \
+	POWER_SCOPE=$(POWER_SCOPE_$*))
+POWER_SYNTH_ENV = $(if $(POWER_HOOK),SYNTH_POWER_VCD=$(POWER_WORK)/workload_$*.vcd SYNTH_POWER_SCOPE=$(POWER_SCOPE_$*))
 
 .PHONY: kit synth-part floorplan-part place-part views-part image-part synth-top floorplan-top place-top census early check-floorplan
 
@@ -48,7 +54,7 @@ $(KIT_STAMP): scripts/setup_kit.sh
 $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(KIT_STAMP)
 	$(call timed,$(BUILD)/$*/synth.log,env KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
 		SYNTH_RTL="$(LEVEL_RTL_$*)" SYNTH_SDC=constraints/$*.func.sdc \
-		SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" \
+		SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" $(POWER_SYNTH_ENV) \
 		$(GATESYN) tools/synth.tcl $* $(BUILD)/$*)
 
 # Layout stages, each from the database of the one before

@@ -5,7 +5,8 @@ PYTHON_EXE ?= python3
 # Router threads, fixed so that a routed result repeats
 ROUTE_THREADS := 8
 
-ROUTE_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$* SDC=constraints/$*.func.sdc DONT_USE="$(LAYOUT_DONT_USE)"
+ROUTE_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$* SDC=constraints/$*.func.sdc DONT_USE="$(LAYOUT_DONT_USE)" \
+	$(POWER_LAYOUT_ENV)
 
 .PHONY: cts-part route-part eco-part finish-part gds-part routed-views-part image-route-part
 

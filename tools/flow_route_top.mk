@@ -27,3 +27,29 @@ finish-top: $(BUILD)/cpe_top/8_finish.odb $(BUILD)/cpe_top/cpe_top.gds
 image-route-top: $(BUILD)/cpe_top/8_finish.odb
 	env KIT_DIR=$(KIT_DIR) PART_LEF=$(PART_ROUTED)/cpe_part.lef IMAGE_DEF=$(BUILD)/cpe_top/8_finish.def \
 		IMAGE_PNG=$(BUILD)/cpe_top/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/cpe_top/image.tcl
+
+# Clock insertion delays of both routed levels at SS, against those of release 1.2's layouts (runs/clock-1.2.txt)
+.PHONY: clock-insertion clock-insertion-selftest
+CLOCK_INSERTION := $(BUILD)/clock_insertion.txt
+CLOCK_REFERENCE ?= runs/clock-1.2.txt
+
+$(CLOCK_INSERTION): flow/common/clock_insertion.tcl $(BUILD)/cpe_part/8_finish.odb $(BUILD)/cpe_top/8_finish.odb
+	@rm -f $@.new
+	env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part LEVEL=cpe_part THREADS=4 SPEF=$(BUILD)/cpe_part/7_eco.spef \
+		SDC=constraints/cpe_part.func.sdc $(LAYPNR) -exit $< | grep '^clock' >> $@.new
+	env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_top LEVEL=cpe_top THREADS=4 SPEF=$(BUILD)/cpe_top/7_eco.spef \
+		SDC=constraints/cpe_top.func.sdc PART_LIB=$(PART_ROUTED)/cpe_part_ss.lib $(LAYPNR) -exit $< | grep '^clock' >> $@.new
+	@mv $@.new $@
+
+clock-insertion: $(CLOCK_INSERTION)
+	@cat $<
+	$(PYTHON) scripts/check_clock_insertion.py --reference $(CLOCK_REFERENCE) --figures $<
+
+# Show that the check fails where the partition's insertion moved and the top's tree does not follow
+clock-insertion-selftest: $(CLOCK_INSERTION)
+	@awk '/^clock cpe_part registers:/ { $$7 = sprintf("%.1f", $$7 + 20) } 1' $< > $(BUILD)/clock_insertion_bad.txt
+	@if $(PYTHON) scripts/check_clock_insertion.py --reference $(CLOCK_REFERENCE) \
+		--figures $(BUILD)/clock_insertion_bad.txt > $(BUILD)/clock_insertion_bad.log; then \
+		echo "clock-insertion-selftest: FAIL the check passes registers 20 ps late"; exit 1; fi
+	@grep -q "FAIL the partition's insertion moved" $(BUILD)/clock_insertion_bad.log
+	@echo "clock-insertion-selftest: PASS the check fails with the partition's registers 20 ps late"

@@ -44,9 +44,18 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Count port budgets from the registers' clock
 # The constraints measure them from the mean register arrival, so inputs must not gain the tree's depth.
 set_clock_latency 0 [all_clocks]
+
+# Weigh the workload's power where the grade's settings name its port activity
+# The design is then run on that activity, and 1% of power is worth 1% of area. Clock gating stays off.
+set power_weight {}
+if {[info exists ::env(SYNTH_POWER_VCD)] && $::env(SYNTH_POWER_VCD) ne ""} {
+    read_activity -scope $::env(SYNTH_POWER_SCOPE) $::env(SYNTH_POWER_VCD)
+    set power_weight {-power 1}
+}
+
 # Build at high effort
 # The lane arithmetic fills the period, and the medium effort placed some 35 ps worse.
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high {*}$power_weight -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/synth.v

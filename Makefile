@@ -39,6 +39,7 @@ include tools/flat.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/eco_bench.mk
+include tools/power.mk
 include flow/power_breakdown.mk
 
 # Rebuild every level from an empty build folder, sign each off and run the own checks on the same layouts

@@ -21,3 +21,11 @@ CENSUS_REPORT := runs/census-1100.txt
 export TOP_MESH_WIDTH := 2.0
 export TOP_MESH_SPACING := 2.32
 export TOP_BUMP_SHARES := 0.1667 0.3333 0.5 0.6667 0.8333
+
+# Recover power on the workload
+# Synthesis and each layout stage price the power of the workload's port activity (tools/power_test.tcl and the
+# synthesis script), placement swaps every LVT cell with 60 ps of slack to RVT, and the ECO repairs hold under
+# the flow's 8 ps margin, which the power-priced placement left at 4.4 ps on one FF path (runs/power-1.rst).
+POWER_HOOK := tools/power_test.tcl
+export RVT_TARGET := 100
+ECO_HOLD_TARGET_PS := 8

@@ -128,7 +128,8 @@ layout_1100() {
     step flow-1100-part make GRADE=1100 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-part; then
         for name in layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100 \
-                route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100; do
+                route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 \
+                power-1100; do
             skipped "$name" flow-1100-part
         done
         return
@@ -139,7 +140,7 @@ layout_1100() {
     step flow-1100-top make GRADE=1100 finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-top; then
         for name in layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 census-1100 \
-                floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100; do
+                floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 power-1100; do
             skipped "$name" flow-1100-top
         done
         wait
@@ -160,6 +161,7 @@ layout_1100() {
     step flat-timing-1100 make GRADE=1100 flat-timing flat-timing-selftest
     step early-1100 make GRADE=1100 early
     step equivalence-1100 make GRADE=1100 equivalence EQ_WALL=900
+    step power-1100 make GRADE=1100 power-part power-top power-report-selftest clock-insertion clock-insertion-selftest
     wait
 }
 
@@ -178,7 +180,7 @@ STEPS="function-top model-test function-part reset-xcheck eco-bench
     flow-part flow-top release-defs bump-points route census floorplan selftest
     eco-layout release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100
-    route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100"
+    route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 power-1100"
 passed=0
 failed=0
 failures=""

@@ -57,6 +57,9 @@ step ir-sum signoff-top grade check-ir-sum SIGNOFF_OUT=build/signoff
 step census layout-top grade census census-report
 step floorplan layout-top grade check-floorplan
 step route layout-top grade check-route
+step power-reports layout-top grade power-part power-top power-report-selftest
+step clock-insertion layout-top grade clock-insertion clock-insertion-selftest
+step power-breakdown signoff-top grade power-breakdown power-breakdown-selftest BREAKDOWN_BEFORE=runs/breakdown-1.2
 
 # Print each level's verdict and the count
 for level in cpe_part_1100 cpe_top_1100; do

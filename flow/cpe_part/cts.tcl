@@ -2,6 +2,11 @@
 source [file join [file dirname [info script]] corners.tcl]
 open_corners 5_vt
 read_sdc $::env(SDC)
+
+# Price the workload's power where the grade's settings name a hook for it
+if {[info exists ::env(POWER_HOOK)] && $::env(POWER_HOOK) ne ""} {
+    source $::env(POWER_HOOK)
+}
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the clock

@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
 open_stage 3_pdn
+
+# Price the workload's power where the grade's settings name a hook for it
+if {[info exists ::env(POWER_HOOK)] && $::env(POWER_HOOK) ne ""} {
+    source $::env(POWER_HOOK)
+}
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Search harder in placement and repair

@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners 6_cts
 read_constraints_propagated
 
+# Price the workload's power where the grade's settings name a hook for it
+if {[info exists ::env(POWER_HOOK)] && $::env(POWER_HOOK) ne ""} {
+    source $::env(POWER_HOOK)
+}
+
 # Keep signals on M2 to M6 and clocks on M4 to M6
 set_routing_layers -signal M2-M6 -clock M4-M6
 

@@ -29,3 +29,11 @@ export TOP_BUMP_SHARES := 0.1667 0.3333 0.5 0.6667 0.8333
 POWER_HOOK := tools/power_test.tcl
 export RVT_TARGET := 100
 ECO_HOLD_TARGET_PS := 8
+
+# Strengthen the partition's supply for the power-priced placement
+# Its first build dropped 0.61% on VSS at a BUFx12f of the clock tree beside an SRAM halo, against the 0.5% limit.
+# M5 straps of 0.216 um in place of 0.12 um, at the same 5.4 um pitch, and the tree's buffers kept one pitch away
+# from the halos read 0.28% (runs/power-1.rst); straps at half the pitch read 0.24% but took the M5 tracks that
+# the coef_valid path needed (-8.6 ps).
+export PART_M5_WIDTH := 0.216
+export CLOCK_KEEPOUT_UM := 5.4

@@ -55,8 +55,8 @@ CONE = "cone"
 LANE = r"^g_lane\[\d+\]\.u_lane\."
 FLOW_RULES = (
     (r"^(clkbuf_|clkinv_|clkload|delaybuf_|sram_clock_buffer_\d+$|axi_clk_delay_\d+$)", CLOCK_TREE),
-    (r"^(rebuffer|split|hold|input|output|remap|wire|max_length|load_slew|max_cap|fanout|clone_?)\d+$", REPAIR),
-    (r"^_\d+_$", CONE),
+    (r"^(rebuffer|split|hold|input|output|wire|max_length|load_slew|max_cap|fanout|clone_?)\d+$", REPAIR),
+    (r"^(_\d+_|remap\d+)$", CONE),
 )
 NAME_RULES = {
     "cpe_part": (

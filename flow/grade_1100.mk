@@ -22,18 +22,8 @@ export TOP_MESH_WIDTH := 2.0
 export TOP_MESH_SPACING := 2.32
 export TOP_BUMP_SHARES := 0.1667 0.3333 0.5 0.6667 0.8333
 
-# Recover power on the workload
-# Synthesis and each layout stage price the power of the workload's port activity (tools/power_test.tcl and the
-# synthesis script), placement swaps every LVT cell with 60 ps of slack to RVT, and the ECO repairs hold under
-# the flow's 8 ps margin, which the power-priced placement left at 4.4 ps on one FF path (runs/power-1.rst).
-POWER_HOOK := tools/power_test.tcl
-export RVT_TARGET := 100
-ECO_HOLD_TARGET_PS := 8
-
-# Strengthen the partition's supply for the power-priced placement
-# Its first build dropped 0.61% on VSS at a BUFx12f of the clock tree beside an SRAM halo, against the 0.5% limit.
-# M5 straps of 0.216 um in place of 0.12 um, at the same 5.4 um pitch, and the tree's buffers kept one pitch away
-# from the halos read 0.28% (runs/power-1.rst); straps at half the pitch read 0.24% but took the M5 tracks that
-# the coef_valid path needed (-8.6 ps).
-export PART_M5_WIDTH := 0.216
-export CLOCK_KEEPOUT_UM := 5.4
+# Workload power in synthesis and layout
+# POWER_HOOK := tools/power_test.tcl would have synthesis and each layout stage price the workload's power. It
+# saved 0.74 mW a partition at sign-off, but that placement broke the partition's 0.5% static drop, and the
+# wider M5 straps that mended it broke the deck's M4.W.3 at the SRAMs' vias (runs/power-1.rst), so the grade
+# keeps release 1.2's layouts.

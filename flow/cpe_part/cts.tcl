@@ -78,40 +78,6 @@ foreach entry $sram_clocks {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr index
 }
-
-# Keep the tree's buffers off the row ends beside the SRAM halos, where the grade's settings ask for it
-# Between a halo and the first M5 strap only the M1 and M2 rails feed the cells, and a BUFx12f there drew the
-# partition's static drop to 0.61% against its 0.5% (runs/power-1.rst). A buffer in such a zone moves out of it,
-# away from the SRAM, and legalization places it there.
-if {[info exists ::env(CLOCK_KEEPOUT_UM)] && $::env(CLOCK_KEEPOUT_UM) ne ""} {
-    set dbu [$block getDbUnitsPerMicron]
-    set keepout [expr {round($::env(CLOCK_KEEPOUT_UM) * $dbu)}]
-    set halo [expr {round(2.0 * $dbu)}]
-    set zones {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-        set box [$inst getBBox]
-        set low [expr {[$box yMin] - $halo}]
-        set high [expr {[$box yMax] + $halo}]
-        lappend zones [list [expr {[$box xMin] - $halo - $keepout}] $low [expr {[$box xMin] - $halo}] $high west]
-        lappend zones [list [expr {[$box xMax] + $halo}] $low [expr {[$box xMax] + $halo + $keepout}] $high east]
-    }
-    set moved 0
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-        set box [$inst getBBox]
-        foreach zone $zones {
-            lassign $zone x0 y0 x1 y1 side
-            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-            set x [expr {$side eq "west" ? $x0 - ([$box xMax] - [$box xMin]) : $x1}]
-            $inst setLocation $x [$box yMin]
-            incr moved
-            break
-        }
-    }
-    puts "cts: $moved clock buffers moved out of [llength $zones] zones beside the SRAM halos"
-}
 global_connect
 detailed_placement
 

@@ -13,10 +13,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The grade's settings may set the M5 straps closer, so that the rails carry the cells' current a shorter way
-set m5_pitch [expr {[info exists ::env(PART_M5_PITCH)] && $::env(PART_M5_PITCH) ne "" ? $::env(PART_M5_PITCH) : 5.4}]
-set m5_width [expr {[info exists ::env(PART_M5_WIDTH)] && $::env(PART_M5_WIDTH) ne "" ? $::env(PART_M5_WIDTH) : 0.12}]
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

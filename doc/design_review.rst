@@ -288,6 +288,73 @@ fixes. The last column names the grade's own runs and checks.
      - Sign-off hold at FF of ``cpe_part_1100`` and ``cpe_top_1100``, and
        flat timing at 0.909 ns
 
+Power recovery of the 1100 MHz grade
+------------------------------------
+
+The plan to recover the grade's power was reviewed once against the budgets
+and at the limits, with the requirements, the plan and release 1.2's
+figures, and five faults were found (P1 to P5). The plan was fixed for each
+of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The first goal (79.4 mW a partition, 358.6 mW for the block) needs
+       6.8% less logic energy a cycle than the 1050 MHz layout of the same
+       RTL and workload. The grades differ by the clock rate (2.64 mW) and
+       the SRAM figure (1.20 mW), and by 0.28 mW of layout. Swapping LVT
+       to RVT saves about 0.04 mW of leakage at TT.
+     - serious
+     - The goals are 5% of the power that a layout can move: 80.7 mW a
+       partition, with the SRAMs' assumed 25.2 mW fixed, and 364.5 mW for
+       the block. The project's breakdown reports the top's own figure
+       apart.
+     - Sign-off's power goals of both levels, and the breakdown before and
+       after (``make power-breakdown``)
+   * - P2
+     - Hold repair only to sign-off's bar fails at FF. The flow repairs to
+       +8 ps where sign-off reads +5.5 ps at the top and +6.7 ps flat, so
+       the same paths would sign off at about -2.5 and -1.3 ps.
+     - serious
+     - The flow keeps its 8 ps hold margin, and a hold buffer goes only
+       where the flow still shows that margin without it.
+     - Sign-off hold at FF at both levels, and flat timing at FF
+   * - P3
+     - A rebuilt partition tree moves the clock side of the ``coef_valid``
+       path into the coefficient clock gate (+3.0 ps). One LVT BUFx4 stage
+       less ahead of the gate (31 to 39 ps at SS) ends near -28 ps, and the
+       top's matching delay no longer matches.
+     - serious
+     - The partition's insertion to its registers and clock gates stays
+       within 2 ps of release 1.2's, or the top's matching delay is rebuilt
+       in the same release.
+     - ``make clock-insertion`` against ``runs/clock-1.2.txt``, flat
+       timing and sign-off's port budgets
+   * - P4
+     - One tree of a matched pair in RVT breaks hold at FF. RVT delay is
+       1.27 times LVT at SS and 1.16 times at FF, so a partition tree
+       balanced at SS with 150 ps of insertion arrives 7.3 ps early at FF,
+       more than the +6.7 ps flat and +5.5 ps top hold.
+     - serious
+     - Both clock trees stay LVT, as in release 1.2 (finding G5).
+     - The census of clock cells by threshold voltage, and flat timing hold
+       at FF
+   * - P5
+     - The pass-through's wires cannot be shortened. Its 1,024 bits cross
+       about 530 um, about 98 pF, about 13 mW at random symbols, a third of
+       the top's own 36.6 mW.
+     - serious
+     - The bus wire counts as fixed in the top's budget, and the
+       pass-through is left out of the placement mean.
+     - The breakdown by function, pass-through row
+
 Status
 ------
 
@@ -364,3 +431,44 @@ rebuilt byte for byte (``runs/release-1.2.rst``).
        timing. Both trees are LVT (360 buffers in the partition, 400 and
        the 16 cells of the ``axi_clk`` delay chain at the top).
      - release-1.2, ``make flat-timing``, ``runs/census-1100.txt``
+
+The recovery's findings stand as follows, from the power-priced build that
+was signed off and the release 1.3 run, which keeps release 1.2's layouts
+(``runs/power-1.rst``, ``runs/release-1.3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - ID
+     - Result
+     - Run
+   * - P1
+     - Open. The goals count the SRAM models' clock energy (24.97 mW a
+       partition) and the registers' clock-pin energy (13.5 mW) as power
+       that a layout can move; neither changes with slew, size or threshold
+       voltage. The power-priced build saved 0.74 mW a partition and
+       3.30 mW for the block, of 2.9 and 13 mW, and was not released. Both
+       goals stand in ``signoff/pending``.
+     - power-1, release-1.3, ``make power-breakdown``
+   * - P2
+     - Covered. The power-priced build left one FF hold path at +4.4 ps in
+       the flow, so its ECO repaired hold to the flow's 8 ps. Sign-off read
+       +8.1 ps in the partition and +7.4 ps at the top; release 1.3 keeps
+       +8.4 and +5.5 ps.
+     - power-1, release-1.3
+   * - P3
+     - Covered by the rebuilt matching delay. The power-priced partition's
+       insertion fell by 23 ps to its registers and 18 ps to its clock
+       gates. The top's tree met a partition register within 4.0 ps of its
+       own, and the ``coef_valid`` path signed off at +10.7 ps. Release 1.3
+       keeps release 1.2's trees (0 ps change).
+     - ``make clock-insertion``, power-1
+   * - P4
+     - Covered. Both trees stayed LVT in every build.
+     - ``runs/census-1100.txt``, flat timing
+   * - P5
+     - Confirmed and larger. The pass-through draws 19.5 mW with the repair
+       buffers on its nets, against 13 mW. It is the largest row of the
+       top's own power, and it also holds the top's global-route overflow.
+     - ``make power-breakdown``, power-1

@@ -536,9 +536,10 @@ follow the period too. ``sum_``, status and ``coef_`` keep 636 ps outside,
 ``rst_n`` and ``part_id`` 455 ps, and the scan ports 45 ps.
 
 The grade's own figures differ where the faster clock and the new layout
-move them. They are sign-off's, at SS for power and insertion delay, from
-the release runs of each grade (``runs/release-1.1.rst``,
-``runs/release-1.2.rst``).
+move them. They are sign-off's, at TT for power and at SS for insertion
+delay, from the release runs of each grade (``runs/release-1.1.rst``,
+``runs/release-1.3.rst``). Release 1.3 keeps release 1.2's layouts, so its
+figures are release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -546,11 +547,15 @@ the release runs of each grade (``runs/release-1.1.rst``,
 
    * - Figure
      - 1050 MHz grade (release 1.1)
-     - 1100 MHz grade (release 1.2)
+     - 1100 MHz grade (releases 1.2 and 1.3)
    * - Power, one partition
      - 79.5 mW
      - 83.6 mW
-   * - Power, whole block with four partitions
+   * - Power, the top's own instances (with its two SRAM models)
+     - 35.0 mW
+     - 36.6 mW
+   * - Power, whole block with four partitions and 3.0 or 3.15 mW assumed
+       for each SRAM
      - 359.1 mW
      - 377.5 mW
    * - Static IR drop, partition and top (VSS), summed
@@ -587,6 +592,14 @@ Building each grade
    * - 1100 MHz
      - ``make signoff-1100 RELEASE=1``
      - ``build/g1100/``
+
+The 1100 MHz grade's power goals (80.7 mW a partition, 364.5 mW for the
+block) are not met. The SRAM models' clock energy and the registers'
+clock-pin energy make up most of each partition's power, and only the RTL
+moves them; the Specification's section Power of the 1100 MHz grade gives
+the breakdown. The power-priced layout that saved 3.3 mW for the block was
+not released, and release 1.3's grade builds release 1.2's layouts, which
+you can also rebuild from the tag ``v1.2``.
 
 ``make signoff-eco1`` rebuilds release 1.0, applies engineering change 1 to
 its routed top and signs off both levels. ``make signoff-1100`` builds the

@@ -1800,3 +1800,141 @@ VDD and VSS every 17.28 um along a column, with 16 um pads. The settings
 are ``TOP_MESH_WIDTH``, ``TOP_MESH_SPACING`` and ``TOP_BUMP_SHARES`` in
 ``flow/grade_1100.mk``, and the feed points that sign-off reads are in
 ``signoff/cpe_top_1100.power.toml`` (runs/g1100-2.rst).
+
+Power of the 1100 MHz grade
+===========================
+
+Power is sign-off's at TT on the workload's activity, with each SRAM counted
+at its Liberty power and at the 3.15 mW that the specification assumes on
+top of it. Release 1.2 closed the grade at 83.65 mW a partition and
+377.5 mW for the block. The power goals are 80.7 mW a partition and
+364.5 mW for the block, 5% less of the power that a layout can move, with
+the function, timing, outline, pins and partition sites of release 1.2.
+Release 1.3 keeps release 1.2's layouts, so its power is release 1.2's, and
+both goals stay open.
+
+Breakdown
+---------
+
+``make GRADE=1100 power-breakdown`` sums sign-off's per-instance power by
+class and by function (``scripts/power_breakdown.py``). Registers and
+modules go by name, logic by the registers that its fan-out reaches, and
+the flow's buffers by their names; an instance that no rule places stops
+the script. The partition of release 1.2 (``runs/breakdown-1.2``) against
+the power-priced layout that was signed off but not released (commit
+9457862, ``runs/power-1.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Partition (mW)
+     - Release 1.2 and 1.3
+     - Power-priced
+     - Change
+   * - SRAMs, power that sign-off assumes (8 x 3.15)
+     - 25.20
+     - 25.20
+     - 0
+   * - SRAMs, Liberty (the models' clock energy)
+     - 24.97
+     - 24.97
+     - 0
+   * - Lane CORDIC
+     - 9.44
+     - 9.26
+     - -0.18
+   * - Lane evaluators and weights
+     - 8.30
+     - 8.32
+     - +0.02
+   * - Lane history (without its SRAMs)
+     - 4.32
+     - 4.34
+     - +0.02
+   * - Clock tree
+     - 4.42
+     - 4.20
+     - -0.22
+   * - Hold and repair buffers
+     - 2.40
+     - 2.00
+     - -0.40
+   * - Lane running sums, phase unwrap and other registers
+     - 3.62
+     - 3.66
+     - +0.04
+   * - Reduction, coefficient path and control
+     - 0.99
+     - 0.98
+     - -0.01
+   * - Total
+     - 83.65
+     - 82.91
+     - -0.74
+
+By class, the registers draw 15.4 mW, of which 13.5 mW is the internal
+energy of their clock pins, flat in the clock's slew. The SRAM models charge
+1.345 pJ at every clock edge whatever the slew or load. Together with the
+assumed SRAM power these are 63.7 mW of the partition's 83.65 mW that no
+layout moves, and the clock tree spends another 2.3 mW charging the
+registers' clock pins. That leaves about 17.7 mW of logic, buffers, clock
+wiring and register outputs. The goal's 2.9 mW are 16% of that, not 5%.
+
+At the top, the top's own instances draw 36.58 mW. The pass-through draws
+19.5 mW of it with the 11,569 repair buffers on its nets (its own cells
+4.9 mW), against the estimate of 13 mW in finding P5, and the two SRAM
+models 6.2 mW.
+
+Means and savings
+-----------------
+
+The flow's power report (``make power-part``, ``make power-top``) simulates
+each stage's netlist on the workload's port activity and reports it at TT;
+on release 1.2's layouts it read 0.5% above sign-off on the partition and
+3.2% above on the top's own instances. Judged with it on the routed
+partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Mean
+     - Flow power (mW)
+     - Saving (mW)
+   * - Release 1.2
+     - 58.76
+     -
+   * - Placement, clock tree and routing price the workload's power, with
+       spare slack given to it, and every LVT cell with 60 ps of slack at
+       placement goes to RVT
+     - 58.3
+     - 0.46
+   * - Synthesis weighs the workload's power (1% of power worth 1% of area)
+     - 57.9
+     - 0.4
+   * - Hold repaired to the flow's 8 ps at the ECO (finding P2), M5 straps of
+       0.216 um and the clock tree's buffers kept 5.4 um from the SRAM
+       halos, for the static drop
+     - 57.98
+     - -0.08
+
+Sign-off read 82.91 mW for that partition and 374.18 mW for the block,
+0.74 and 3.30 mW less than release 1.2, with the top's own instances at
+36.23 mW. Denser placement, heavier power weights and larger clock-tree
+clusters saved nothing more. The power-priced placement first broke the
+partition's 0.5% static drop (0.61% at a clock buffer beside an SRAM
+halo), and the wider M5 straps that mended it broke the deck's M4.W.3 at
+the V4 vias over the SRAMs, so that layout was not released. The means stay
+in the flow as options of the grade's settings (``POWER_HOOK`` in
+``flow/grade_1100.mk``), off.
+
+That build's partition insertion fell by 23 ps to the registers and by
+18 ps to the clock gates, more than the 2 ps of finding P3, and the top's
+matching delay was rebuilt from the partition's routed views, within 4 ps.
+``make clock-insertion`` compares both levels with release 1.2's figures
+(``runs/clock-1.2.txt``). Both trees stayed LVT.
+
+The power that only the RTL can recover is named in the release record with
+its estimate; the largest is the history SRAMs' clock, which the workload
+needs in 23% of the cycles.

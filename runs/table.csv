@@ -28,3 +28,5 @@ g1100-1-top,cpe_top_1100,8_finish,aa7f45a,30.0,0.0,7.6,35,0,not recorded,45855
 g1100-2-top,cpe_top_1100,8_finish,1436bee,32.1,0.0,5.5,35,0,97180.9,43922
 release-1.2-part,cpe_part_1100,8_finish,a1dab47,3.0,0.0,8.4,1,0,14077.5,56210
 release-1.2-top,cpe_top_1100,8_finish,a1dab47,32.1,0.0,5.5,35,0,97180.9,43922
+power-1-part,cpe_part_1100,8_finish,9457862,10.7,0.0,8.1,not kept,0,not recorded,58874
+power-1-top,cpe_top_1100,8_finish,9457862,20.1,0.0,7.4,33,0,not recorded,not recorded

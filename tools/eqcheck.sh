@@ -57,6 +57,10 @@ done
 for box in $BLACKBOXES; do
     options+=(--blackbox "$box")
 done
+# The grade's macros of the RTL (RTL_DEFINES), as synthesis read them
+for define in ${RTL_DEFINES:-}; do
+    options+=(-D "$define")
+done
 "$GATESYN" ref --top "$level" "${options[@]}" --remove-port scan_out \
     --ignore-assertions --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL \
     > "$work/ref.log" 2>&1 || fail "reference not written, see $work/ref.log"

@@ -22,6 +22,6 @@ equivalence-top: equivalence-cpe_top
 
 # Prove one level
 equivalence-%: $(BUILD)/%/$$(EQ_STAGE_$$*).odb flow/common/netlist.tcl tools/eqcheck.sh
-	@env KIT_DIR=$(KIT_DIR) EQ_STAGE=$(EQ_STAGE_$*) RTL="$(LEVEL_RTL_$*)" CLOCKS="$(EQ_CLOCKS_$*)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
+	@env KIT_DIR=$(KIT_DIR) EQ_STAGE=$(EQ_STAGE_$*) RTL="$(LEVEL_RTL_$*)" RTL_DEFINES="$(RTL_DEFINES)" CLOCKS="$(EQ_CLOCKS_$*)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 		EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL) LAYPNR=$(LAYPNR) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 		bash tools/eqcheck.sh $* $(BUILD)

@@ -53,7 +53,7 @@ $(KIT_STAMP): scripts/setup_kit.sh
 # Synthesis
 $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(KIT_STAMP)
 	$(call timed,$(BUILD)/$*/synth.log,env KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
-		SYNTH_RTL="$(LEVEL_RTL_$*)" SYNTH_SDC=constraints/$*.func.sdc \
+		SYNTH_RTL="$(LEVEL_RTL_$*)" SYNTH_SDC=constraints/$*.func.sdc $(if $(RTL_DEFINES),SYNTH_DEFINES="$(RTL_DEFINES)") \
 		SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" $(POWER_SYNTH_ENV) \
 		$(GATESYN) tools/synth.tcl $* $(BUILD)/$*)
 

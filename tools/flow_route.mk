@@ -11,7 +11,7 @@ ROUTE_ENV = KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/$* SDC=constraints/$*.func.sdc
 .PHONY: cts-part route-part eco-part finish-part gds-part routed-views-part image-route-part
 
 # Clock tree with setup and hold repair at SS and FF
-$(BUILD)/%/6_cts.odb: flow/%/cts.tcl flow/%/corners.tcl flow/%/open.tcl $(BUILD)/%/5_vt.odb
+$(BUILD)/%/6_cts.odb: flow/%/cts.tcl flow/%/corners.tcl flow/%/open.tcl flow/common/sram_clock.tcl $(BUILD)/%/5_vt.odb
 	$(call timed,$(BUILD)/$*/6_cts.log,env $(ROUTE_ENV) THREADS=$(PLACE_THREADS) $(LAYPNR) -exit $<)
 
 # Global and detailed routing

@@ -47,7 +47,7 @@ $(POWER_VCDS): $(POWER_WORK)/workload_%.vcd: tools/power_dump.sv
 	@rm -f $@.part
 	$(call timed,$(POWER_WORK)/workload_$*.log,$(POPPY) sim --timescale 1ns/1ps --top $(BENCH_TOP) --top power_dump \
 		--cache $(POWER_WORK)/cache_$* --seed 1 --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
-		-D '$(POWER_DEFINE_$*)' $(addprefix $(POWER_SOURCE_$*),$(BENCH_FILES)) tools/power_dump.sv \
+		-D '$(POWER_DEFINE_$*)' $(addprefix -D ,$(RTL_DEFINES)) $(addprefix $(POWER_SOURCE_$*),$(BENCH_FILES)) tools/power_dump.sv \
 		+case=$(POWER_CASE_$*) +period_ns=$(POWER_PERIOD_NS) +power_vcd=$@.part)
 	@status=0; if $(call bench_verdict,$(POWER_WORK)/workload_$*.log) && test -s $@.part; then mv $@.part $@; \
 	else echo "power: FAIL the workload of $* did not pass ($(POWER_WORK)/workload_$*.log)"; rm -f $@.part; exit 1; fi

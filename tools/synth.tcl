@@ -30,7 +30,14 @@ set boxes {}
 foreach box $::env(SYNTH_BLACKBOXES) {
     lappend boxes -blackbox $box
 }
-read_rtl -top $top -include rtl -ignore_assertions {*}$boxes {*}$::env(SYNTH_RTL)
+# A grade's settings may define macros of the RTL (SYNTH_DEFINES), such as CPE_GATED_CLOCKS.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top -include rtl -ignore_assertions {*}$defines {*}$boxes {*}$::env(SYNTH_RTL)
 
 # Keep every register of the RTL by name
 # The rtl check of sign-off pairs registers by name, so none may be merged or dropped as constant.

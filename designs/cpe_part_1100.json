@@ -14,6 +14,9 @@
     "rtl/cpe_part.sv"
   ],
   "inc": [],
+  "defines": {
+    "CPE_GATED_CLOCKS": "1"
+  },
   "clocks": [
     {
       "port": "clk",

@@ -27,6 +27,9 @@
     "build/g1100/eco1/src/rtl/cpe_top.sv"
   ],
   "inc": [],
+  "defines": {
+    "CPE_GATED_CLOCKS": "1"
+  },
   "clocks": [
     {
       "port": "clk",

@@ -9,6 +9,10 @@ export CPE_CLK_PERIOD_PS := 909
 # Read one file of each cell library, the one that sign-off reads
 export KIT_ONE_RELEASE := 1
 
+# Build the grade's RTL: clock gates on the SRAMs, the lanes' running sums and the top's solve
+# The 1050 MHz grade reads the same sources without the macro, so releases 1.0 and 1.1 rebuild as they were.
+export RTL_DEFINES := CPE_GATED_CLOCKS
+
 # Synthesize the top from the released RTL with engineering change 1's patches, as release 1.1 does
 GRADE_TOP_RTL = $(ECO1_RTL)
 
@@ -27,3 +31,7 @@ export TOP_BUMP_SHARES := 0.1667 0.3333 0.5 0.6667 0.8333
 # saved 0.74 mW a partition at sign-off, but that placement broke the partition's 0.5% static drop, and the
 # wider M5 straps that mended it broke the deck's M4.W.3 at the SRAMs' vias (runs/power-1.rst), so the grade
 # keeps release 1.2's layouts.
+
+# Hold the top's own instances to their share of the block's power goal
+# Sign-off's block figure counts each partition at its own run, so the breakdown bounds the rest.
+BREAKDOWN_TOP_OWN_MAX := 31.1

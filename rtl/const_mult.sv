@@ -7,6 +7,9 @@ module const_mult #(
   parameter int SLICE_W = 10
 ) (
   input  logic clk,
+`ifdef CPE_GATED_CLOCKS
+  input  logic total_clk,
+`endif
   input  logic signed [IN_W-1:0] operand,
   output logic signed [IN_W+K_W-1:0] product
 );
@@ -45,8 +48,15 @@ module const_mult #(
     end
   end
 
+`ifdef CPE_GATED_CLOCKS
+  // The 1100 MHz grade clocks the second cycle's register apart (total_clk)
+  always_ff @(posedge total_clk) begin
+    product <= total;
+  end
+`else
   always_ff @(posedge clk) begin
     product <= total;
   end
+`endif
 
 endmodule

@@ -7,6 +7,9 @@ module cpe_lane
 ) (
   input  logic               clk,
   input  logic               rst_n,
+`ifdef CPE_GATED_CLOCKS
+  input  logic               scan_en,
+`endif
   input  logic [1:0]         part_id,
   input  logic [31:0]        phasor,
 
@@ -150,7 +153,29 @@ module cpe_lane
   assign load = cycle_e14[CYCLE_W-2:0] == '0;
   assign polarization_y = cycle_e14[CYCLE_W-1];
 
+`ifdef CPE_GATED_CLOCKS
+  // Clock each polarization's sums only at the edges that add to them
+  logic sum_x_gclk;
+  logic sum_y_gclk;
+
+  clock_gate u_sum_x_gate (
+    .clk         (clk),
+    .enable      (taken_e14 && !polarization_y),
+    .test_enable (scan_en),
+    .gclk        (sum_x_gclk)
+  );
+
+  clock_gate u_sum_y_gate (
+    .clk         (clk),
+    .enable      (taken_e14 && polarization_y),
+    .test_enable (scan_en),
+    .gclk        (sum_y_gclk)
+  );
+
+  always_ff @(posedge sum_x_gclk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     if (taken_e14 && !polarization_y) begin
       if (load) begin
         sum_x0 <= LANE_S0_W'(residual_e14);
@@ -164,7 +189,11 @@ module cpe_lane
     end
   end
 
+`ifdef CPE_GATED_CLOCKS
+  always_ff @(posedge sum_y_gclk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     if (taken_e14 && polarization_y) begin
       if (load) begin
         sum_y0 <= LANE_S0_W'(residual_e14);
@@ -184,6 +213,9 @@ module cpe_lane
   lane_history u_history (
     .clk               (clk),
     .rst_n             (rst_n),
+`ifdef CPE_GATED_CLOCKS
+    .scan_en           (scan_en),
+`endif
     .entry_valid       (taken_e12),
     .entry_cycle       (cycle_e12),
     .entry             (residual),

@@ -286,6 +286,9 @@ module cpe_part
     ) u_lane (
       .clk              (clk),
       .rst_n            (rst_n),
+`ifdef CPE_GATED_CLOCKS
+      .scan_en          (scan_en),
+`endif
       .part_id          (part_index),
       .phasor           (in_data[32*l +: 32]),
       .cycle_e1         (cycle_tag[1]),

@@ -409,6 +409,9 @@ module cpe_top
   top_solve u_solve_x (
     .clk(clk),
     .rst_n(core_rst_n),
+`ifdef CPE_GATED_CLOCKS
+    .scan_en(scan_en),
+`endif
     .in_valid(block_valid),
     .s0(sum_x0),
     .s1(sum_x1),
@@ -422,6 +425,9 @@ module cpe_top
   top_solve u_solve_y (
     .clk(clk),
     .rst_n(core_rst_n),
+`ifdef CPE_GATED_CLOCKS
+    .scan_en(scan_en),
+`endif
     .in_valid(block_valid),
     .s0(sum_y0),
     .s1(sum_y1),
@@ -522,6 +528,9 @@ module cpe_top
   slow_loop u_slow_loop (
     .clk(clk),
     .rst_n(core_rst_n),
+`ifdef CPE_GATED_CLOCKS
+    .scan_en(scan_en),
+`endif
     .block_valid(state_valid),
     .curve_x(curve_x),
     .curve_y(curve_y),

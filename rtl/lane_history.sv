@@ -5,6 +5,9 @@ module lane_history
 (
   input  logic                     clk,
   input  logic                     rst_n,
+`ifdef CPE_GATED_CLOCKS
+  input  logic                     scan_en,
+`endif
   input  logic                     entry_valid,
   input  logic [CYCLE_W-1:0]       entry_cycle,
   input  logic signed [RESIDUAL_W-1:0] entry,
@@ -95,6 +98,9 @@ module lane_history
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_256x64 u_sram (
       .clk   (clk),
+`ifdef CPE_GATED_CLOCKS
+      .scan_en (scan_en),
+`endif
       .ce    (bank_ce[b]),
       .we    (bank_we),
       .addr  (bank_addr),
@@ -118,7 +124,26 @@ module lane_history
   end
 
   // update the running sums of the group
+`ifdef CPE_GATED_CLOCKS
+  // Packed, since the groups' sums load on clocks of their own and make no memory
+  logic [LANE_STREAMS-1:0][MEAN_W-1:0] mean_sum;
+`else
   logic signed [MEAN_W-1:0] mean_sum [LANE_STREAMS];
+`endif
+
+`ifdef CPE_GATED_CLOCKS
+  // Clock each group's sums only at its write and in reset, since they load once a block
+  logic [GROUPS-1:0] group_gclk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_gate
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (write_enable[g] || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (group_gclk[g])
+    );
+  end
+`endif
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic signed [MEAN_W-1:0] current;
@@ -135,6 +160,17 @@ module lane_history
 
     assign updated = current + MEAN_W'(change[k]);
 
+`ifdef CPE_GATED_CLOCKS
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      always_ff @(posedge group_gclk[g]) begin
+        if (!rst_n) begin
+          mean_sum[4*g+k] <= '0;
+        end else if (write_enable[g]) begin
+          mean_sum[4*g+k] <= updated;
+        end
+      end
+    end
+`else
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -144,6 +180,7 @@ module lane_history
         end
       end
     end
+`endif
   end
 
   // read the offsets

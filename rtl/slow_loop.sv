@@ -5,6 +5,9 @@ module slow_loop
 (
   input  logic clk,
   input  logic rst_n,
+`ifdef CPE_GATED_CLOCKS
+  input  logic scan_en,
+`endif
 
   input  logic block_valid,
   input  logic signed [COEF_W-1:0] curve_x,
@@ -143,6 +146,9 @@ module slow_loop
 
   sram_256x64 u_window_x (
     .clk(clk),
+`ifdef CPE_GATED_CLOCKS
+    .scan_en(scan_en),
+`endif
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),
@@ -152,6 +158,9 @@ module slow_loop
 
   sram_256x64 u_window_y (
     .clk(clk),
+`ifdef CPE_GATED_CLOCKS
+    .scan_en(scan_en),
+`endif
     .ce(ram_ce),
     .we(ram_we),
     .addr(ram_addr),

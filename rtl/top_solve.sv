@@ -5,6 +5,9 @@ module top_solve
 (
   input  logic clk,
   input  logic rst_n,
+`ifdef CPE_GATED_CLOCKS
+  input  logic scan_en,
+`endif
   input  logic in_valid,
   input  logic signed [TOP_S0_W-1:0] s0,
   input  logic signed [TOP_S1_W-1:0] s1,
@@ -34,33 +37,88 @@ module top_solve
   logic signed [PC2_W-1:0] product_c2;
   logic signed [PC0_W-1:0] product_c0;
 
+`ifdef CPE_GATED_CLOCKS
+  // Clock each register stage only at the edge where its block passes: the products at block_valid, their sums
+  // one edge later and the results one edge after that. The valid line stays on the free clock.
+  logic [2:0] valid_line;
+  logic       product_gclk;
+  logic       total_gclk;
+  logic       result_gclk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (product_gclk)
+  );
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (valid_line[0]),
+    .test_enable (scan_en),
+    .gclk        (total_gclk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (valid_line[1]),
+    .test_enable (scan_en),
+    .gclk        (result_gclk)
+  );
+
+`endif
   // Form the five constant products over two cycles
   const_mult #(.IN_W(TOP_S0_W), .K_W(31), .K(K_A0)) u_mult_a0 (
+`ifdef CPE_GATED_CLOCKS
+    .clk(product_gclk),
+    .total_clk(total_gclk),
+`else
     .clk(clk),
+`endif
     .operand(s0),
     .product(product_a0)
   );
 
   const_mult #(.IN_W(TOP_S2_W), .K_W(17), .K(K_A2)) u_mult_a2 (
+`ifdef CPE_GATED_CLOCKS
+    .clk(product_gclk),
+    .total_clk(total_gclk),
+`else
     .clk(clk),
+`endif
     .operand(s2),
     .product(product_a2)
   );
 
   const_mult #(.IN_W(TOP_S1_W), .K_W(25), .K(K_B1)) u_mult_b1 (
+`ifdef CPE_GATED_CLOCKS
+    .clk(product_gclk),
+    .total_clk(total_gclk),
+`else
     .clk(clk),
+`endif
     .operand(s1),
     .product(product_b1)
   );
 
   const_mult #(.IN_W(TOP_S2_W), .K_W(18), .K(K_C2)) u_mult_c2 (
+`ifdef CPE_GATED_CLOCKS
+    .clk(product_gclk),
+    .total_clk(total_gclk),
+`else
     .clk(clk),
+`endif
     .operand(s2),
     .product(product_c2)
   );
 
   const_mult #(.IN_W(TOP_S0_W), .K_W(30), .K(K_C0)) u_mult_c0 (
+`ifdef CPE_GATED_CLOCKS
+    .clk(product_gclk),
+    .total_clk(total_gclk),
+`else
     .clk(clk),
+`endif
     .operand(s0),
     .product(product_c0)
   );
@@ -77,14 +135,20 @@ module top_solve
   assign diff_c = (product_c2 - product_c0) >>> 29;
 
   // The sums' widths bound every result, so the upper bits are dropped.
+`ifdef CPE_GATED_CLOCKS
+  always_ff @(posedge result_gclk) begin
+`else
   always_ff @(posedge clk) begin
+`endif
     a_q8 <= diff_a[A_W-1:0];
     b_q14 <= diff_b[B_W-1:0];
     c_q20 <= diff_c[C_W-1:0];
   end
 
   // Carry the valid bit alongside
+`ifndef CPE_GATED_CLOCKS
   logic [2:0] valid_line;
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

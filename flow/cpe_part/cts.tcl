@@ -1,5 +1,6 @@
 # cpe_part clock tree
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common sram_clock.tcl]
 open_corners 5_vt
 read_sdc $::env(SDC)
 
@@ -12,11 +13,17 @@ set block [ord::get_db_block]
 # Take the SRAM clock pins off the clock
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers.
 # They are hung on the register tree once it stands.
+# A macro behind a clock gate of its own (the 1100 MHz grade) is found through that gate: its registers are on the
+# gate's clock, and the gate comes off the clock instead of the macro.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
     set pin [$inst findITerm clk]
     set net [$pin getNet]
+    set gate [sram_clock_gate $pin]
+    if {$gate ne ""} {
+        set net [[$gate findITerm CLK] getNet]
+    }
     set peers {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -24,8 +31,12 @@ foreach inst [$block getInsts] {
             lappend peers [$iterm getInst]
         }
     }
-    lappend sram_clocks [list $pin $peers]
-    $pin disconnect
+    lappend sram_clocks [list $pin $peers $gate]
+    if {$gate eq ""} {
+        $pin disconnect
+    } else {
+        [$gate findITerm CLK] disconnect
+    }
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
 
@@ -46,13 +57,15 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set index 0
 foreach entry $sram_clocks {
-    lassign $entry pin peers
+    lassign $entry pin peers gate
     lassign [$pin getAvgXY] ok pin_x pin_y
     set leaf ""
     set best_distance 1e18
     foreach peer $peers {
         foreach iterm [$peer getITerms] {
             if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            # the SRAMs' own gates are off the clock until they are hung on it
+            if {[$iterm getNet] eq "NULL"} continue
             set driver [[$iterm getNet] getFirstOutput]
             lassign [$driver getAvgXY] ok x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -66,6 +79,13 @@ foreach entry $sram_clocks {
         error "cts: no leaf found for [[$pin getInst] getName]"
     }
     set branch [[$leaf findITerm A] getNet]
+    if {$gate ne ""} {
+        hang_sram_gate $block $buffer_master $pin $gate $branch $index
+        puts [format "cts: %s behind %s, beside %s, %.1f um away" [[$pin getInst] getName] [$gate getName] \
+            [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        incr index
+        continue
+    }
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK

@@ -7,6 +7,20 @@ $(BUILD)/cpe_top/6_cts.odb $(BUILD)/cpe_top/7_route.odb $(BUILD)/cpe_top/7_eco.o
 $(BUILD)/cpe_top/6_cts.odb $(BUILD)/cpe_top/7_route.odb $(BUILD)/cpe_top/7_eco.odb: export PART_LIB := $(PART_ROUTED)/cpe_part_ss.lib
 $(BUILD)/cpe_top/6_cts.odb: $(PART_ROUTED_VIEWS)
 
+# Partition's register insertion at SS, to which the top's ECO delays the partitions' clock pins where a grade's
+# settings ask for it (TOP_PARTITION_MATCH)
+PART_INSERTION := $(PART_ROUTED)/clock_insertion.txt
+$(PART_INSERTION): flow/common/clock_insertion.tcl $(BUILD)/cpe_part/8_finish.odb
+	@rm -f $@.new
+	env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part LEVEL=cpe_part THREADS=4 SPEF=$(BUILD)/cpe_part/7_eco.spef \
+		SDC=constraints/cpe_part.func.sdc $(LAYPNR) -exit $< | grep '^clock' > $@.new
+	@mv $@.new $@
+
+ifeq ($(TOP_PARTITION_MATCH),1)
+$(BUILD)/cpe_top/7_eco.odb: $(PART_INSERTION) flow/common/sram_clock.tcl
+$(BUILD)/cpe_top/7_eco.odb: export PART_INSERTION := $(PART_INSERTION)
+endif
+
 .PHONY: cts-top route-top eco-top
 
 cts-top: $(BUILD)/cpe_top/6_cts.odb

@@ -26,6 +26,11 @@ export TOP_MESH_WIDTH := 2.0
 export TOP_MESH_SPACING := 2.32
 export TOP_BUMP_SHARES := 0.1667 0.3333 0.5 0.6667 0.8333
 
+# Match the partitions' clock pins at the top to the partition's register insertion
+# The partition's clock gates move the insertion that its view carries by 13 ps while its registers stay within
+# 0.2 ps, so the builder alone clocked the top's registers 17 ps after the partitions'.
+TOP_PARTITION_MATCH := 1
+
 # Workload power in synthesis and layout
 # POWER_HOOK := tools/power_test.tcl would have synthesis and each layout stage price the workload's power. It
 # saved 0.74 mW a partition at sign-off, but that placement broke the partition's 0.5% static drop, and the

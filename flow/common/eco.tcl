@@ -125,6 +125,9 @@ proc eco_net_pins {} {
 # Repair misses in the mode whose constraints are read
 proc eco_repair {mode} {
     eco_lock
+    if {[llength [info commands eco_level_repair]]} {
+        eco_level_repair $mode
+    }
     eco_lift_cases
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
@@ -163,7 +166,7 @@ if {$step ne "repair"} {
 }
 
 # Copy the routed database where nothing misses
-if {!$shift_misses && !$func_misses} {
+if {!$shift_misses && !$func_misses && !([info exists eco_level_work] && $eco_level_work)} {
     puts "eco: nothing to repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps\
         over both corners in func, and shift meets its bars"
     # Date the copies now, or make takes them for older than this script and the routed database

@@ -17,7 +17,8 @@ BREAKDOWN_PART = $(PYTHON) scripts/power_breakdown.py --signoff $(BREAKDOWN_PART
 BREAKDOWN_TOP = $(PYTHON) scripts/power_breakdown.py --signoff $(BREAKDOWN_TOP_DIR) \
 	--limits signoff/$(notdir $(BREAKDOWN_TOP_DIR)).limits.toml --netlist $(BUILD)/cpe_top/8_finish.v \
 	--part-report $(BREAKDOWN_PART_DIR)/report.json \
-	--lef $(BREAKDOWN_LEF) $(BUILD)/cpe_part/routed/cpe_part.lef --liberty $(BREAKDOWN_LIBERTY)
+	--lef $(BREAKDOWN_LEF) $(BUILD)/cpe_part/routed/cpe_part.lef --liberty $(BREAKDOWN_LIBERTY) \
+	$(if $(BREAKDOWN_TOP_OWN_MAX),--top-own-max $(BREAKDOWN_TOP_OWN_MAX) --pending signoff/pending)
 BREAKDOWN_FILES = --text $(BREAKDOWN_OUT)/power_breakdown_$1.txt --rst $(BREAKDOWN_OUT)/power_breakdown_$1.rst \
 	--csv $(BREAKDOWN_OUT)/power_breakdown_$1.csv \
 	$(if $(BREAKDOWN_BEFORE),--compare $(BREAKDOWN_BEFORE)/power_breakdown_$1.csv)
@@ -53,4 +54,9 @@ power-breakdown-selftest:
 	@grep -q "differs from sign-off's power_mw" $(BREAKDOWN_SELFTEST)/sum.log
 	@test ! -e $(BREAKDOWN_SELFTEST)/sum.csv
 	@echo "power-breakdown-selftest: $$(grep FAIL $(BREAKDOWN_SELFTEST)/sum.log), as it should"
+	@echo "power-breakdown-selftest: holding the top's own instances to 1.0 mW"
+	@! $(BREAKDOWN_TOP) --top-own-max 1.0 --csv $(BREAKDOWN_SELFTEST)/own.csv > $(BREAKDOWN_SELFTEST)/own.log
+	@grep -q "^power_breakdown: FAIL.*the top's own instances draw .* above 1.0 mW" $(BREAKDOWN_SELFTEST)/own.log
+	@test ! -e $(BREAKDOWN_SELFTEST)/own.csv
+	@echo "power-breakdown-selftest: $$(grep FAIL $(BREAKDOWN_SELFTEST)/own.log), as it should"
 	@echo "power-breakdown-selftest: the breakdown fails on each bad input"

@@ -16,6 +16,9 @@ PARTITION = "cpe_part"
 TOLERANCE_MW = 0.01
 PASS_THROUGH_ESTIMATE_MW = 13.0
 
+# key of the pending list for a missed bound on the top's own instances, without a colon as it is no sign-off item
+TOP_OWN_KEY = "power_breakdown_top_own"
+
 CORDIC = "Lane CORDIC"
 UNWRAP = "Lane phase unwrap"
 WEIGHTS = "Lane evaluators and weights"
@@ -482,6 +485,9 @@ def main():
     parser.add_argument("--csv", type=Path, help="power by group and class to write")
     parser.add_argument("--placement", type=Path, help="each instance's row and how it was found, to write")
     parser.add_argument("--compare", type=Path, help="an earlier CSV to compare with")
+    parser.add_argument("--top-own-max", type=float,
+                        help="bound in mW on the top's own instances, apart from its partitions and assumed SRAMs")
+    parser.add_argument("--pending", type=Path, help="the pending list, which names a missed --top-own-max")
     parser.add_argument("--pass-through-estimate", type=float, default=PASS_THROUGH_ESTIMATE_MW,
                         help="estimate in mW of the pass-through with its wire buffers")
     args = parser.parse_args()
@@ -711,6 +717,18 @@ def main():
         fail(f"the sum {ours['power_mw']:.3f} mW differs from sign-off's power_mw {figures['power_mw']:.3f} mW "
              f"by {difference:+.3f} mW, more than {TOLERANCE_MW} mW")
 
+    # hold the top's own instances to their bound
+    # Sign-off's block goal counts each partition at its own run's figure, so a top's own miss could hide behind
+    # partitions under their goal. A miss fails here, and the pending list says why it stands.
+    if args.top_own_max is not None:
+        if not partitions:
+            fail(f"--top-own-max bounds a top's own instances, and {run} has no partitions")
+        if own[3] > args.top_own_max:
+            listed = args.pending is not None and TOP_OWN_KEY in pending_keys(args.pending)
+            fail(f"the top's own instances draw {own[3]:.3f} mW, above {args.top_own_max:.1f} mW"
+                 + (f" ({TOP_OWN_KEY} is in {args.pending})" if listed else ""))
+        say(f"the top's own instances draw {own[3]:.3f} mW, within {args.top_own_max:.1f} mW")
+
     # write the files
     if args.text:
         args.text.write_text(text)
@@ -734,6 +752,11 @@ def main():
     written = [str(path) for path in (args.text, args.rst, args.csv, args.placement) if path]
     say(f"PASS, {ours['power_mw']:.3f} mW against sign-off's {figures['power_mw']:.3f} mW"
         + (f"; wrote {', '.join(written)}" if written else "") + f" ({time.monotonic() - started:.0f} s)")
+
+
+def pending_keys(path):
+    """Keys of the pending list, the first word of each line."""
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")}
 
 
 def text_table(rows, total):

@@ -53,13 +53,15 @@ step signoff-top layout-top signoff_level cpe_top_1100
 step flat-timing layout-top grade flat-timing
 step scan layout-top grade scan-sim
 step reset-xcheck sources grade eco1-reset-xcheck
-step ir-sum signoff-top grade check-ir-sum SIGNOFF_OUT=build/signoff
+# The IR sum and the breakdown read sign-off's ir and power figures, which a run writes whatever its verdict, so
+# they need only the layouts; a run that wrote no such figures fails them.
+step ir-sum layout-top grade check-ir-sum SIGNOFF_OUT=build/signoff
 step census layout-top grade census census-report
 step floorplan layout-top grade check-floorplan
 step route layout-top grade check-route
 step power-reports layout-top grade power-part power-top power-report-selftest
 step clock-insertion layout-top grade clock-insertion clock-insertion-selftest
-step power-breakdown signoff-top grade power-breakdown power-breakdown-selftest BREAKDOWN_BEFORE=runs/breakdown-1.2
+step power-breakdown layout-top grade power-breakdown power-breakdown-selftest BREAKDOWN_BEFORE=runs/breakdown-1.2
 
 # Print each level's verdict and the count
 for level in cpe_part_1100 cpe_top_1100; do

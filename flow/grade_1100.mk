@@ -31,6 +31,11 @@ export TOP_BUMP_SHARES := 0.1667 0.3333 0.5 0.6667 0.8333
 # 0.2 ps, so the builder alone clocked the top's registers 17 ps after the partitions'.
 TOP_PARTITION_MATCH := 1
 
+# Pass-through in columns
+# PASS_COLUMNS := 1, exported, would stand the pass-through's stages in columns over the whole bus band with their
+# repeaters raised into its upper part. On the grade's top it left 6 tracks of global-route overflow against 8,
+# with 1.9 ps less hold at FF before the ECO (runs/release-1.4.rst), so the grade keeps the blocks.
+
 # Workload power in synthesis and layout
 # POWER_HOOK := tools/power_test.tcl would have synthesis and each layout stage price the workload's power. It
 # saved 0.74 mW a partition at sign-off, but that placement broke the partition's 0.5% static drop, and the

@@ -143,7 +143,8 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 8
 
-# Legalize the new cells
+# Legalize the new cells, the pass-through's new repeaters raised first where it stands in columns
+raise_pass_repeaters
 detailed_placement
 check_placement -verbose
 

@@ -49,14 +49,18 @@ proc fence {name insts llx lly urx ury} {
 set fence_fill 0.5
 
 # Stand the pass-through stages in blocks on the bus band's upper part, stage 1 in the west third and stage 2 in the east third
-# The band's lower part stays open under them, so the strip logic's own wires can pass on M4.
+# The band's lower part stays open under them, so the strip logic's own wires can pass on M4. Where the grade's
+# settings ask for columns (PASS_COLUMNS), the stages stand over the whole band instead: every bit crosses both
+# stages, where the cells' pins crowd the tracks, and blocks on the upper part alone overflowed the global route.
+# The repeaters between the columns are then kept in the upper part (raise_pass_repeaters in open.tcl).
 set stage_one [with_clock_gates [nearest_registers [port_nets sym_in_*] forward]]
 set stage_two [with_clock_gates [nearest_registers [port_nets sym_out_*] backward]]
-set column_height [expr {$bus_high - $bus_split}]
+set column_low [expr {[pass_columns] ? $bus_low : $bus_split}]
+set column_height [expr {$bus_high - $column_low}]
 foreach name {pass_stage1 pass_stage2} cells [list $stage_one $stage_two] centre [list [expr {$die_width / 5}] [expr {4 * $die_width / 5}]] {
     set width [snap_up [expr {max(3.0, [cell_area $cells] / ($fence_fill * $column_height))}] $site_width]
     set llx [snap_down [expr {$centre - $width / 2}] $site_width]
-    fence $name $cells $llx $bus_split [expr {$llx + $width}] $bus_high
+    fence $name $cells $llx $column_low [expr {$llx + $width}] $bus_high
 }
 
 # Put each partition pair's sum registers under the channel between the pair, in the bus band's lower part

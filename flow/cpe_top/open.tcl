@@ -83,12 +83,9 @@ proc port_nets {pattern} {
     return $nets
 }
 
-# Set the routing reserve, with almost none on the bus band's M4 and M6
-# The band's wires run straight from pin to pin on their own tracks and need no room for detours, while the
-# reserve elsewhere keeps room for the strip logic's pin access. Region adjustments only cut capacity, so the
-# layers get 5% and a further cut outside the band, 25% in all there. M2 gets 5% only in the band's upper
-# part, which holds almost no cells.
-proc set_routing_reserve {} {
+# Heights of the bus band and of its upper part, from the pass-through pins, in microns
+# The upper part is where the pins stand on M4 as well as M6.
+proc bus_band {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set band {1e9 -1e9}
@@ -108,6 +105,18 @@ proc set_routing_reserve {} {
             }
         }
     }
+    return [list $band $upper]
+}
+
+# Set the routing reserve, with almost none on the bus band's M4 and M6
+# The band's wires run straight from pin to pin on their own tracks and need no room for detours, while the
+# reserve elsewhere keeps room for the strip logic's pin access. Region adjustments only cut capacity, so the
+# layers get 5% and a further cut outside the band, 25% in all there. M2 gets 5% only in the band's upper
+# part, which holds almost no cells.
+proc set_routing_reserve {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [bus_band] band upper
     set die [$block getDieArea]
     set width [expr {[$die xMax] / double($dbu)}]
     set height [expr {[$die yMax] / double($dbu)}]
@@ -121,4 +130,97 @@ proc set_routing_reserve {} {
         set_global_routing_region_adjustment [list 0 $high $width $height] -layer $layer -adjustment 0.21
         puts "routing reserve: 5% on $layer from [format %.2f $low] to [format %.2f $high] um, 25% elsewhere"
     }
+}
+
+# Move the pass-through's repeaters between its register columns into the bus band's upper part
+# Repair puts a bit's buffers and inverter on the straight line between its two registers, so a bit whose
+# registers stand low in their columns would run through the band's lower part, where the centre logic leaves
+# no room. Each such cell moves up to the height of the bit's first cell in the upper part, or where there is
+# none yet, to a height in the upper part in the order of the bit's own. A cell that a later repair adds on
+# the bend then moves along it, and the wire keeps its length. The next legalisation finds the cells sites.
+proc raise_pass_repeaters {} {
+    if {![pass_columns]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [bus_band] band upper
+    lassign $band band_low
+    lassign $upper upper_low upper_high
+    set lowest [expr {round($upper_low * $dbu)}]
+    set west [[lindex [[$block findRegion pass_stage1] getBoundaries] 0] xMax]
+    set east [[lindex [[$block findRegion pass_stage2] getBoundaries] 0] xMin]
+    set scale [expr {($upper_high - $upper_low) / ($upper_low - $band_low)}]
+    set moved 0
+    foreach register [nearest_registers [port_nets sym_in_*] forward] {
+        # Gather the bit's buffers and inverters, from the register's output to the next registers
+        set chain {}
+        set queue {}
+        foreach iterm [$register getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set inputs 0
+                set outputs {}
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal]} {
+                        incr inputs
+                    } elseif {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        lappend outputs [$other getNet]
+                    }
+                }
+                if {$inputs != 1 || [llength $outputs] != 1} {
+                    continue
+                }
+                lappend chain $inst
+                lappend queue [lindex $outputs 0]
+            }
+        }
+
+        # Keep those between the columns and outside every fence
+        set free {}
+        set level ""
+        foreach inst $chain {
+            lassign [$inst getLocation] x y
+            if {[$inst getGroup] ne "NULL" || $x <= $west || $x >= $east} {
+                continue
+            }
+            if {$y >= $lowest} {
+                if {$level eq ""} {
+                    set level $y
+                }
+            } else {
+                lappend free $inst
+            }
+        }
+
+        # Raise the bit's cells in the lower part
+        foreach inst $free {
+            lassign [$inst getLocation] x y
+            if {$level eq ""} {
+                set height [expr {max($y / double($dbu), $band_low)}]
+                set level [expr {round(($upper_low + ($height - $band_low) * $scale) * $dbu)}]
+            }
+            $inst setLocation $x $level
+            incr moved
+        }
+    }
+    puts "pass repeaters: $moved moved into the bus band's upper part"
+}
+
+# Whether the grade's settings stand the pass-through in columns
+proc pass_columns {} {
+    return [expr {[info exists ::env(PASS_COLUMNS)] && $::env(PASS_COLUMNS) eq "1"}]
 }

@@ -49,6 +49,7 @@ place_spares $spare_groups $spare_cells TIELOx1_ASAP7_75t_R
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
+raise_pass_repeaters
 detailed_placement
 check_placement -verbose
 

@@ -16,8 +16,8 @@ set_routing_reserve
 
 # Count the tracks over capacity in the congestion report
 # The global router ends without an error while edges stay over their adjusted capacity, so the report is read.
-# Its overflow of one or two tracks an edge at the pass-through blocks, against a reserve cut to 5% in the bus
-# band, is left to the detailed router, whose violations the route check holds at zero.
+# What overflow remains, a track or two on a few edges at the pass-through against a reserve cut to 5% in the
+# bus band, is left to the detailed router, whose violations the route check holds at zero.
 proc overflow_tracks {} {
     set tracks 0
     if {[file exists $::build/7_route_congestion.rpt]} {
@@ -43,6 +43,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 8
+raise_pass_repeaters
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

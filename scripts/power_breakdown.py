@@ -43,21 +43,23 @@ WIRING = "Partition and scan wiring"
 CLOCK_TREE = "Clock tree"
 REPAIR = "Hold and repair buffers"
 SPARES = "Unused spare cells"
+UNREAD = "Logic that nothing reads"
 ASSUMED = "SRAMs, assumed power"
 PARTITIONS = "Partitions"
 
 ROWS = {
     "cpe_part": (CORDIC, UNWRAP, WEIGHTS, SUMS, LANE_OTHER, HISTORY, HISTORY_SRAMS, REDUCTION, COEFFICIENTS,
-                 CONTROL, CLOCK_TREE, REPAIR, SPARES),
+                 CONTROL, CLOCK_TREE, REPAIR, SPARES, UNREAD),
     "cpe_top": (SOLVE, FAST, SLOW, SLOW_SRAMS, PASS, REGISTERS, PAIRS, BROADCAST, DISPERSION, RESET, WIRING,
-                CLOCK_TREE, REPAIR, SPARES),
+                CLOCK_TREE, REPAIR, SPARES, UNREAD),
 }
 
 # Instances by name, first match first. CONE sends a logic cell to the row of the endpoints that it feeds.
 CONE = "cone"
 LANE = r"^g_lane\[\d+\]\.u_lane\."
 FLOW_RULES = (
-    (r"^(clkbuf_|clkinv_|clkload|delaybuf_|sram_clock_buffer_\d+$|axi_clk_delay_\d+$)", CLOCK_TREE),
+    (r"^(clkbuf_|clkinv_|clkload|delaybuf_|sram_clock_buffer_\d+$|axi_clk_delay_\d+$|u_part\d+_clock_match_\d+$)",
+     CLOCK_TREE),
     (r"^(rebuffer|split|hold|input|output|wire|max_length|load_slew|max_cap|fanout|clone_?)\d+$", REPAIR),
     (r"^(_\d+_|remap\d+)$", CONE),
 )
@@ -572,6 +574,10 @@ def main():
     split = 0
     for name in [name for name, row in rows.items() if row == CONE]:
         row, reached, how = cones.row_of(name)
+        if row is None and not cones.reached(name):
+            # a synthesized cell whose outputs reach no register, macro or port, such as an adder's unused carry
+            rows[name], found[name] = UNREAD, "unread"
+            continue
         if row is None:
             unplaced.append(name)
             continue

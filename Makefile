@@ -38,6 +38,7 @@ include tools/scan.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/equivalence_rtl.mk
 include tools/eco_bench.mk
 include tools/power.mk
 include flow/power_breakdown.mk

@@ -55,6 +55,12 @@ make --no-print-directory GRADE=1100 eco1-src || exit 1
 function_top() {
     step function-top signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants \
         --out "$OUT/function-top" -j 4
+    # The 1100 MHz grade's RTL with its clock gates: the locked bench at both levels through the top, the
+    # four-state reset check, and the partition's equivalence with release 1.2's RTL. The top's comparison gives
+    # no answer on the solve's gates and stays out (runs/release-1.4.rst).
+    step function-1100 signoff run signoff/cpe_top_1100.toml --only design,bench --out "$OUT/function-1100" -j 3
+    step reset-xcheck-1100 make GRADE=1100 eco1-reset-xcheck
+    step equivalence-rtl-1100 make GRADE=1100 equivalence-rtl-part equivalence-rtl-selftest EQ_THREADS=3
 }
 function_part() {
     step model-test make model-test
@@ -176,7 +182,7 @@ lanes+=($!)
 wait "${lanes[@]}"
 
 # Count the verdicts, a step without one as failed
-STEPS="function-top model-test function-part reset-xcheck eco-bench
+STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 model-test function-part reset-xcheck eco-bench
     flow-part flow-top release-defs bump-points route census floorplan selftest
     eco-layout release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100

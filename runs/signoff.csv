@@ -17,18 +17,18 @@ cpe_part,wire_length_um,259420
 cpe_part_1100,bench_fast_loop_cycles,31
 cpe_part_1100,bench_lanes,4
 cpe_part_1100,bench_reestimate_cycles,16
-cpe_part_1100,cell_area_um2,8458.91
+cpe_part_1100,cell_area_um2,8652.49
 cpe_part_1100,core_area_um2,15328
 cpe_part_1100,die_area_um2,22495
 cpe_part_1100,excepted_endpoints,0
 cpe_part_1100,exceptions,2
-cpe_part_1100,hold_slack_ns,0.008388
+cpe_part_1100,hold_slack_ns,0.008937
 cpe_part_1100,period_ns,0.909
-cpe_part_1100,power_mw,83.6483
-cpe_part_1100,setup_slack_ns,0.003031
-cpe_part_1100,synth_cells,50578
-cpe_part_1100,timed_endpoints,37766
-cpe_part_1100,wire_length_um,263541
+cpe_part_1100,power_mw,62.7122
+cpe_part_1100,setup_slack_ns,0.004477
+cpe_part_1100,synth_cells,50595
+cpe_part_1100,timed_endpoints,37830
+cpe_part_1100,wire_length_um,268664
 cpe_top,bench_fast_loop_cycles,31
 cpe_top,bench_lanes,4
 cpe_top,bench_reestimate_cycles,16
@@ -48,19 +48,19 @@ cpe_top,wire_length_um,1.00728e+06
 cpe_top_1100,bench_fast_loop_cycles,31
 cpe_top_1100,bench_lanes,4
 cpe_top_1100,bench_reestimate_cycles,16
-cpe_top_1100,cell_area_um2,5796.25
+cpe_top_1100,cell_area_um2,6121.97
 cpe_top_1100,core_area_um2,144055
 cpe_top_1100,die_area_um2,145800
 cpe_top_1100,excepted_endpoints,0
 cpe_top_1100,exceptions,2
-cpe_top_1100,hold_slack_ns,0.005544
+cpe_top_1100,hold_slack_ns,0.007789
 cpe_top_1100,lane_rate,64
 cpe_top_1100,period_ns,0.909
-cpe_top_1100,power_mw,377.476
-cpe_top_1100,setup_slack_ns,0.032084
-cpe_top_1100,synth_cells,23260
-cpe_top_1100,timed_endpoints,31356
-cpe_top_1100,wire_length_um,1.00875e+06
+cpe_top_1100,power_mw,285.05
+cpe_top_1100,setup_slack_ns,0.023998
+cpe_top_1100,synth_cells,23323
+cpe_top_1100,timed_endpoints,31380
+cpe_top_1100,wire_length_um,1.00686e+06
 cpe_top_eco1,bench_fast_loop_cycles,31
 cpe_top_eco1,bench_lanes,4
 cpe_top_eco1,bench_reestimate_cycles,16

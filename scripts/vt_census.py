@@ -63,6 +63,8 @@ RULES = (
          name=r"^(clkbuf_|clkload|delaybuf_)", master=BUFFER, stage=6),
     Rule("clock tree", "sram_clock_buffer_N, buffer master (SRAM leaf buffers, cts.tcl)",
          name=r"^sram_clock_buffer_\d+$", master=BUFFER, stage=6),
+    Rule("clock tree", "u_partN_clock_match_N, buffer master (partition clock-pin match, the grade's top eco.tcl)",
+         name=r"^u_part\d+_clock_match_\d+$", master=BUFFER, levels=("cpe_top",)),
     Rule("axi_clk delay chain", "axi_clk_delay_N, buffer master (cts.tcl)",
          name=r"^axi_clk_delay_\d+$", master=BUFFER, stage=6, levels=("cpe_top",)),
     Rule("hold buffers", "holdN, buffer master (repair_timing -hold)", name=r"^hold\d+$", master=BUFFER),

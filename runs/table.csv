@@ -30,3 +30,6 @@ release-1.2-part,cpe_part_1100,8_finish,a1dab47,3.0,0.0,8.4,1,0,14077.5,56210
 release-1.2-top,cpe_top_1100,8_finish,a1dab47,32.1,0.0,5.5,35,0,97180.9,43922
 power-1-part,cpe_part_1100,8_finish,9457862,10.7,0.0,8.1,not kept,0,not recorded,58874
 power-1-top,cpe_top_1100,8_finish,9457862,20.1,0.0,7.4,33,0,not recorded,not recorded
+power-2-part,cpe_part_1100,8_finish,9b15bfa,4.5,0.0,8.9,0,0,14270.4,57985
+release-1.4-part,cpe_part_1100,8_finish,337c6ca,4.5,0.0,8.9,0,0,14270.4,57985
+release-1.4-top,cpe_top_1100,8_finish,337c6ca,24.0,0.0,7.8,8,0,97506.5,47911

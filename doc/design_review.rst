@@ -355,6 +355,82 @@ of them.
        pass-through is left out of the placement mean.
      - The breakdown by function, pass-through row
 
+Power of the 1100 MHz grade in the RTL
+--------------------------------------
+
+The plan to recover the grade's power in the RTL was reviewed once, in
+ordinary operation, at the limits and mode changes, and against the
+budgets, with the requirements, the plan, the RTL of release 1.2 and release
+1.3's power record. Five faults were found (C1 to C5), and the plan was
+fixed for each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A clock gate beside its SRAM cannot drive the macro's 25 fF clock
+       pin. An ICGx1 at SS into 25 fF gives about 184 ps of delay and
+       357 ps of transition, against the macro's 227 ps limit and the
+       tree's 45 ps. The clock-tree scripts find each SRAM's leaf by the
+       register pins on its net, which a gated net no longer holds, so they
+       stop at every macro.
+     - serious
+     - Each gate feeds a leaf buffer of its own that drives the macro, and
+       the clock-tree scripts take the gate's output as the macro's branch.
+       The gate sits two cell delays ahead of the macro.
+     - Sign-off's slew and timing checks at the SRAM pins, the clock-tree
+       stage's log and the insertion report
+   * - C2
+     - One gate on the top's solve, opened only at ``block_valid``, gives no
+       edge to its second and third stages or to ``valid_line``, so
+       ``out_valid`` never rises and no correction follows a block. Leaving
+       only ``valid_line`` free uses a solve two blocks old and breaks the
+       32-cycle loop.
+     - serious
+     - One gate per stage, enabled by ``block_valid``, ``valid_line[0]``
+       and ``valid_line[1]``. ``valid_line`` stays on the free clock. The
+       saving is 2.61 mW, not 2.8 mW.
+     - The locked bench's fast-loop cases and fast-loop figure, and a
+       mutant that holds a stage's gate closed
+   * - C3
+     - The estimates counted the SRAMs' leakage and data pins as clock
+       energy, credited the reduction, which is gated already, and left out
+       the window sums M(s), 1,472 registers that load once a block
+       (1.8 mW).
+     - minor
+     - The figures are corrected: 18.2 mW a partition and 5.55 mW at the
+       top for the SRAMs, 2.3 mW for the sums, and 63.2 mW for the
+       partition.
+     - The breakdown before and after, with each mean's saving against its
+       estimate
+   * - C4
+     - A block goal of 320.0 mW counts each partition at its own run, so
+       with partitions at 64.9 mW the top's own instances could grow to
+       54.1 mW, twice their 28.4 mW estimate, and still pass.
+     - serious
+     - The project's breakdown holds the top's own instances to 31.1 mW
+       (28.4 mW and a third of their 8.2 mW saving), and the block goal is
+       317.4 mW.
+     - The breakdown's bound on the top's own instances, in the pending
+       list while it is missed, and sign-off's block goal
+   * - C5
+     - The RTL-to-RTL comparison with the SRAM macros as black boxes fails
+       rather than giving no answer. Release 1.2 clocks each macro from
+       ``clk`` and the change from a gate, and the two differ in every cycle
+       without an access.
+     - minor
+     - The gate goes inside the SRAM wrapper, which is the black box of that
+       comparison, with its new ``scan_en`` port held at 0. The wrapper's
+       gate rests on the macro's rule that an edge with ``ce`` low changes
+       nothing, shown from the model.
+     - The equivalence run and its record
+
 Status
 ------
 
@@ -472,3 +548,57 @@ was signed off and the release 1.3 run, which keeps release 1.2's layouts
        buffers on its nets, against 13 mW. It is the largest row of the
        top's own power, and it also holds the top's global-route overflow.
      - ``make power-breakdown``, power-1
+
+The findings on the RTL power plan stand as follows, from the release 1.4
+run and the runs on the same layouts (``runs/power-2.rst``,
+``runs/release-1.4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - ID
+     - Result
+     - Run
+   * - C1
+     - Closed. The clock-tree stage of each level hangs every SRAM gate on
+       the branch of the nearest register leaf, 4 to 12 um away in the
+       partition and 5 and 16 um at the top, with a BUFx4f leaf buffer to
+       its macro, and logs each one. Sign-off's slew, capacitance and timing checks pass at every
+       SRAM pin of both levels. The partition's registers stay within
+       0.2 ps of release 1.2's insertion, and its SRAMs are clocked 15 ps
+       later than before.
+     - ``6_cts.log`` of both levels, sign-off ``electrical`` and ``slack``,
+       ``make clock-insertion``
+   * - C2
+     - Closed. The solve has one gate per stage, and ``valid_line`` stays on
+       the free clock. The fast loop takes 31 cycles in the locked bench,
+       as before, and every gate opens in 6.1% of the workload's cycles.
+       The solve saved 2.49 mW against 2.61 mW estimated. Mutants that hold
+       a solve gate closed were not among those drawn; sign-off's draw at
+       the top caught 28 of 30 and 19 of 20.
+     - Locked bench, ``make power-breakdown``, sign-off ``mutants``
+   * - C3
+     - Confirmed. The partition saved 18.27 mW in its SRAMs (18.2 mW
+       estimated) and 1.88 mW in the window and regression sums (2.3 mW),
+       and 0.78 mW more in its clock tree. The top saved 5.61 mW in its
+       SRAMs (5.55 mW estimated).
+     - power-2, ``make power-breakdown``
+   * - C4
+     - Closed. The top's own instances draw 27.90 mW against the bound of
+       31.1 mW, which the breakdown enforces; its selftest fails at a bound
+       of 1.0 mW. The block draws 285.05 mW against 317.4 mW.
+     - ``make power-breakdown power-breakdown-selftest``
+   * - C5
+     - Closed for the partition, open for the top. With the SRAM wrapper as
+       a box on both sides and its ``scan_en`` tied to 0, the partition's
+       RTL is equivalent to release 1.2's, with the sum gates read as
+       enables. At the top the tool gave no answer (exit 2) after 511 s and
+       named the solve's gates, whose registers differ from release 1.2's
+       in every cycle without a block while the outputs agree. The locked
+       bench at RTL and on both routed netlists is the evidence there. The
+       kit's model and the project's make ``rd_out`` unknown after an edge
+       with ``ce`` low and write nothing, so the gated macro's held read is
+       one of the values the model allows.
+     - ``make GRADE=1100 equivalence-rtl``, its selftest, sign-off
+       ``gatesim``

@@ -20,7 +20,9 @@ GDS, netlists, SPEF and timing views change.
 
 Release 1.1 is the 1050 MHz grade. A second grade at 1.10 GHz is built from
 the same sources with release 1.1's function, and section Speed grades
-gives what differs between them.
+gives what differs between them. From release 1.4 the 1100 MHz grade clocks
+its SRAMs, its running sums and its solve through clock gates, which change
+nothing at the ports.
 
 Views
 =====
@@ -538,8 +540,7 @@ follow the period too. ``sum_``, status and ``coef_`` keep 636 ps outside,
 The grade's own figures differ where the faster clock and the new layout
 move them. They are sign-off's, at TT for power and at SS for insertion
 delay, from the release runs of each grade (``runs/release-1.1.rst``,
-``runs/release-1.3.rst``). Release 1.3 keeps release 1.2's layouts, so its
-figures are release 1.2's.
+``runs/release-1.4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -547,26 +548,26 @@ figures are release 1.2's.
 
    * - Figure
      - 1050 MHz grade (release 1.1)
-     - 1100 MHz grade (releases 1.2 and 1.3)
+     - 1100 MHz grade (release 1.4)
    * - Power, one partition
      - 79.5 mW
-     - 83.6 mW
+     - 62.7 mW
    * - Power, the top's own instances (with its two SRAM models)
      - 35.0 mW
-     - 36.6 mW
+     - 27.9 mW
    * - Power, whole block with four partitions and 3.0 or 3.15 mW assumed
        for each SRAM
      - 359.1 mW
-     - 377.5 mW
+     - 285.1 mW
    * - Static IR drop, partition and top (VSS), summed
      - 0.42%, 2.39%, 2.81%
-     - 0.46%, 2.35%, 2.82%
+     - 0.47%, 1.76%, 2.23%
    * - RVT share, partition, top, assembled
      - 74.9%, 72.7%, 74.6%
-     - 64.6%, 71.5%, 65.7%
+     - 66.3%, 72.5%, 67.3%
    * - ``clk`` insertion delay, partition and top (mean register arrival)
      - 179 ps, 346 ps
-     - 198 ps, 368 ps
+     - 197 ps, 411 ps
    * - Bump columns over each partition, M8/M9 strap width
      - 3, 1.6 um
      - 5, 2.0 um
@@ -593,13 +594,19 @@ Building each grade
      - ``make signoff-1100 RELEASE=1``
      - ``build/g1100/``
 
-The 1100 MHz grade's power goals (80.7 mW a partition, 364.5 mW for the
-block) are not met. The SRAM models' clock energy and the registers'
-clock-pin energy make up most of each partition's power, and only the RTL
-moves them; the Specification's section Power of the 1100 MHz grade gives
-the breakdown. The power-priced layout that saved 3.3 mW for the block was
-not released, and release 1.3's grade builds release 1.2's layouts, which
-you can also rebuild from the tag ``v1.2``.
+In the 1100 MHz grade each of the 34 SRAMs is clocked through a clock gate
+inside its wrapper, open only at the edges where the macro's ``ce`` is high,
+and the gate drives the macro through a leaf buffer of its own. The macro's
+clock pin therefore sees no edge in the cycles without an access, and the
+macro holds its last read where the model leaves ``rd_out`` unknown. The
+gates take ``scan_en`` on their test enable, so in ``shift`` mode every SRAM
+is clocked as before. If you run your own power or clock analysis on the
+grade's netlists, count the SRAM clocks behind these gates. The
+Specification's section Power of the 1100 MHz grade lists every gate and
+the share of cycles it opens on the workload.
+
+Releases 1.2 and 1.3 of the 1100 MHz grade, which clock the SRAMs from
+``clk``, rebuild from the tag ``v1.3``.
 
 ``make signoff-eco1`` rebuilds release 1.0, applies engineering change 1 to
 its routed top and signs off both levels. ``make signoff-1100`` builds the

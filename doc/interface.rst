@@ -7,6 +7,14 @@ This document gives what is seen at the ports of ``cpe_top`` and
 requests can meet. The function behind the ports is described in the
 Specification. Widths are given at LANES = 4.
 
+Both speed grades have these ports, widths, cycle counts and registers.
+The budgets below are the 1050 MHz grade's, and the 1100 MHz grade's differ
+only where a budget is a share of the cycle (``rst_n`` and the scan ports
+take 455 ps, Integration Notes, section Speed grades). The 1100 MHz grade's
+clock gates on the SRAMs, the running sums and the solve (Specification,
+section Power of the 1100 MHz grade) change nothing at any port, cycle for
+cycle.
+
 Edges are counted on ``clk``. Partition edge 0 is the fourth ``clk`` edge
 after the first edge that samples ``rst_n`` high (Specification, section
 Core reset). A value "after edge t" is the value a register holds between

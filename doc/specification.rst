@@ -1804,33 +1804,109 @@ are ``TOP_MESH_WIDTH``, ``TOP_MESH_SPACING`` and ``TOP_BUMP_SHARES`` in
 Power of the 1100 MHz grade
 ===========================
 
-Power is sign-off's at TT on the workload's activity, with each SRAM counted
-at its Liberty power and at the 3.15 mW that the specification assumes on
-top of it. Release 1.2 closed the grade at 83.65 mW a partition and
-377.5 mW for the block. The power goals are 80.7 mW a partition and
-364.5 mW for the block, 5% less of the power that a layout can move, with
-the function, timing, outline, pins and partition sites of release 1.2.
-Release 1.3 keeps release 1.2's layouts, so its power is release 1.2's, and
-both goals stay open.
+Power is sign-off's at TT on the workload's activity. Each SRAM counts at its
+Liberty power and at the 3.15 mW that the specification assumes on top of
+it. The grade's goals are at most 70.0 mW a partition and 317.4 mW for the
+block, and the project's breakdown holds the top's own instances to
+31.1 mW, since sign-off counts each partition at its own run and a top that
+grew would hide behind partitions under their goal.
 
-Breakdown
----------
+Releases 1.2 and 1.3 clocked every SRAM and every register of the running
+sums in each cycle. The grade's RTL (``CPE_GATED_CLOCKS``, which the grade's
+settings define) clocks them through gates of their own, and gates the
+top's solve by stage. The function at every port is release 1.1's, cycle
+for cycle, and the 1050 MHz grade reads the same sources without the macro.
 
-``make GRADE=1100 power-breakdown`` sums sign-off's per-instance power by
-class and by function (``scripts/power_breakdown.py``). Registers and
-modules go by name, logic by the registers that its fan-out reaches, and
-the flow's buffers by their names; an instance that no rule places stops
-the script. The partition of release 1.2 (``runs/breakdown-1.2``) against
-the power-priced layout that was signed off but not released (commit
-9457862, ``runs/power-1.rst``):
+Clock gates
+-----------
+
+Every gate is the clock-gate wrapper (``ICGx1_ASAP7_75t_R``) with
+``scan_en`` on its test enable, so each gated register shifts with the rest
+in ``shift`` mode. Each enable comes from registers through at most a small
+decode. Where the gated registers reset synchronously, the enable also holds
+the gate open while ``rst_n`` is low. The share of cycles is the gate's
+output edges against ``clk``'s on the workload, from sign-off's activity
+(``scripts/gate_activity.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 32 10 10
+
+   * - Unit
+     - Gate
+     - Enable
+     - Gates
+     - Open
+   * - Lane history
+     - ``g_bank[b].u_sram.u_clock_gate``, new
+     - the bank's ``ce`` at that edge
+     - 8
+     - 23.1%
+   * - Lane history
+     - ``g_group_gate[g].u_group_gate``, new
+     - ``write_enable[g]`` (the group written at that edge) or reset
+     - 16
+     - 5.9%
+   * - Lane
+     - ``u_sum_x_gate``, ``u_sum_y_gate``, new
+     - ``taken_e14`` with the polarization of ``cycle_e14``
+     - 8
+     - 49.1%
+   * - Partition
+     - ``u_coef_gate``, ``u_latch_gate``
+     - ``coef_valid``, and ``pe_valid`` with ``pe_sob``, or reset
+     - 2
+     - 6.3%
+   * - Reduction
+     - ``u_reduce_gate``, ``u_output_gate``
+     - ``block_done``, and the reduced sums' valid bit
+     - 2
+     - 6.1%
+   * - Solve, x and y
+     - ``u_product_gate``, ``u_total_gate``, ``u_result_gate``, new
+     - ``block_valid``, ``valid_line[0]``, ``valid_line[1]``
+     - 6
+     - 6.1%
+   * - Slow loop
+     - ``u_window_x.u_clock_gate``, ``u_window_y.u_clock_gate``, new
+     - the window SRAMs' ``ce``
+     - 2
+     - 5.3%
+   * - Pass-through
+     - ``g_segment[s].u_gate_stage1``, ``u_gate_stage2``
+     - ``sym_in_valid``, and the first stage's valid bit
+     - 16
+     - 74.7%
+
+The partition holds 36 gates and the top 34. The solve's
+``valid_line`` stays on the free clock, since it opens the second and third
+stages' gates. The functional enables stay in the RTL behind each gate, so a
+gate held open changes no register.
+
+An SRAM's gate samples ``ce`` as the macro does, for the same edge. An edge
+with ``ce`` low writes no word, and both the kit's model and the project's
+simulation model then make ``rd_out`` unknown, so no consumer reads it after
+such an edge. Behind its gate the macro gets no edge and holds its last
+read, which is one of the values the model allows. The gate cannot drive the
+macro's 25 fF clock pin at the tree's slew, so the clock-tree stage hangs it
+on the branch of the nearest register leaf and puts a leaf buffer between
+the gate and the macro (``flow/common/sram_clock.tcl``). The macro is then
+clocked one cell after its registers.
+
+Power
+-----
+
+The partition of release 1.2 (``runs/breakdown-1.2``) against the grade's
+layouts (``runs/breakdown-1.4``), by class and by function, from
+``make GRADE=1100 power-breakdown``:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - Partition (mW)
-     - Release 1.2 and 1.3
-     - Power-priced
+     - Release 1.2
+     - Release 1.4
      - Change
    * - SRAMs, power that sign-off assumes (8 x 3.15)
      - 25.20
@@ -1838,103 +1914,82 @@ the power-priced layout that was signed off but not released (commit
      - 0
    * - SRAMs, Liberty (the models' clock energy)
      - 24.97
-     - 24.97
-     - 0
-   * - Lane CORDIC
-     - 9.44
-     - 9.26
-     - -0.18
-   * - Lane evaluators and weights
-     - 8.30
-     - 8.32
-     - +0.02
-   * - Lane history (without its SRAMs)
+     - 6.70
+     - -18.27
+   * - Lane history (the window sums M(s) among it)
      - 4.32
-     - 4.34
-     - +0.02
+     - 2.77
+     - -1.55
+   * - Lane running sums
+     - 1.96
+     - 1.63
+     - -0.33
    * - Clock tree
      - 4.42
-     - 4.20
-     - -0.22
+     - 3.64
+     - -0.78
+   * - Lane CORDIC, evaluators, weights and unwrap
+     - 18.96
+     - 18.90
+     - -0.07
    * - Hold and repair buffers
      - 2.40
-     - 2.00
-     - -0.40
-   * - Lane running sums, phase unwrap and other registers
-     - 3.62
-     - 3.66
-     - +0.04
-   * - Reduction, coefficient path and control
-     - 0.99
-     - 0.98
-     - -0.01
+     - 2.43
+     - +0.03
+   * - Other registers, reduction, coefficient path and control
+     - 1.42
+     - 1.45
+     - +0.03
    * - Total
      - 83.65
-     - 82.91
-     - -0.74
+     - 62.71
+     - -20.94
 
-By class, the registers draw 15.4 mW, of which 13.5 mW is the internal
-energy of their clock pins, flat in the clock's slew. The SRAM models charge
-1.345 pJ at every clock edge whatever the slew or load. Together with the
-assumed SRAM power these are 63.7 mW of the partition's 83.65 mW that no
-layout moves, and the clock tree spends another 2.3 mW charging the
-registers' clock pins. That leaves about 17.7 mW of logic, buffers, clock
-wiring and register outputs. The goal's 2.9 mW are 16% of that, not 5%.
-
-At the top, the top's own instances draw 36.58 mW. The pass-through draws
-19.5 mW of it with the 11,569 repair buffers on its nets (its own cells
-4.9 mW), against the estimate of 13 mW in finding P5, and the two SRAM
-models 6.2 mW.
-
-Means and savings
------------------
-
-The flow's power report (``make power-part``, ``make power-top``) simulates
-each stage's netlist on the workload's port activity and reports it at TT;
-on release 1.2's layouts it read 0.5% above sign-off on the partition and
-3.2% above on the top's own instances. Judged with it on the routed
-partition:
+By class the SRAMs' Liberty power fell by 18.28 mW, the registers' by
+2.14 mW and the clock network's by 0.75 mW, while the combinational logic
+rose by 0.23 mW with the gates' enables and the kept functional enables.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 20 20
 
    * - Mean
-     - Flow power (mW)
+     - Estimate (mW)
      - Saving (mW)
-   * - Release 1.2
-     - 58.76
-     -
-   * - Placement, clock tree and routing price the workload's power, with
-       spare slack given to it, and every LVT cell with 60 ps of slack at
-       placement goes to RVT
-     - 58.3
-     - 0.46
-   * - Synthesis weighs the workload's power (1% of power worth 1% of area)
-     - 57.9
-     - 0.4
-   * - Hold repaired to the flow's 8 ps at the ECO (finding P2), M5 straps of
-       0.216 um and the clock tree's buffers kept 5.4 um from the SRAM
-       halos, for the static drop
-     - 57.98
-     - -0.08
+     - Where
+   * - SRAM gates, partition
+     - 18.2
+     - 18.27
+     - SRAMs, Liberty
+   * - Running and window sums, partition
+     - 2.3
+     - 1.88
+     - Lane history and running sums
+   * - Fewer clock-tree loads, partition
+     - none
+     - 0.78
+     - Clock tree
+   * - SRAM gates, top
+     - 5.55
+     - 5.61
+     - Slow loop SRAM windows, Liberty
+   * - Solve gates, top
+     - 2.61
+     - 2.49
+     - Solvers, x and y
+   * - Fewer clock-tree loads, top
+     - none
+     - 0.94
+     - Clock tree
 
-Sign-off read 82.91 mW for that partition and 374.18 mW for the block,
-0.74 and 3.30 mW less than release 1.2, with the top's own instances at
-36.23 mW. Denser placement, heavier power weights and larger clock-tree
-clusters saved nothing more. The power-priced placement first broke the
-partition's 0.5% static drop (0.61% at a clock buffer beside an SRAM
-halo), and the wider M5 straps that mended it broke the deck's M4.W.3 at
-the V4 vias over the SRAMs, so that layout was not released. The means stay
-in the flow as options of the grade's settings (``POWER_HOOK`` in
-``flow/grade_1100.mk``), off.
+The top's own instances draw 27.90 mW, against 36.58 mW in release 1.2 and
+the bound of 31.1 mW. Its hold and repair buffers rose by 0.51 mW, and the
+pass-through, with 4.77 mW in its own cells, changed by -0.16 mW. With its two assumed SRAMs (6.3 mW) and four
+partitions at 62.71 mW the block draws 285.05 mW against the goal of
+317.4 mW. The release record gives the top's rows before and after
+(``runs/release-1.4.rst``).
 
-That build's partition insertion fell by 23 ps to the registers and by
-18 ps to the clock gates, more than the 2 ps of finding P3, and the top's
-matching delay was rebuilt from the partition's routed views, within 4 ps.
-``make clock-insertion`` compares both levels with release 1.2's figures
-(``runs/clock-1.2.txt``). Both trees stayed LVT.
+Bus inversion on the pass-through is not built. It would add a logic level
+and a flag bit to every segment of the 1,024-bit path, for a saving that
+depends on the symbols.
 
-The power that only the RTL can recover is named in the release record with
-its estimate; the largest is the history SRAMs' clock, which the workload
-needs in 23% of the cycles.

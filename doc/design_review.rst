@@ -574,9 +574,11 @@ run and the runs on the same layouts (``runs/power-2.rst``,
      - Closed. The solve has one gate per stage, and ``valid_line`` stays on
        the free clock. The fast loop takes 31 cycles in the locked bench,
        as before, and every gate opens in 6.1% of the workload's cycles.
-       The solve saved 2.49 mW against 2.61 mW estimated. Mutants that hold
-       a solve gate closed were not among those drawn; sign-off's draw at
-       the top caught 28 of 30 and 19 of 20.
+       The solve saved 2.49 mW against 2.61 mW estimated. No mutant that
+       holds a solve gate closed was drawn; sign-off's draw at the top
+       caught 30 of 30 and 20 of 20, and one that holds a solve gate open
+       was proved to change no output. In the partition a mutant that holds
+       a window-sum gate shut was caught.
      - Locked bench, ``make power-breakdown``, sign-off ``mutants``
    * - C3
      - Confirmed. The partition saved 18.27 mW in its SRAMs (18.2 mW

@@ -1822,8 +1822,9 @@ Clock gates
 
 Every gate is the clock-gate wrapper (``ICGx1_ASAP7_75t_R``) with
 ``scan_en`` on its test enable, so each gated register shifts with the rest
-in ``shift`` mode. Each enable comes from registers through at most a small
-decode. Where the gated registers reset synchronously, the enable also holds
+in ``shift`` mode. Each new enable comes from registers through at most a
+small decode; the coefficient and latch gates of the first release take
+their enables from the partition's ports. Where the gated registers reset synchronously, the enable also holds
 the gate open while ``rst_n`` is low. The share of cycles is the gate's
 output edges against ``clk``'s on the workload, from sign-off's activity
 (``scripts/gate_activity.py``).
@@ -1878,7 +1879,7 @@ output edges against ``clk``'s on the workload, from sign-off's activity
      - 16
      - 74.7%
 
-The partition holds 36 gates and the top 34. The solve's
+The partition holds 36 gates and the top 24. The solve's
 ``valid_line`` stays on the free clock, since it opens the second and third
 stages' gates. The functional enables stay in the RTL behind each gate, so a
 gate held open changes no register.

@@ -60,6 +60,8 @@ Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
   routed netlists is the evidence. The SRAM wrappers' own gates sit inside the compared box.
 - One partition mutant survives that inverts a gate's clock: it shifts the sums' loads by half a cycle, which zero-delay
   simulation cannot see. Three `else` branches behind the new gates are now unreachable (branch coverage 97.2%).
+- The partition's timing model of the 1100 MHz grade lies within 0.6 ps of its routed timing, not the 0.5 ps asked
+  (`corr_` clock-to-output at SS, `runs/release-1.4.rst`, section Hand-off views).
 - The grade's margins are thin: the partition's `coef_valid` input into a clock gate has +4.5 ps, the partitions' minimum period
   +10.4 ps at the top, and flat hold +2.3 ps at FF on a `scan_in` path.
 - The direct equivalence proof of release 1.1's changed netlist gives no answer, so it runs in two links.
@@ -75,7 +77,8 @@ Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
 ## Running it
 
 The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints one line a step and ends with `N passed, N failed`:
-- the model's unit tests and sign-off's function checks at both levels;
+- the model's unit tests and sign-off's function checks at both levels, and the 1100 MHz grade's RTL through the locked bench,
+  the four-state reset check and the partition's equivalence with release 1.2's RTL;
 - the 1050 MHz grade's flow through GDS at both levels, with the routed DEFs compared with release 1.0's SHA-256, and engineering
   change 1 with its DEF compared with release 1.1's, its frozen figures, equivalence and gate-level `ctrl_reset` run, and `make handoff`;
 - the 1100 MHz grade's flow through GDS at both levels, sign-off's layout and early checks on it, and the route, census, floorplan,
@@ -86,7 +89,7 @@ CI passed all 33 steps at commit ab8909e from a fresh clone with an empty HOME i
 15 cores (23 min 36 s alone at a1dab47); its step times are in `runs/release-1.3.rst`, section CI.
 
 Sign-off and hand-off, each from an empty build folder:
-- `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (56 minutes in the release run).
+- `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run).
 - `make signoff-eco1 RELEASE=1`: release 1.1 (about 80 minutes); `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
 - `make handoff-1100` and `make handoff` write the grade's and release 1.1's views with their read-back; no view is committed.

@@ -17,9 +17,12 @@ SCAN_PLACE_LOG_cpe_top := $(BUILD)/cpe_top/4_place.log
 SCAN_LOGS_cpe_part := --place-log $(SCAN_PLACE_LOG_cpe_part)
 SCAN_LOGS_cpe_top := --place-log $(SCAN_PLACE_LOG_cpe_top) --part-place-log $(SCAN_PLACE_LOG_cpe_part)
 
+# The top's placement log without chain 40, for each grade's chain lengths
+SCAN_TOP_BAD_LOG := tests/cases/scan_place_top_bad$(GRADE_SUFFIX).log
+
 # Failures that the netlist checks must give on each bad case, as the whole of the FAIL line
 SCAN_EXPECT_count_part = 1 of [0-9]+ chains differ from the placement log tests/cases/scan_place_bad.log: chain 5 traced [0-9]+, logged 1130
-SCAN_EXPECT_count_top = 1 of [0-9]+ chains differ from the placement log tests/cases/scan_place_top_bad.log: chain 40 has [0-9]+ flops of its own and no count in the log
+SCAN_EXPECT_count_top = 1 of [0-9]+ chains differ from the placement log $(SCAN_TOP_BAD_LOG): chain 40 has [0-9]+ flops of its own and no count in the log
 SCAN_EXPECT_clock_small = 3 of 7 clock pins on the chains are off their chain's clock \(1 from another port, 1 from more than one port, 1 from no port\), first chain 1 flop axi_on_clk reaches clk, not axi_clk
 SCAN_EXPECT_reclock_top = 1 of [0-9]+ clock pins on the chains are off their chain's clock \(1 from another port\), first chain 40 flop .* reaches clk, not axi_clk
 
@@ -90,7 +93,7 @@ scan-sim-selftest-part:
 
 scan-sim-selftest-top:
 	$(call scan_refused,cpe_top,count_top,$(SCAN_STUBS_cpe_top) $(SCAN_DOMAINS_cpe_top) --netlist $(SCAN_NETLIST_cpe_top) \
-		--place-log tests/cases/scan_place_top_bad.log --part-place-log $(SCAN_PLACE_LOG_cpe_part))
+		--place-log $(SCAN_TOP_BAD_LOG) --part-place-log $(SCAN_PLACE_LOG_cpe_part))
 	$(call scan_refused,cpe_top,clock_small,--domains 1=axi_clk --netlist tests/cases/scan_clock_bad.v \
 		--place-log tests/cases/scan_clock_bad.log)
 	$(PYTHON) scripts/break_chain.py --netlist $(SCAN_NETLIST_cpe_top) $(SCAN_STUBS_cpe_top) --kit $(SCAN_KIT) \

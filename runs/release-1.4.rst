@@ -260,3 +260,27 @@ within the 0.5 ps asked: the ``corr_`` clock-to-output at SS reads 430.6 ps
 in the view against 430.0 ps routed. Every other figure is within 0.2 ps.
 The view is written by the same script as in release 1.2, whose largest
 difference was under 0.5 ps; the cause of the extra 0.1 ps was not found.
+
+CI
+--
+
+CI (``.ci/run``) ran alone from a fresh clone of commit 41b4632, which
+differs from 337c6ca in records and documents, with an empty HOME, and took
+27 min 29 s. 35 of its 36 steps passed. The routed DEFs of the 1050 MHz
+grade matched release 1.0's and 1.1's SHA-256. ``scan-1100`` failed in
+``scan-sim-selftest``: its bad placement log for the top's count case held
+the 1050 MHz grade's chain lengths (785 flops in chains 33 and 37), and the
+grade's gated top has 786 there, so the check refused the case for another
+reason than the one expected. Commit 7f04d7f gives the grade its own bad log
+(``tests/cases/scan_place_top_bad_1100.log``), and the selftest then passed.
+The longest steps were the grade's top timing checks (1,205 s), the grade's
+partition layout checks (1,035 s), the release 1.1 bench (745 s) and the
+grade's top layout checks (654 s). The new steps took 92 s (``function-1100``),
+1 s (``reset-xcheck-1100``) and 201 s (``equivalence-rtl-1100``).
+
+What was not run
+----------------
+
+``make signoff`` and ``make signoff-eco1`` were not run; CI rebuilt the
+released 1050 MHz layouts and matched their SHA-256. The top's RTL-to-RTL
+comparison is not in CI, since it gives no answer.

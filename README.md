@@ -85,8 +85,9 @@ The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints 
   scan, flat-timing, equivalence, power-report and clock-insertion checks;
 - the project's checks on bad inputs.
 
-CI passed all 33 steps at commit ab8909e from a fresh clone with an empty HOME in 31 min 24 s, beside a release run on the same
-15 cores (23 min 36 s alone at a1dab47); its step times are in `runs/release-1.3.rst`, section CI.
+CI ran alone from a fresh clone of commit 41b4632 with an empty HOME in 27 min 29 s on 15 cores: 35 of its 36 steps passed, and
+`scan-1100` failed in its count selftest, whose bad placement log held the 1050 MHz grade's chain lengths. Commit 7f04d7f gives the
+grade a bad log of its own, and `make GRADE=1100 scan-sim-selftest` then passed; step times are in `runs/release-1.4.rst`, section CI.
 
 Sign-off and hand-off, each from an empty build folder:
 - `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run).

@@ -4,16 +4,20 @@ SHELL := /bin/bash
 PYTHON ?= python3
 BUILD := build
 
-# Speed grade
+# Speed grade and derivative
 # 1050 builds releases 1.0 and 1.1 in build/. GRADE=1100 builds the 1100 MHz grade in build/g1100 from the same
-# sources, constraints and flow, with the grade's period and layout settings from flow/grade_1100.mk.
+# sources, constraints and flow, with the grade's period and layout settings from flow/grade_1100.mk. GRADE=l2
+# builds the two-lane derivative at 1050 MHz in build/l2, with its settings from flow/derivative_l2.mk.
 GRADE ?= 1050
 GRADE_SUFFIX :=
 ifeq ($(GRADE),1100)
 BUILD := build/g1100
 include flow/grade_1100.mk
+else ifeq ($(GRADE),l2)
+BUILD := build/l2
+include flow/derivative_l2.mk
 else ifneq ($(GRADE),1050)
-$(error GRADE is 1050 or 1100, not $(GRADE))
+$(error GRADE is 1050, 1100 or l2, not $(GRADE))
 endif
 
 # Installed flow scripts and process kits, where the environment does not name them
@@ -139,4 +143,11 @@ $(BUILD)/cpe_top/synth.v: $(ECO1_SRC)/patched.stamp
 
 # Rebuild the grade when its settings change: they set the period, the kit and the top grid
 $(KIT_STAMP) $(BUILD)/cpe_part/synth.v $(BUILD)/cpe_top/synth.v $(BUILD)/cpe_top/3_pdn.odb: flow/grade_1100.mk
+endif
+
+# The derivative's top is release 1.1's function too, and its settings set the lanes, the outline and the grids
+ifeq ($(GRADE),l2)
+$(BUILD)/cpe_top/synth.v: $(ECO1_SRC)/patched.stamp
+$(KIT_STAMP) $(BUILD)/cpe_part/synth.v $(BUILD)/cpe_top/synth.v $(BUILD)/cpe_part/2_floorplan.odb \
+	$(BUILD)/cpe_top/2_floorplan.odb $(BUILD)/cpe_part/3_pdn.odb $(BUILD)/cpe_top/3_pdn.odb: flow/derivative_l2.mk
 endif

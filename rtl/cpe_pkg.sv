@@ -3,7 +3,12 @@
 package cpe_pkg;
 
   // lanes per partition: 4 at plan, 2 accepted
+  // The two-lane derivative's settings define CPE_LANES_2.
+`ifdef CPE_LANES_2
+  localparam int LANES = 2;
+`else
   localparam int LANES = 4;
+`endif
 
   // stream organisation
   localparam int STREAMS = 64;

@@ -103,11 +103,14 @@ census:
 	done; exit $$status
 
 # Floorplan and scan targets of each placed level
+# A derivative's settings may name targets of its own (PART_TARGETS, TOP_TARGETS).
+PART_TARGETS ?= flow/cpe_part/targets.toml
+TOP_TARGETS ?= flow/cpe_top/targets.toml
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level cpe_part --def $(BUILD)/cpe_part/5_vt.def \
-		--lef $(KIT_DIR)/lef --flow flow/cpe_part
+		--lef $(KIT_DIR)/lef --flow flow/cpe_part --targets $(PART_TARGETS)
 	$(PYTHON) scripts/check_floorplan.py --level cpe_top --def $(BUILD)/cpe_top/5_vt.def \
-		--lef $(KIT_DIR)/lef $(BUILD)/cpe_part/cpe_part.lef --flow flow/cpe_top
+		--lef $(KIT_DIR)/lef $(BUILD)/cpe_part/cpe_part.lef --flow flow/cpe_top --targets $(TOP_TARGETS)
 
 # Sign-off's early checks on each placed level
 early: $(BUILD)/cpe_part/5_vt.def $(BUILD)/cpe_top/5_vt.def

@@ -137,6 +137,19 @@ check-route: $(BUILD)/cpe_part/7_eco.odb $(BUILD)/cpe_top/7_eco.odb
 
 include tools/eco_pictures.mk
 
+# Show that the floorplan check fails on a derivative's macro off its site
+# The placed partition's DEF is copied with lane 1's fourth bank turned to face lane 0.
+.PHONY: check-floorplan-site-selftest
+check-floorplan-site-selftest: $(BUILD)/cpe_part/5_vt.def
+	@sed -E '/g_lane\\\[1\\\]\.u_lane\.u_history\.g_bank\\\[3\\\]\.u_sram\.u_macro fakeram_256x64/s/\) FN ;/) N ;/' \
+		$< > $(BUILD)/floorplan_site_bad.def
+	@! cmp -s $< $(BUILD)/floorplan_site_bad.def || { echo "check-floorplan-site-selftest: FAIL, no macro was turned"; exit 1; }
+	@! $(PYTHON) scripts/check_floorplan.py --level cpe_part --def $(BUILD)/floorplan_site_bad.def \
+		--lef $(KIT_DIR)/lef --flow flow/cpe_part --targets $(PART_TARGETS) > $(BUILD)/check_floorplan_site_bad.log
+	@grep -q 'FAIL macro sites: g_lane\[1\].u_lane.u_history.g_bank\[3\].u_sram.u_macro is R0' $(BUILD)/check_floorplan_site_bad.log \
+		|| { echo "check-floorplan-site-selftest: FAIL, the check did not name the turned bank"; exit 1; }
+	@echo "check-floorplan-site-selftest: the check fails on a bank turned off its site"
+
 # The 1100 MHz grade's top is release 1.1's function: its synthesis reads the patched copy of the sources
 ifeq ($(GRADE),1100)
 $(BUILD)/cpe_top/synth.v: $(ECO1_SRC)/patched.stamp

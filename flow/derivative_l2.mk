@@ -20,3 +20,19 @@ CENSUS_REPORT := runs/census-l2.txt
 
 # Match the partitions' clock pins at the top to the partition's register insertion, as the 1100 MHz grade does
 TOP_PARTITION_MATCH := 1
+
+# Outline
+# 556 rows of 2113 sites give a 116.262 x 152.28 um partition, and 905 rows of 9090 sites a 493.02 x 246.51 um
+# die, 2:1 (Specification, section Sizes of the two-lane derivative).
+export PART_ROWS := 556
+export PART_SITES := 2113
+export TOP_ROWS := 905
+export TOP_SITES := 9090
+
+# History banks: three of each lane in a column at its side edge, the fourth banks back to back at the centre
+# of the north edge
+export PART_SRAM_PLAN := north_pair
+
+# Hold the floorplan check to the derivative's own bank sites, since the centre pair breaks the rule of mirrored
+# west and unmirrored east macros
+PART_TARGETS := flow/cpe_part/targets_l2.toml

@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, nargs="+", help="folders or files of LEF views")
     parser.add_argument("--flow", required=True, help="the level's flow folder, with targets.toml")
+    parser.add_argument("--targets", help="a targets file other than the flow folder's targets.toml")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.level} from {args.def_file}")
@@ -132,7 +133,7 @@ def main():
             failures.append(name)
 
     try:
-        with open(os.path.join(args.flow, "targets.toml"), "rb") as handle:
+        with open(args.targets or os.path.join(args.flow, "targets.toml"), "rb") as handle:
             targets = tomllib.load(handle)
         lef_files = []
         for path in args.lef:
@@ -190,14 +191,32 @@ def main():
             f"{len(macro_names)} {macro_target['master']}, target {macro_target['count']}")
     middle = (core[0] + core[2]) / 2
     wrong = []
-    for name in macro_names:
-        lx, _, ux, _ = box(components[name])
-        want = macro_target["west"] if (lx + ux) / 2 < middle else macro_target["east"]
-        have = DEF_ORIENT.get(components[name]["orient"], components[name]["orient"])
-        if have != want:
-            wrong.append(f"{name} is {have}, not {want}")
-    verdict("macro orientation", not wrong, "; ".join(wrong[:3]) or
-            f"west column {macro_target['west']}, east column {macro_target['east']}")
+    if "site" in macro_target:
+        # Each macro at its own site and orientation, where the targets list them
+        sites = {site["name"]: site for site in macro_target["site"]}
+        placed = {name.replace("\\", ""): name for name in macro_names}
+        for name in sorted(set(sites) - set(placed)):
+            wrong.append(f"{name} is missing")
+        for name in sorted(set(placed) - set(sites)):
+            wrong.append(f"{name} has no site")
+        for name in sorted(set(sites) & set(placed)):
+            part = components[placed[name]]
+            site = sites[name]
+            have = DEF_ORIENT.get(part["orient"], part["orient"])
+            x, y = part["x"] / dbu, part["y"] / dbu
+            if have != site["orient"] or abs(x - site["x"]) > 0.0005 or abs(y - site["y"]) > 0.0005:
+                wrong.append(f"{name} is {have} at ({x:.3f}, {y:.3f}), not {site['orient']} at "
+                             f"({site['x']:.3f}, {site['y']:.3f})")
+        verdict("macro sites", not wrong, "; ".join(wrong[:3]) or f"all {len(sites)} at their sites")
+    else:
+        for name in macro_names:
+            lx, _, ux, _ = box(components[name])
+            want = macro_target["west"] if (lx + ux) / 2 < middle else macro_target["east"]
+            have = DEF_ORIENT.get(components[name]["orient"], components[name]["orient"])
+            if have != want:
+                wrong.append(f"{name} is {have}, not {want}")
+        verdict("macro orientation", not wrong, "; ".join(wrong[:3]) or
+                f"west column {macro_target['west']}, east column {macro_target['east']}")
     halo = macro_target["halo_um"]
     keep_outs = [box(components[name]) for name in macro_names]
     intruders = []

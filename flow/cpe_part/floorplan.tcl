@@ -13,8 +13,11 @@ read_sdc $::env(SDC)
 source $kit/setRC.tcl
 
 # Size the outline
-# 643 rows of 2330 sites with 1.08 um to the die edge give a 127.98 x 175.77 um die.
-initialize_floorplan -site asap7sc7p5t -rows 643 -sites 2330 -core_space 1.08
+# 643 rows of 2330 sites with 1.08 um to the die edge give a 127.98 x 175.77 um die. The derivative's settings
+# give its own counts (PART_ROWS, PART_SITES).
+set rows [expr {[info exists ::env(PART_ROWS)] ? $::env(PART_ROWS) : 643}]
+set sites [expr {[info exists ::env(PART_SITES)] ? $::env(PART_SITES) : 2330}]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
 source $kit/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -25,6 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]
 set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
 set site_width 0.054
 set row_height 0.27
 
@@ -45,14 +49,49 @@ if {[llength $srams] != 8} {
 set sram_width 16.72
 set sram_pitch [expr {ceil((42.0 + 1.35) / $row_height) * $row_height}]
 set east_x [expr {$core_llx + floor(($core_urx - $core_llx - $sram_width) / $site_width) * $site_width}]
-foreach name $srams index {0 1 2 3 4 5 6 7} {
-    set row [expr {3 - $index % 4}]
-    set y [expr {$core_lly + $row * $sram_pitch}]
-    if {$index < 4} {
-        place_macro -macro_name $name -location [list $core_llx $y] -orientation MY
-    } else {
-        place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+set sram_plan [expr {[info exists ::env(PART_SRAM_PLAN)] ? $::env(PART_SRAM_PLAN) : "columns"}]
+set pair {}
+if {$sram_plan eq "columns"} {
+    foreach name $srams index {0 1 2 3 4 5 6 7} {
+        set row [expr {3 - $index % 4}]
+        set y [expr {$core_lly + $row * $sram_pitch}]
+        if {$index < 4} {
+            place_macro -macro_name $name -location [list $core_llx $y] -orientation MY
+        } else {
+            place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+        }
     }
+} elseif {$sram_plan in {north_pair south_pair}} {
+    # Stand three banks of each lane in a column against its side edge, and the fourth banks of both lanes
+    # back to back at the centre of the north or south edge, each with its pins towards its own lane
+    # A core under four macros tall has no room for a column of four, and a turned macro's M4 pins miss the
+    # tracks. The names sort lane by lane, bank 0 first.
+    foreach name $srams index {0 1 2 3 4 5 6 7} {
+        set lane [expr {$index / 4}]
+        set bank [expr {$index % 4}]
+        if {$bank < 3} {
+            set y [expr {$sram_plan eq "north_pair" ? $core_lly + (2 - $bank) * $sram_pitch
+                : $core_ury - 42.0 - (2 - $bank) * $sram_pitch}]
+            set y [expr {$core_lly + round(($y - $core_lly) / $row_height) * $row_height}]
+            if {$lane == 0} {
+                place_macro -macro_name $name -location [list $core_llx $y] -orientation MY
+            } else {
+                place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+            }
+            continue
+        }
+        set centre [expr {$core_llx + round(($core_urx - $core_llx) / 2 / $site_width) * $site_width}]
+        set y [expr {$sram_plan eq "north_pair" ? $core_lly + floor(($core_ury - $core_lly - 42.0) / $row_height) * $row_height
+            : $core_lly}]
+        if {$lane == 0} {
+            place_macro -macro_name $name -location [list [expr {$centre - $sram_width}] $y] -orientation R0
+        } else {
+            place_macro -macro_name $name -location [list $centre $y] -orientation MY
+        }
+        set pair [list [expr {$centre - $sram_width}] [expr {$centre + $sram_width}]]
+    }
+} else {
+    error "floorplan: PART_SRAM_PLAN is columns, north_pair or south_pair, not $sram_plan"
 }
 
 # Cut rows round the macros and add taps
@@ -112,7 +151,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
     lappend north {*}[port_bits pe_data [expr {32 * $lane}] 32] {*}[port_bits corr_data [expr {16 * $lane}] 16]
 }
-place_edge_pins $north top $logic_west $logic_east
+if {$sram_plan eq "north_pair"} {
+    set split [expr {32 * $lanes / 2 + 16 * $lanes / 2}]
+    place_edge_pins [lrange $north 0 [expr {$split - 1}]] top $logic_west [expr {[lindex $pair 0] - $halo}]
+    place_edge_pins [lrange $north $split end] top [expr {[lindex $pair 1] + $halo}] $logic_east
+} else {
+    place_edge_pins $north top $logic_west $logic_east
+}
 
 # Place sums, coefficients and control on the south edge, X to the west and Y to the east
 set south {}
@@ -126,7 +171,13 @@ lappend south {*}[port_bits scan_in 4 4] {*}[port_bits scan_out 4 4]
 foreach name {coef_phi_y coef_b_y coef_c_y sum_y0 sum_y1 sum_y2} {
     lappend south {*}[port_bits $name]
 }
-place_edge_pins $south bottom $logic_west $logic_east
+if {$sram_plan eq "south_pair"} {
+    set split [lsearch -exact $south rst_n]
+    place_edge_pins [lrange $south 0 [expr {$split - 1}]] bottom $logic_west [expr {[lindex $pair 0] - $halo}]
+    place_edge_pins [lrange $south $split end] bottom [expr {[lindex $pair 1] + $halo}] $logic_east
+} else {
+    place_edge_pins $south bottom $logic_west $logic_east
+}
 
 # Refuse a port that no list names
 set placed [concat $north $south]

@@ -28,13 +28,12 @@ set spare_cells {
     INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
     AOI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 2
 }
-set spare_groups {
-    lane0 8 {^g_lane\[0\]\.}
-    lane1 8 {^g_lane\[1\]\.}
-    lane2 8 {^g_lane\[2\]\.}
-    lane3 8 {^g_lane\[3\]\.}
-    coef 8 {^(coef|latched|unwrap_e[12]|correction_s1)\[|\.u_(unwrap|correction)_eval\.}
+set lanes [expr {[llength [lsearch -all -glob [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}] {pe_data*}]] / 32}]
+set spare_groups {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend spare_groups lane$lane 8 [format {^g_lane\[%d\]\.} $lane]
 }
+lappend spare_groups coef 8 {^(coef|latched|unwrap_e[12]|correction_s1)\[|\.u_(unwrap|correction)_eval\.}
 place_spares $spare_groups $spare_cells TIELOx1_ASAP7_75t_R
 
 # Buffer the ports and repair slew, load and fan-out

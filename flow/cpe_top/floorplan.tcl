@@ -14,8 +14,11 @@ read_sdc $::env(SDC)
 source $kit/setRC.tcl
 
 # Size the outline
-# 992 rows of 9960 sites with 1.08 um to the die edge give a 540 x 270 um die.
-initialize_floorplan -site asap7sc7p5t -rows 992 -sites 9960 -core_space 1.08
+# 992 rows of 9960 sites with 1.08 um to the die edge give a 540 x 270 um die. The derivative's settings give
+# its own counts (TOP_ROWS, TOP_SITES).
+set rows [expr {[info exists ::env(TOP_ROWS)] ? $::env(TOP_ROWS) : 992}]
+set sites [expr {[info exists ::env(TOP_SITES)] ? $::env(TOP_SITES) : 9960}]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
 source $kit/openRoad/make_tracks.tcl
 align_tracks
 set_routing_layers -signal M2-M7 -clock M4-M7

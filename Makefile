@@ -44,6 +44,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/equivalence_rtl.mk
 include tools/eco_bench.mk
+include tools/sum_gate.mk
 include tools/power.mk
 include flow/power_breakdown.mk
 

@@ -50,6 +50,7 @@ make --no-print-directory check-commands || exit 1
 # Apply engineering change 1's patches to each grade's copy of the sources once, before the lanes that read it
 make --no-print-directory eco1-src || exit 1
 make --no-print-directory GRADE=1100 eco1-src || exit 1
+make --no-print-directory GRADE=l2 eco1-src || exit 1
 
 # Model, testbench, coverage and mutants on the RTL, and the four-state reset check
 function_top() {
@@ -61,6 +62,10 @@ function_top() {
     step function-1100 signoff run signoff/cpe_top_1100.toml --only design,bench --out "$OUT/function-1100" -j 3
     step reset-xcheck-1100 make GRADE=1100 eco1-reset-xcheck
     step equivalence-rtl-1100 make GRADE=1100 equivalence-rtl-part equivalence-rtl-selftest EQ_THREADS=3
+
+    # The sum gates' own test, which sees the clock inverted at one gate, at both lane counts
+    step sum-gate-1100 make GRADE=1100 sum-gate-test sum-gate-selftest
+    step sum-gate-l2 make GRADE=l2 sum-gate-test
 }
 function_part() {
     step model-test make model-test
@@ -133,9 +138,9 @@ LAYOUT_CHECKS=$TIMING_CHECKS,$PHYSICAL_CHECKS
 layout_1100() {
     step flow-1100-part make GRADE=1100 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-part; then
-        for name in layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100 \
-                route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 \
-                power-1100; do
+        for name in layout-1100-part flow-1100-top release-1.4-defs layout-1100-top-timing layout-1100-top-layout \
+                bump-points-1100 route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 \
+                equivalence-1100 power-1100; do
             skipped "$name" flow-1100-part
         done
         return
@@ -145,13 +150,16 @@ layout_1100() {
         --out "$OUT/layout-1100-part" -j 3 &
     step flow-1100-top make GRADE=1100 finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-top; then
-        for name in layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 census-1100 \
-                floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 power-1100; do
+        for name in release-1.4-defs layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 \
+                census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 power-1100; do
             skipped "$name" flow-1100-top
         done
         wait
         return
     fi
+
+    # The grade's synthesis and routed DEFs against release 1.4's
+    step release-1.4-defs sha256sum -c runs/release-1.4.sha256
 
     step layout-1100-top-timing signoff run signoff/cpe_top_1100.toml --only "$TIMING_CHECKS" \
         --out "$OUT/layout-1100-top-timing" -j 4 &
@@ -171,6 +179,30 @@ layout_1100() {
     wait
 }
 
+# Two-lane derivative in build/l2: its flow through GDS at both levels, sign-off's early checks on the placed
+# levels, and the project's floorplan, route, census and bump checks
+layout_l2() {
+    step flow-l2-part make GRADE=l2 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
+    if ! passed_step flow-l2-part; then
+        for name in flow-l2-top early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2; do
+            skipped "$name" flow-l2-part
+        done
+        return
+    fi
+    step flow-l2-top make GRADE=l2 finish-top PLACE_THREADS=$LAYOUT_THREADS
+    if ! passed_step flow-l2-top; then
+        for name in early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2; do
+            skipped "$name" flow-l2-top
+        done
+        return
+    fi
+    step early-l2 make GRADE=l2 early THREADS=3
+    step bump-points-l2 cmp build/l2/cpe_top/power_sources.toml signoff/cpe_top_l2.power.toml
+    step route-l2 make GRADE=l2 check-route
+    step census-l2 make GRADE=l2 census
+    step floorplan-l2 make GRADE=l2 check-floorplan check-floorplan-site-selftest
+}
+
 function_top &
 lanes=($!)
 function_part &
@@ -179,6 +211,8 @@ layout &
 lanes+=($!)
 layout_1100 &
 lanes+=($!)
+layout_l2 &
+lanes+=($!)
 wait "${lanes[@]}"
 
 # Count the verdicts, a step without one as failed
@@ -186,7 +220,9 @@ STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 model-t
     flow-part flow-top release-defs bump-points route census floorplan selftest
     eco-layout release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100
-    route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 power-1100"
+    release-1.4-defs route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
+    power-1100 sum-gate-1100 sum-gate-l2
+    flow-l2-part flow-l2-top early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2"
 passed=0
 failed=0
 failures=""

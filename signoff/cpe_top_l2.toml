@@ -1,0 +1,81 @@
+# Lukuga-CPE top level, two-lane derivative: release 1.1's function at LANES = 2, synthesized and laid out on its
+# own outline at 0.952 ns in build/l2 on the derivative's partition
+include = ["signoff/cpe_top_l2.limits.toml", "signoff/cpe_top_l2.power.toml"]
+design = "designs/cpe_top_l2.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "cpe_part"
+lef = "$build/cpe_part/routed/cpe_part.lef"
+gds = "$build/cpe_part/cpe_part.gds"
+lib = { slow = "$build/cpe_part/routed/cpe_part_ss.lib", typical = "$build/cpe_part/routed/cpe_part_tt.lib", fast = "$build/cpe_part/routed/cpe_part_ff.lib" }
+# The derivative's partition is signed off under its own name
+report = "build/signoff/cpe_part_l2/report.json"
+
+[vars]
+build = "build/l2"
+
+[files]
+synth = "$build/cpe_top/synth.v"
+def = "$build/cpe_top/8_finish.def"
+gds = "$build/cpe_top/cpe_top.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cpe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpe_top.shift.sdc"]
+
+# Ports that the limits leave out
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["cd_upd_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+
+# Scan ports carry no functional data; half a period keeps them timed in func.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan is swapped in and stitched after synthesis, so equivalence compares the functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The register file decodes word addresses, and its widest writable field is 23 bits (the clamps)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "byte-address bits are not decoded, and no writable field reaches bits 23 to 31 (Interface, register map)"

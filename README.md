@@ -37,7 +37,7 @@ wires. SRAM figures rest on a typical-only view and power and IR drop on an assu
 | Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 |
 | Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW |
 | Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks, cleared by the router; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged |
-| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (29) | `cpe_part` (29) and `cpe_top_eco1` (31) |
+| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (30) | `cpe_part` (29) and `cpe_top_eco1` (31) |
 
 ## What is closed and what is open
 

@@ -20,8 +20,12 @@ SCAN_LOGS_cpe_top := --place-log $(SCAN_PLACE_LOG_cpe_top) --part-place-log $(SC
 # The top's placement log without chain 40, for each grade's chain lengths
 SCAN_TOP_BAD_LOG := tests/cases/scan_place_top_bad$(GRADE_SUFFIX).log
 
+# The partition's placement log with chain 5 one flop short, the derivative's for its own chain lengths
+SCAN_PART_BAD_LOG := $(firstword $(wildcard tests/cases/scan_place_bad$(GRADE_SUFFIX).log) tests/cases/scan_place_bad.log)
+SCAN_PART_BAD_COUNT := $(shell sed -n 's/^scan: chain 5 has \([0-9]*\) flops$$/\1/p' $(SCAN_PART_BAD_LOG))
+
 # Failures that the netlist checks must give on each bad case, as the whole of the FAIL line
-SCAN_EXPECT_count_part = 1 of [0-9]+ chains differ from the placement log tests/cases/scan_place_bad.log: chain 5 traced [0-9]+, logged 1130
+SCAN_EXPECT_count_part = 1 of [0-9]+ chains differ from the placement log $(SCAN_PART_BAD_LOG): chain 5 traced [0-9]+, logged $(SCAN_PART_BAD_COUNT)
 SCAN_EXPECT_count_top = 1 of [0-9]+ chains differ from the placement log $(SCAN_TOP_BAD_LOG): chain 40 has [0-9]+ flops of its own and no count in the log
 SCAN_EXPECT_clock_small = 3 of 7 clock pins on the chains are off their chain's clock \(1 from another port, 1 from more than one port, 1 from no port\), first chain 1 flop axi_on_clk reaches clk, not axi_clk
 SCAN_EXPECT_reclock_top = 1 of [0-9]+ clock pins on the chains are off their chain's clock \(1 from another port\), first chain 40 flop .* reaches clk, not axi_clk
@@ -87,7 +91,7 @@ scan-sim-top:
 scan-sim-selftest: scan-sim-selftest-part scan-sim-selftest-top
 
 scan-sim-selftest-part:
-	$(call scan_refused,cpe_part,count_part,--netlist $(SCAN_NETLIST_cpe_part) --place-log tests/cases/scan_place_bad.log)
+	$(call scan_refused,cpe_part,count_part,--netlist $(SCAN_NETLIST_cpe_part) --place-log $(SCAN_PART_BAD_LOG))
 	$(call scan_broken,cpe_part,5,swap)
 	$(call scan_broken,cpe_part,2,cut)
 

@@ -36,3 +36,9 @@ export PART_SRAM_PLAN := north_pair
 # Hold the floorplan check to the derivative's own bank sites, since the centre pair breaks the rule of mirrored
 # west and unmirrored east macros
 PART_TARGETS := flow/cpe_part/targets_l2.toml
+
+# Fill the pass-through's stage blocks to 35%
+# At the grades' 50% the blocks' edges held 33 tracks of global-route overflow on the narrower die, 48 after the
+# global route's repair; at 35% they held 3 and 24, and setup at SS after routing rose from +27.5 to +31.9 ps
+# (runs/l2-1.rst).
+export PASS_FENCE_FILL := 0.35

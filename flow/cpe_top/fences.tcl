@@ -57,8 +57,9 @@ set stage_one [with_clock_gates [nearest_registers [port_nets sym_in_*] forward]
 set stage_two [with_clock_gates [nearest_registers [port_nets sym_out_*] backward]]
 set column_low [expr {[pass_columns] ? $bus_low : $bus_split}]
 set column_height [expr {$bus_high - $column_low}]
+set pass_fill [expr {[info exists ::env(PASS_FENCE_FILL)] ? $::env(PASS_FENCE_FILL) : $fence_fill}]
 foreach name {pass_stage1 pass_stage2} cells [list $stage_one $stage_two] centre [list [expr {$die_width / 5}] [expr {4 * $die_width / 5}]] {
-    set width [snap_up [expr {max(3.0, [cell_area $cells] / ($fence_fill * $column_height))}] $site_width]
+    set width [snap_up [expr {max(3.0, [cell_area $cells] / ($pass_fill * $column_height))}] $site_width]
     set llx [snap_down [expr {$centre - $width / 2}] $site_width]
     fence $name $cells $llx $column_low [expr {$llx + $width}] $bus_high
 }

@@ -109,6 +109,9 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 		> $(BUILD)/check_route_eco_bad.log
 	@! $(PYTHON) scripts/check_ir_sum.py --part tests/cases/ir_sum_bad/cpe_part.json \
 		--top tests/cases/ir_sum_bad/cpe_top.json > $(BUILD)/check_ir_sum_bad.log
+	@! $(PYTHON) scripts/view_tables.py fill --view tests/cases/view_tables.lib \
+		--grid tests/cases/view_tables_bad.tsv --out $(BUILD)/view_tables_bad.lib > $(BUILD)/view_tables_bad.log 2>&1
+	@grep -q 'FAIL q late rise: the view reads 102 ps at slew 20' $(BUILD)/view_tables_bad.log
 	@echo "check-selftest: each check fails on its bad input"
 
 # Census of both routed levels and the assembled design, by Vt and by role, into the committed report

@@ -74,8 +74,22 @@ $(HANDOFF)/cpe_top.lef: flow/cpe_top/abstract.tcl $(HANDOFF_TOP_STAMP)
 # Timing views at each corner, the top's one corner a session over the partition's view of that corner
 HANDOFF_LIB := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib))
 
-$(HANDOFF)/cpe_part_%.lib: $(HANDOFF_PART_STAMP)
-	$(call handoff_copy,$(BUILD)/cpe_part/routed/cpe_part_$*.lib)
+# The partition's view with its clock-to-output tables timed again at every index point
+# laypnr's write_timing_model drops index points from a table and then lifts a late table by its largest shortfall
+# between the points that stay, up to 0.66 ps on the grade's corr_ outputs at SS. The layouts keep the view as
+# written, so the top builds as before.
+$(HANDOFF)/cpe_part_%.lib: flow/cpe_part/view_tables.tcl flow/cpe_part/open.tcl scripts/view_tables.py \
+		$(HANDOFF_PART_STAMP)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(PYTHON) scripts/view_tables.py axes --view $(BUILD)/cpe_part/routed/cpe_part_$*.lib \
+		--out $(HANDOFF_WORK)/tables_$*.axes
+	$(call timed,$(HANDOFF_WORK)/tables_$*.log,env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part \
+		CORNER=$(shell echo $* | tr a-z A-Z) SDC=constraints/cpe_part.func.sdc WORK_DIR=$(HANDOFF_WORK) \
+		AXES=$(HANDOFF_WORK)/tables_$*.axes GRID=$(HANDOFF_WORK)/tables_$*.tsv THREADS=$(HANDOFF_THREADS) \
+		$(LAYPNR) -exit $<)
+	$(PYTHON) scripts/view_tables.py fill --view $(BUILD)/cpe_part/routed/cpe_part_$*.lib \
+		--grid $(HANDOFF_WORK)/tables_$*.tsv --out $@.part
+	mv $@.part $@
 
 $(HANDOFF)/cpe_top_%.lib: flow/cpe_top/routed_views.tcl constraints/cpe_top.func.sdc $(HANDOFF_PART_STAMP) $(HANDOFF_TOP_STAMP)
 	@mkdir -p $(@D)

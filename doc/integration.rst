@@ -105,6 +105,18 @@ release 1.0 build (commit dae7524)::
     
     largest difference: 0.3 ps
 
+The router's model writer keeps only some index points of each table and
+raises a late table by the largest shortfall between the points it keeps, so
+that its interpolation never reads early. The partition's clock-to-output
+arcs then read up to 0.7 ps late. The delivered partition models therefore
+have every clock-to-output table timed again on the routed layout, at each
+clock slew and load that the written model uses anywhere. The table above
+predates this. With the refilled tables, the largest difference is 0.1 ps on
+the release 1.0 build and on the 1100 MHz grade's release 1.4 build, whose
+written model read the ``corr_`` clock-to-output at SS 0.6 ps late
+(``runs/model-1.rst``). The top's model and layout read the partition's model
+as written.
+
 Every timing figure through an SRAM macro rests on its typical-only view
 and is an estimate, also in the Liberty models at SS and FF.
 

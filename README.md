@@ -52,6 +52,11 @@ release 1.2 rebuild from the tag `v1.3`: `git checkout v1.3 && make signoff-1100
 (the trial of the gates on one partition) and `runs/release-1.4.rst`; all records are in `runs/`, with `runs/table.csv` for the
 layout runs and `runs/signoff.csv` for sign-off's recorded figures. `signoff/pending` is empty.
 
+Release 1.4's partition timing model read the `corr_` clock-to-output at SS 0.6 ps later than its routed timing, against the
+0.5 ps asked, because the router's model writer raises a table by the largest shortfall between the index points that it keeps.
+The hand-off now times the partition model's clock-to-output tables again at every index point, and the model then lies within
+0.1 ps of its routed timing at both grades (`runs/model-1.rst`, Integration Notes, section Views).
+
 Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
 - The top's global route still reaches detailed routing with 8 tracks of overflow at the pass-through's stage blocks, which the
   router clears with no violation. Columns over the whole bus band with their repeaters raised left 6 (`PASS_COLUMNS`, off).
@@ -60,8 +65,6 @@ Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
   routed netlists is the evidence. The SRAM wrappers' own gates sit inside the compared box.
 - One partition mutant survives that inverts a gate's clock: it shifts the sums' loads by half a cycle, which zero-delay
   simulation cannot see. Three `else` branches behind the new gates are now unreachable (branch coverage 97.2%).
-- The partition's timing model of the 1100 MHz grade lies within 0.6 ps of its routed timing, not the 0.5 ps asked
-  (`corr_` clock-to-output at SS, `runs/release-1.4.rst`, section Hand-off views).
 - The grade's margins are thin: the partition's `coef_valid` input into a clock gate has +4.5 ps, the partitions' minimum period
   +10.4 ps at the top, and flat hold +2.3 ps at FF on a `scan_in` path.
 - The direct equivalence proof of release 1.1's changed netlist gives no answer, so it runs in two links.

@@ -122,6 +122,12 @@ The inputs' setup and hold figures did not change, and the minimum
 clock-to-output figures lie within 0.1 ps (0.2 ps before). With the refilled
 view, ``corr_data[21]`` reads 430.029 ps against the routed 429.964 ps.
 
+Without the lift, a late table can read a little early between its points.
+At a clock slew of 30 ps and 3 fF on every output at SS, with the
+comparison's other settings, the refilled view lies -0.13 to +0.07 ps from
+the sign-off-style timing of each output, and the written view -0.01 to
++0.52 ps. The earliest figures are the same for both (-0.22 to 0 ps).
+
 The same target at commit 0551874 on the 1050 MHz grade's rebuilt partition
 (``make handoff-compare`` from an empty hand-off folder, DEF SHA-256
 ed9501fa..., release 1.0's) gave a largest difference of 0.1 ps. The

@@ -22,12 +22,12 @@ CENSUS_REPORT := runs/census-l2.txt
 TOP_PARTITION_MATCH := 1
 
 # Outline
-# 556 rows of 2113 sites give a 116.262 x 152.28 um partition, and 905 rows of 9090 sites a 493.02 x 246.51 um
-# die, 2:1 (Specification, section Sizes of the two-lane derivative).
-export PART_ROWS := 556
-export PART_SITES := 2113
-export TOP_ROWS := 905
-export TOP_SITES := 9090
+# 551 rows of 2102 sites give a 115.668 x 150.93 um partition, and 900 rows of 9040 sites a 490.32 x 245.16 um
+# die, 2:1 (Specification, section The two-lane derivative, Sizes).
+export PART_ROWS := 551
+export PART_SITES := 2102
+export TOP_ROWS := 900
+export TOP_SITES := 9040
 
 # History banks: three of each lane in a column at its side edge, the fourth banks back to back at the centre
 # of the north edge

@@ -6,10 +6,10 @@ cd "$(dirname "$0")/.."
 
 # Thread budget
 # Every flow step places and routes at 8 threads, as the release runs did, so that its databases repeat exactly.
-# The released lane and the 1100 MHz lane start their flows together, so for their first 8 minutes or so 16 layout
-# threads and the function checks' 7 share the 15 cores, and each runs slower than it would alone. Once the grade's
-# top is routed, its sign-off takes 11 threads (3 for the partition and 4 for each half of the top), and the change's
-# steps and the hand-off (4) in the released lane use the rest.
+# The released lane, the 1100 MHz lane and the derivative's lane start their flows together, so for their first
+# minutes 24 layout threads and the function checks' 7 share the 15 cores, and each runs slower than it would alone.
+# Once the grade's top is routed, its sign-off takes 11 threads (3 for the partition and 4 for each half of the top),
+# and the change's steps, the hand-off (4) and the derivative's early checks (3) use the rest.
 LAYOUT_THREADS=8
 OUT=build/ci
 rm -rf "$OUT"
@@ -184,14 +184,14 @@ layout_1100() {
 layout_l2() {
     step flow-l2-part make GRADE=l2 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-part; then
-        for name in flow-l2-top early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2; do
+        for name in flow-l2-top early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 flat-timing-l2; do
             skipped "$name" flow-l2-part
         done
         return
     fi
     step flow-l2-top make GRADE=l2 finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-top; then
-        for name in early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2; do
+        for name in early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 flat-timing-l2; do
             skipped "$name" flow-l2-top
         done
         return
@@ -201,6 +201,8 @@ layout_l2() {
     step route-l2 make GRADE=l2 check-route
     step census-l2 make GRADE=l2 census
     step floorplan-l2 make GRADE=l2 check-floorplan check-floorplan-site-selftest
+    step scan-l2 make GRADE=l2 scan-sim scan-sim-selftest
+    step flat-timing-l2 make GRADE=l2 flat-timing flat-timing-selftest
 }
 
 function_top &
@@ -222,7 +224,7 @@ STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 model-t
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100
     release-1.4-defs route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
     power-1100 sum-gate-1100 sum-gate-l2
-    flow-l2-part flow-l2-top early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2"
+    flow-l2-part flow-l2-top early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 flat-timing-l2"
 passed=0
 failed=0
 failures=""

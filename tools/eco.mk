@@ -3,14 +3,15 @@
 
 ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_COPIED := rtl tb model tests tools/sim.mk
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(GRADE_PATCHES)
+ECO1_COPIED := rtl tb model tests tools/sim.mk ':(exclude)tests/cases_l2'
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
 
 .PHONY: eco1-src eco1-sim
 
-# Copy the released sources and apply the change's patches
-# The copy holds the committed files of the released tree as they stand in this checkout, and nothing else.
+# Copy the released sources and apply the change's patches, then the grade's own (GRADE_PATCHES)
+# The copy holds the committed files of the released tree as they stand in this checkout, and nothing else, so the
+# two-lane derivative's cases stay out of it.
 $(ECO1_SRC)/patched.stamp: $(ECO1_PATCHES) $(RTL) $(shell git ls-files $(ECO1_COPIED) 2>/dev/null)
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)

@@ -16,6 +16,8 @@ include flow/grade_1100.mk
 else ifeq ($(GRADE),l2)
 BUILD := build/l2
 include flow/derivative_l2.mk
+# The derivative's copy of the sources takes its own patches after engineering change 1's
+GRADE_PATCHES := derivative/l2/model.patch
 else ifneq ($(GRADE),1050)
 $(error GRADE is 1050, 1100 or l2, not $(GRADE))
 endif
@@ -164,6 +166,7 @@ endif
 
 # The derivative's top is release 1.1's function too, and its settings set the lanes, the outline and the grids
 ifeq ($(GRADE),l2)
+include derivative/l2/function.mk
 $(BUILD)/cpe_top/synth.v: $(ECO1_SRC)/patched.stamp
 $(KIT_STAMP) $(BUILD)/cpe_part/synth.v $(BUILD)/cpe_top/synth.v $(BUILD)/cpe_part/2_floorplan.odb \
 	$(BUILD)/cpe_top/2_floorplan.odb $(BUILD)/cpe_part/3_pdn.odb $(BUILD)/cpe_top/3_pdn.odb: flow/derivative_l2.mk

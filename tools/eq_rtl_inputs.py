@@ -85,15 +85,22 @@ def rename(arguments):
 
 
 # Replace one line of a copy of the RTL, for the self-test
+# Without --occurrence the line must be there once. With it, that many times at least, and the given one is replaced.
 def damage(arguments):
     text = open(arguments.file).read()
     count = text.count(arguments.old)
-    if count != 1:
-        print(f"eq-rtl: FAIL, {arguments.file} holds '{arguments.old}' {count} times, not once")
+    occurrence = arguments.occurrence or 1
+    if count < occurrence or (not arguments.occurrence and count != 1):
+        wanted = f"{occurrence} times at least" if arguments.occurrence else "once"
+        print(f"eq-rtl: FAIL, {arguments.file} holds '{arguments.old}' {count} times, not {wanted}")
         return 1
+    start = -1
+    for _ in range(occurrence):
+        start = text.index(arguments.old, start + 1)
+    text = text[:start] + arguments.new + text[start + len(arguments.old):]
     with open(arguments.file, "w") as handle:
-        handle.write(text.replace(arguments.old, arguments.new))
-    print(f"eq-rtl: {arguments.file}: '{arguments.old}' now reads '{arguments.new}'")
+        handle.write(text)
+    print(f"eq-rtl: {arguments.file}: '{arguments.old}' (occurrence {occurrence} of {count}) now reads '{arguments.new}'")
     return 0
 
 
@@ -117,6 +124,7 @@ def main():
     command.add_argument("file")
     command.add_argument("old")
     command.add_argument("new")
+    command.add_argument("--occurrence", type=int)
     command.set_defaults(run=damage)
     arguments = parser.parse_args()
     return arguments.run(arguments)

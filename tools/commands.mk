@@ -1,6 +1,6 @@
 # Commands the project needs
 
-PROJECT_COMMANDS = signoff make python3 verilator klayout bc $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD)
+PROJECT_COMMANDS = signoff make python3 verilator klayout bc $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) yosys sby
 
 .PHONY: check-commands
 

@@ -49,6 +49,7 @@ include tools/eco_bench.mk
 include tools/sum_gate.mk
 include tools/power.mk
 include flow/power_breakdown.mk
+include formal/formal.mk
 
 # Rebuild every level from an empty build folder, sign each off and run the own checks on the same layouts
 # RELEASE=1 applies the release bars, RECORD=1 renews runs/signoff.csv.

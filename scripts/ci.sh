@@ -57,11 +57,13 @@ function_top() {
     step function-top signoff run signoff/cpe_top.toml --only lock,design,bench,coverage,mutants \
         --out "$OUT/function-top" -j 4
     # The 1100 MHz grade's RTL with its clock gates: the locked bench at both levels through the top, the
-    # four-state reset check, and the partition's equivalence with release 1.2's RTL. The top's comparison gives
-    # no answer on the solve's gates and stays out (runs/release-1.4.rst).
+    # four-state reset check, and the equivalence with release 1.2's RTL. The top is compared with the solve's
+    # gates held open, and a formal check proves that the gates change nothing that is read (runs/l2-1.rst).
     step function-1100 signoff run signoff/cpe_top_1100.toml --only design,bench --out "$OUT/function-1100" -j 3
     step reset-xcheck-1100 make GRADE=1100 eco1-reset-xcheck
     step equivalence-rtl-1100 make GRADE=1100 equivalence-rtl-part equivalence-rtl-selftest EQ_THREADS=3
+    step equivalence-rtl-top-1100 make GRADE=1100 equivalence-rtl-top-open equivalence-rtl-top-open-selftest \
+        solve-gates solve-gates-selftest EQ_THREADS=3
 
     # The sum gates' own test, which sees the clock inverted at one gate, at both lane counts
     step sum-gate-1100 make GRADE=1100 sum-gate-test sum-gate-selftest
@@ -223,7 +225,7 @@ STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 model-t
     eco-layout release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100
     release-1.4-defs route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
-    power-1100 sum-gate-1100 sum-gate-l2
+    power-1100 sum-gate-1100 sum-gate-l2 equivalence-rtl-top-1100
     flow-l2-part flow-l2-top early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 flat-timing-l2"
 passed=0
 failed=0

@@ -17,7 +17,7 @@ else ifeq ($(GRADE),l2)
 BUILD := build/l2
 include flow/derivative_l2.mk
 # The derivative's copy of the sources takes its own patches after engineering change 1's
-GRADE_PATCHES := derivative/l2/model.patch
+GRADE_PATCHES := derivative/l2/model.patch derivative/l2/bench.patch
 else ifneq ($(GRADE),1050)
 $(error GRADE is 1050, 1100 or l2, not $(GRADE))
 endif

@@ -46,14 +46,16 @@ model-test-l2: $(ECO1_SRC)/patched.stamp
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model/test_model.py --lanes 2
 
 # Build the derivative's bench from its copy of the sources, with the derivative's macros
+# Compile the C++ at -O1, which took three minutes where the default took six; the runs take about a second either way.
 L2_BENCH := $(L2_FUNCTION)/verilator/$(BENCH_TOP)
 L2_BENCH_FILES = $(addprefix $(ECO1_SRC)/,$(BENCH_FILES))
+L2_VERILATOR = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	$(addprefix -D,$(RTL_DEFINES)) --top-module $(BENCH_TOP)
 
 $(L2_BENCH): $(ECO1_SRC)/patched.stamp
 	@mkdir -p $(dir $@)
 	@echo "l2-sim: building the bench with $(RTL_DEFINES) into $(dir $@)"
-	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 $(addprefix -D,$(RTL_DEFINES)) \
-		--top-module $(BENCH_TOP) -Mdir $(dir $@) -o $(BENCH_TOP) $(L2_BENCH_FILES) > $(L2_FUNCTION)/build.log 2>&1 \
+	@$(L2_VERILATOR) -Mdir $(dir $@) -o $(BENCH_TOP) $(L2_BENCH_FILES) > $(L2_FUNCTION)/build.log 2>&1 \
 		|| { tail -20 $(L2_FUNCTION)/build.log; exit 1; }
 
 # Run every run of the derivative's bench from the project's root, where it reads the cases
@@ -80,8 +82,7 @@ $(L2_SELFTEST)/cpe_tb.sv: $(ECO1_SRC)/patched.stamp derivative/l2/bench.patch
 $(L2_SELFTEST_BENCH): $(L2_SELFTEST)/cpe_tb.sv
 	@mkdir -p $(dir $@)
 	@echo "l2-bench-selftest: building release 1.1's bench with $(RTL_DEFINES) into $(dir $@)"
-	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 $(addprefix -D,$(RTL_DEFINES)) \
-		--top-module $(BENCH_TOP) -Mdir $(dir $@) -o $(BENCH_TOP) $(filter-out %/tb/cpe_tb.sv,$(L2_BENCH_FILES)) $< \
+	@$(L2_VERILATOR) -Mdir $(dir $@) -o $(BENCH_TOP) $(filter-out %/tb/cpe_tb.sv,$(L2_BENCH_FILES)) $< \
 		> $(L2_SELFTEST)/build.log 2>&1 || { tail -20 $(L2_SELFTEST)/build.log; exit 1; }
 
 # Show that each run with counts sized for 16-cycle blocks fails at two lanes on such a count

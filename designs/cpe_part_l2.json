@@ -1,17 +1,17 @@
 {
   "top": "cpe_part",
   "files": [
-    "rtl/cpe_pkg.sv",
-    "rtl/block_framer.sv",
-    "rtl/clock_gate.sv",
-    "rtl/cordic_atan.sv",
-    "rtl/history_control.sv",
-    "rtl/lane_history.sv",
-    "rtl/part_reduce.sv",
-    "rtl/poly_eval.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/cpe_lane.sv",
-    "rtl/cpe_part.sv"
+    "build/l2/eco1/src/rtl/cpe_pkg.sv",
+    "build/l2/eco1/src/rtl/block_framer.sv",
+    "build/l2/eco1/src/rtl/clock_gate.sv",
+    "build/l2/eco1/src/rtl/cordic_atan.sv",
+    "build/l2/eco1/src/rtl/history_control.sv",
+    "build/l2/eco1/src/rtl/lane_history.sv",
+    "build/l2/eco1/src/rtl/part_reduce.sv",
+    "build/l2/eco1/src/rtl/poly_eval.sv",
+    "build/l2/eco1/src/rtl/sram_256x64.sv",
+    "build/l2/eco1/src/rtl/cpe_lane.sv",
+    "build/l2/eco1/src/rtl/cpe_part.sv"
   ],
   "inc": [],
   "defines": {
@@ -33,45 +33,46 @@
   "bench": {
     "top": "cpe_tb",
     "files": [
-      "rtl/axi_regs.sv",
-      "rtl/cd_upd_slice.sv",
-      "rtl/coef_bcast.sv",
-      "rtl/const_mult.sv",
-      "rtl/fast_loop.sv",
-      "rtl/pass_through.sv",
-      "rtl/reset_ctrl.sv",
-      "rtl/slow_loop.sv",
-      "rtl/status_regs.sv",
-      "rtl/sum_pair.sv",
-      "rtl/top_combine.sv",
-      "rtl/top_solve.sv",
-      "rtl/cpe_top.sv",
-      "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/cpe_tb.sv"
+      "build/l2/eco1/src/rtl/axi_regs.sv",
+      "build/l2/eco1/src/rtl/cd_upd_slice.sv",
+      "build/l2/eco1/src/rtl/coef_bcast.sv",
+      "build/l2/eco1/src/rtl/const_mult.sv",
+      "build/l2/eco1/src/rtl/fast_loop.sv",
+      "build/l2/eco1/src/rtl/pass_through.sv",
+      "build/l2/eco1/src/rtl/reset_ctrl.sv",
+      "build/l2/eco1/src/rtl/slow_loop.sv",
+      "build/l2/eco1/src/rtl/status_regs.sv",
+      "build/l2/eco1/src/rtl/sum_pair.sv",
+      "build/l2/eco1/src/rtl/top_combine.sv",
+      "build/l2/eco1/src/rtl/top_solve.sv",
+      "build/l2/eco1/src/rtl/cpe_top.sv",
+      "build/l2/eco1/src/tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/l2/eco1/src/tb/cpe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases_l2"
     ],
     "seconds": 3,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+case=workload",
-      "+case=dispersion",
-      "+case=freq_gaps",
-      "+case=history",
-      "+case=framing",
-      "+case=freeze",
-      "+case=settings_mid_block",
+      "+case=tests/cases_l2/workload",
+      "+case=tests/cases_l2/dispersion",
+      "+case=tests/cases_l2/freq_gaps",
+      "+case=tests/cases_l2/history",
+      "+case=tests/cases_l2/framing",
+      "+case=tests/cases_l2/freeze",
+      "+case=tests/cases_l2/settings_mid_block",
       "+test=resets",
       "+test=axi",
       "+test=cd_loop",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=ctrl_reset"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/cpe_model.py",
+  "model": "build/l2/eco1/src/model/cpe_model.py",
   "macros": [
     "fakeram_256x64"
   ],

@@ -63,18 +63,18 @@
     ],
     "inc": [],
     "data": [
-      "build/l2/eco1/src/tests/cases"
+      "tests/cases_l2"
     ],
     "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=build/l2/eco1/src/tests/cases/workload",
-      "+case=build/l2/eco1/src/tests/cases/dispersion",
-      "+case=build/l2/eco1/src/tests/cases/freq_gaps",
-      "+case=build/l2/eco1/src/tests/cases/history",
-      "+case=build/l2/eco1/src/tests/cases/framing",
-      "+case=build/l2/eco1/src/tests/cases/freeze",
-      "+case=build/l2/eco1/src/tests/cases/settings_mid_block",
+      "+case=tests/cases_l2/workload",
+      "+case=tests/cases_l2/dispersion",
+      "+case=tests/cases_l2/freq_gaps",
+      "+case=tests/cases_l2/history",
+      "+case=tests/cases_l2/framing",
+      "+case=tests/cases_l2/freeze",
+      "+case=tests/cases_l2/settings_mid_block",
       "+test=resets",
       "+test=axi",
       "+test=cd_loop",

@@ -1,5 +1,5 @@
-# Lukuga-CPE partition, two-lane derivative: the same module and constraints at LANES = 2, laid out on its own
-# outline at 0.952 ns in build/l2
+# Lukuga-CPE partition, two-lane derivative: the same module at LANES = 2 with release 1.4's clock gates, built for
+# 0.952 ns in build/l2
 include = "signoff/cpe_part_l2.limits.toml"
 design = "designs/cpe_part_l2.json"
 
@@ -16,17 +16,19 @@ def = "$build/cpe_part/8_finish.def"
 gds = "$build/cpe_part/cpe_part.gds"
 
 # modes
+# The constraints read the core clock's period from CPE_CLK_PERIOD_PS
 [[mode]]
 name = "func"
 sdc = ["constraints/cpe_part.func.sdc"]
+vars = { CPE_CLK_PERIOD_PS = "952" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cpe_part.shift.sdc"]
 
-# Port budgets of the partition. The limits give the top's ports only, so these
-# follow the top's pipeline: pe_ and corr_ take the top ports' budgets plus 20 ps
-# of wire, and sum_ and coef_ cross to top registers one cycle away.
+# Port budgets of the partition, as in the 1050 MHz grade. The limits give the top's
+# ports only, so these follow the top's pipeline: pe_ and corr_ take the top ports'
+# budgets plus 20 ps of wire, and sum_ and coef_ cross to top registers one cycle away.
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"

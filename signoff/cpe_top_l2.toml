@@ -1,5 +1,5 @@
-# Lukuga-CPE top level, two-lane derivative: release 1.1's function at LANES = 2, synthesized and laid out on its
-# own outline at 0.952 ns in build/l2 on the derivative's partition
+# Lukuga-CPE top level, two-lane derivative: release 1.1's function (the released RTL with engineering change 1's
+# patches) at LANES = 2 with release 1.4's clock gates, built for 0.952 ns in build/l2 on the derivative's partition
 include = ["signoff/cpe_top_l2.limits.toml", "signoff/cpe_top_l2.power.toml"]
 design = "designs/cpe_top_l2.json"
 
@@ -24,15 +24,17 @@ def = "$build/cpe_top/8_finish.def"
 gds = "$build/cpe_top/cpe_top.gds"
 
 # modes
+# The constraints read the core clock's period from CPE_CLK_PERIOD_PS
 [[mode]]
 name = "func"
 sdc = ["constraints/cpe_top.func.sdc"]
+vars = { CPE_CLK_PERIOD_PS = "952" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cpe_top.shift.sdc"]
 
-# Ports that the limits leave out
+# Ports that the limits leave out: rst_n takes half the cycle, cd_upd_ready the dispersion update's budget
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]

@@ -71,6 +71,13 @@ signoff-1100:
 	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
 		bash scripts/signoff_1100.sh
 
+# Build the two-lane derivative from an empty build/l2, sign off its partition and then its top, and run the own
+# checks on the same layouts
+.PHONY: signoff-l2
+signoff-l2:
+	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
+		bash scripts/signoff_l2.sh
+
 # Small picture of the routed top, which the README opens with
 .PHONY: image-small-top
 image-small-top: $(BUILD)/cpe_top/8_finish.odb

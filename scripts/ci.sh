@@ -65,6 +65,13 @@ function_top() {
     step equivalence-rtl-top-1100 make GRADE=1100 equivalence-rtl-top-open equivalence-rtl-top-open-selftest \
         solve-gates solve-gates-selftest EQ_THREADS=3
 
+    # The two-lane derivative's RTL through its patched bench: sign-off's design and bench checks at the top, its
+    # cases against a fresh generation, the model at two lanes, the twelve runs, the patch's selftest and the
+    # four-state reset check
+    step function-l2 signoff run signoff/cpe_top_l2.toml --only design,bench --out "$OUT/function-l2" -j 3
+    step bench-l2 make GRADE=l2 cases-l2-check cases-l2-check-selftest model-test-l2 l2-sim l2-bench-selftest \
+        eco1-reset-xcheck
+
     # The sum gates' own test, which sees the clock inverted at one gate, at both lane counts
     step sum-gate-1100 make GRADE=1100 sum-gate-test sum-gate-selftest
     step sum-gate-l2 make GRADE=l2 sum-gate-test
@@ -220,7 +227,7 @@ lanes+=($!)
 wait "${lanes[@]}"
 
 # Count the verdicts, a step without one as failed
-STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 model-test function-part reset-xcheck eco-bench
+STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 function-l2 bench-l2 model-test function-part reset-xcheck eco-bench
     flow-part flow-top release-defs bump-points route census floorplan selftest
     eco-layout release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100

@@ -29,8 +29,10 @@ POWER_DEFINE_cpe_top := POWER_SCOPES=$(subst $(power_space),$(power_comma),$(POW
 # A grade whose top has sources of its own runs the top on the patched copy, with the patched bench and case.
 POWER_SOURCE_cpe_part :=
 POWER_SOURCE_cpe_top := $(if $(GRADE_TOP_RTL),$(ECO1_SRC)/)
-POWER_CASE_cpe_part := workload
-POWER_CASE_cpe_top := $(if $(GRADE_TOP_RTL),$(ECO1_SRC)/tests/cases/workload,workload)
+# A grade's settings may name each level's workload case (GRADE_POWER_CASE_cpe_part, GRADE_POWER_CASE_cpe_top), as the
+# two-lane derivative does. The locked bench reads a case under tests/cases, the patched one a path.
+POWER_CASE_cpe_part := $(or $(GRADE_POWER_CASE_cpe_part),workload)
+POWER_CASE_cpe_top := $(or $(GRADE_POWER_CASE_cpe_top),$(if $(GRADE_TOP_RTL),$(ECO1_SRC)/tests/cases/workload,workload))
 POWER_INPUTS_cpe_part := $(BENCH_FILES)
 POWER_INPUTS_cpe_top := $(if $(GRADE_TOP_RTL),$(ECO1_SRC)/patched.stamp,$(BENCH_FILES))
 

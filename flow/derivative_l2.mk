@@ -42,3 +42,8 @@ PART_TARGETS := flow/cpe_part/targets_l2.toml
 # global route's repair; at 35% they held 3 and 24, and setup at SS after routing rose from +27.5 to +31.9 ps
 # (runs/l2-1.rst).
 export PASS_FENCE_FILL := 0.35
+
+# Run the power reports on the derivative's own workload case
+# The partition's run reads it through the locked bench, which looks under tests/cases.
+GRADE_POWER_CASE_cpe_part := ../cases_l2/workload
+GRADE_POWER_CASE_cpe_top := tests/cases_l2/workload

@@ -29,6 +29,21 @@ cpe_part_1100,setup_slack_ns,0.004477
 cpe_part_1100,synth_cells,50595
 cpe_part_1100,timed_endpoints,37830
 cpe_part_1100,wire_length_um,268664
+cpe_part_l2,bench_fast_loop_cycles,31
+cpe_part_l2,bench_lanes,2
+cpe_part_l2,bench_reestimate_cycles,32
+cpe_part_l2,cell_area_um2,5203.12
+cpe_part_l2,core_area_um2,16886.6
+cpe_part_l2,die_area_um2,17457.8
+cpe_part_l2,excepted_endpoints,0
+cpe_part_l2,exceptions,2
+cpe_part_l2,hold_slack_ns,0.010208
+cpe_part_l2,period_ns,0.952
+cpe_part_l2,power_mw,43.1664
+cpe_part_l2,setup_slack_ns,0.024659
+cpe_part_l2,synth_cells,29973
+cpe_part_l2,timed_endpoints,24834
+cpe_part_l2,wire_length_um,203548
 cpe_top,bench_fast_loop_cycles,31
 cpe_top,bench_lanes,4
 cpe_top,bench_reestimate_cycles,16
@@ -77,3 +92,19 @@ cpe_top_eco1,setup_slack_ns,0.050719
 cpe_top_eco1,synth_cells,23048
 cpe_top_eco1,timed_endpoints,31356
 cpe_top_eco1,wire_length_um,1.00737e+06
+cpe_top_l2,bench_fast_loop_cycles,31
+cpe_top_l2,bench_lanes,2
+cpe_top_l2,bench_reestimate_cycles,32
+cpe_top_l2,cell_area_um2,6279.96
+cpe_top_l2,core_area_um2,118623
+cpe_top_l2,die_area_um2,120207
+cpe_top_l2,excepted_endpoints,0
+cpe_top_l2,exceptions,2
+cpe_top_l2,hold_slack_ns,0.006306
+cpe_top_l2,lane_rate,64
+cpe_top_l2,period_ns,0.952
+cpe_top_l2,power_mw,204.513
+cpe_top_l2,setup_slack_ns,0.012317
+cpe_top_l2,synth_cells,23016
+cpe_top_l2,timed_endpoints,30612
+cpe_top_l2,wire_length_um,933585

@@ -604,3 +604,100 @@ run and the runs on the same layouts (``runs/power-2.rst``,
        one of the values the model allows.
      - ``make GRADE=1100 equivalence-rtl``, its selftest, sign-off
        ``gatesim``
+
+The two-lane derivative
+-----------------------
+
+The plan for the two-lane derivative (Specification, section The two-lane
+derivative) was reviewed against the locked testbench, the utilization
+rule, release 1.4's cell breakdown and the floorplan check. Four faults were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The locked testbench waits for absolute edge counts sized for
+       16-cycle blocks. At LANES = 2 the window fills at about 4,300 edges
+       but ``resets`` checks it at 2,360, the first dispersion update of
+       ``cd_loop`` cannot come before 24,576 edges but the wait ends at
+       24,000, and the watchdog of ``ctrl_reset`` fires at 19,000 edges,
+       before its update near 33,570.
+     - serious
+     - The derivative's testbench is the locked one with a patch that make
+       applies to its copy of the sources, which multiplies the absolute
+       edge counts by BLOCK_CYCLES/16 and changes no check. Both grades at
+       LANES = 4 keep the locked testbench as it is.
+     - Every run at LANES = 2 at RTL and on both routed netlists; the
+       patch's selftest
+   * - D2
+     - The 63% is taken over the core, not the outline, so a
+       115 × 150 um partition with a 112.84 × 147.84 um core starts at
+       65.4%.
+     - minor
+     - The outline is sized over the core and frozen from the first
+       synthesis.
+     - The floorplan check of placed utilization
+   * - D3
+     - The cell estimate took two thirds of the partition's logic as
+       per-lane where release 1.4's breakdown gives 72%, and the area used
+       the routed mean of 0.150 um² where a synthesized cell places at
+       0.163 um². The two errors cancel in the area.
+     - minor
+     - Estimate 32,000 cells a partition, locked ceiling 64,000; area per
+       synthesized cell as placed.
+     - The first synthesis's counts against the estimate
+   * - D4
+     - The floorplan check requires west-half macros mirrored and east-half
+       ones unmirrored, which the back-to-back centre pair breaks.
+     - minor
+     - The floorplan check takes the derivative's own macro sites and
+       orientations.
+     - The floorplan check on the derivative, seen to fail once on a bad
+       site
+
+The findings stand as follows after the derivative's trial and first full
+pass (``runs/l2-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - ID
+     - Result
+     - Run
+   * - D1
+     - Closed. Without the patch ``resets``, ``cd_loop`` and ``ctrl_reset``
+       fail on their counts at LANES = 2, and so does ``axi``, which the
+       finding did not name: it starts the blocks of its W1C race, counter
+       clear race and split counter clear up to 51 edges before a write
+       that lies 40 edges ahead. The patch scales ten counts (``REF_CYCLES``
+       and the watchdog of ``resets``, four leads of ``axi``, the two waits
+       and the watchdog of ``cd_loop`` and the watchdog of ``ctrl_reset``),
+       each written ``N * BLOCK_CYCLES / 16``. The expected first update of
+       ``ctrl_reset`` is computed from BLOCK_CYCLES in the testbench
+       (16,799 edges at four lanes, 33,567 at two), and the model's unit
+       check confirms both. All twelve runs pass at RTL, and sign-off's
+       bench check passes at both levels.
+     - ``make GRADE=l2 l2-sim l2-bench-selftest``, sign-off ``bench`` and
+       ``gatesim``
+   * - D2
+     - Closed. The core is 113.508 × 148.77 um inside a 115.668 × 150.93 um
+       outline, and the partition places at 62.8% of it.
+     - ``make GRADE=l2 check-floorplan``
+   * - D3
+     - Confirmed. Synthesis gives 29,973 cells a partition (6% under the
+       estimate) and 23,016 at the top (23% under 30,000), and a
+       synthesized cell places at 0.165 um².
+     - l2-1 synthesis and trial placement
+   * - D4
+     - Closed. The derivative's targets list the eight banks' sites and
+       orientations, and the check fails on a copy of the placed partition
+       with lane 1's fourth bank turned to face lane 0.
+     - ``make GRADE=l2 check-floorplan check-floorplan-site-selftest``

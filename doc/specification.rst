@@ -1994,3 +1994,190 @@ Bus inversion on the pass-through is not built. It would add a logic level
 and a flag bit to every segment of the 1,024-bit path, for a saving that
 depends on the symbols.
 
+
+The two-lane derivative
+=======================
+
+The two-lane derivative serves a product with half the symbol rate per
+carrier. It is the same design at LANES = 2, the low end of the accepted
+range, closed at 1.05 GHz with every target of this specification. A block
+takes 32 valid cycles, every subband is corrected every 32 cycles, and the
+lane rate is 32 × 2 = 64. The fast loop keeps its stage table, since the
+reduction adds the two lanes in its one cycle, and takes 31 of at most 32
+cycles.
+
+Its levels ``cpe_part_l2`` and ``cpe_top_l2`` are sign-off configurations
+of the modules ``cpe_part`` and ``cpe_top``, built with ``make GRADE=l2``
+into ``build/l2``. The RTL is release 1.4's, with release 1.1's function
+(CTRL resets to 0x0000_0005) and release 1.4's clock gates, and the
+derivative's settings define ``CPE_LANES_2``, which sets LANES = 2 in
+``cpe_pkg``. No instance overrides a parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Clocks and modes
+     - ``clk`` 0.952 ns, ``axi_clk`` 1.904 ns divided from ``clk``, shift
+       10 ns, 30/10 ps uncertainty, 5% OCV, modes ``func`` and ``shift``
+   * - Data ports
+     - ``pe_data[255:0]`` (64 bits a slice) and ``corr_data[127:0]``
+       (32 bits a slice); every other port, prefix, budget and edge as in
+       the Interface document
+   * - History
+     - Four ``fakeram_256x64`` a lane (BANKS = 4), eight a partition, 34
+       in all. A bank is accessed half as often as at LANES = 4.
+   * - Model cases
+     - The model's cases at LANES = 2, written by the same generator
+   * - Testbench
+     - The locked bench with its absolute edge counts scaled by
+       BLOCK_CYCLES/16 and no check changed (Design Review, finding D1)
+
+First synthesis
+---------------
+
+Synthesis at 0.952 ns counts the cells against the estimates of 32,000 a
+partition and 30,000 at the top. The lanes' CORDIC, unwrap, weights,
+evaluators and lane sums halve with LANES, while the history control, the
+64 streams' window sums, the reduction, the framer and the coefficient
+copies do not. At the top the ``pe_`` and ``corr_`` slices halve, and the
+rest is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - Estimate
+     - Cells
+     - Cell area
+     - Macros
+   * - ``cpe_part``
+     - 32,000
+     - 29,973
+     - 4,320 um²
+     - 8 SRAMs
+   * - ``cpe_top``
+     - 30,000
+     - 23,016
+     - 3,593 um²
+     - 2 SRAMs, 4 partitions
+
+Both counts lie within the locked ceilings of 64,000 and 60,000. The
+partition comes out 6% under its estimate and the top 23% under, since the
+top's estimate kept its share of the halved slices' port buffers and
+broadcast copies.
+
+Sizes
+-----
+
+A partition core is sized to 63% placed utilization, with cells, taps and
+macros over the core (Design Review, finding D2). A synthesized cell takes
+0.165 um² once placed with its scan flop, repair buffers and spare share,
+as the trial placement on a first outline measured (finding D3 expected
+0.163 um²)::
+
+    cells     29,973 × 0.165 um²     =  4,954 um²
+    macros    8 × 16.72 × 42.0 um    =  5,618 um²
+    taps      2,102 × 0.029 um²      =     61 um²
+    total                               10,633 um²
+    core at 63%                         16,878 um²
+
+The top strip keeps its height of 86.67 um, which the wires across its
+centre cut set (section Top strip height). The die height is therefore the
+partition's height plus 94.23 um (4.18 um to the north edge, 2.30 um under
+the partitions for their south pins, the strip and 1.08 um of core space),
+and the die width is four partitions, three channels of about 6.4 um and
+two edge margins of about 4.2 um. With a partition w × h and its core
+1.08 um in from each edge, 2:1 gives::
+
+    4 w + 3 × 6.4 + 2 × 4.2  =  2 (h + 94.23)
+    (w - 2.16) (h - 2.16)    =  16,878 um²
+    w = 115.7 um, h = 150.9 um
+
+Rounded to whole rows and sites, the outline is frozen as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Size
+     - Rows and sites
+   * - ``cpe_part`` outline
+     - 115.668 × 150.93 um (17,458 um²)
+     - 551 rows of 2,102 sites, 1.08 um core space
+   * - ``cpe_part`` core
+     - 113.508 × 148.77 um (16,887 um²)
+     -
+   * - ``cpe_top`` die
+     - 490.32 × 245.16 um (120,206 um²), 2:1
+     - 900 rows of 9,040 sites
+   * - Channels
+     - 6.444 um (a partition pitch of 122.112 um on the 0.576 um grid)
+     - at most 12 um
+   * - Edge margins
+     - 4.03 um west, 4.28 um east, 4.18 um north
+     - at least 4 um
+   * - Top strip
+     - 86.67 um tall, partitions at y = 90.048 um
+     - as at LANES = 4
+
+The die is 120,206 um² against 145,800 um² at LANES = 4. A first outline of
+116.262 × 152.28 um, sized with the estimate's 0.16 um² a cell and 380 um²
+of taps, placed at 62.1%; this one places at 62.8%.
+
+Partition floorplan
+-------------------
+
+A column of four macros is 168 um tall and does not fit a core 148.77 um
+tall, and a turned macro's M4 pins miss the tracks. Three banks of each
+lane stand in a column against the partition's side edge, lane 0 to the
+west (mirrored) and lane 1 to the east, with their pins facing the lane.
+The fourth banks of both lanes stand back to back at the centre of the
+north edge, lane 0's unmirrored with its pins to the west and lane 1's
+mirrored with its pins to the east, so each faces its own lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Bank
+     - Lower-left corner (um)
+     - Orientation
+   * - Lane 0, banks 0, 1, 2
+     - (1.080, 88.032), (1.080, 44.592), (1.080, 1.104)
+     - MY
+   * - Lane 0, bank 3
+     - (41.114, 107.760)
+     - R0
+   * - Lane 1, banks 0, 1, 2
+     - (97.848, 88.032), (97.848, 44.592), (97.848, 1.104)
+     - R0
+   * - Lane 1, bank 3
+     - (57.834, 107.760)
+     - MY
+
+The north edge keeps ``pe_`` and ``corr_`` (100 pins) in the two spans
+beside the pair, lane 0's to the west and the controls with lane 1's to the
+east. The south edge keeps ``sum_``, ``coef_``, ``part_id``, the clock,
+the reset and scan. The centre pair breaks the rule that west-half macros
+are mirrored and east-half ones are not, so the floorplan check holds the
+derivative to its own sites and orientations (finding D4). The partition
+carries 24 spare clusters, eight over each lane and eight over the
+coefficient path.
+
+Top floorplan
+-------------
+
+The top keeps its arrangement at the new width: partitions in a row along
+the north edge, the pass-through's stage blocks at a fifth and four fifths
+of the die width in the bus band's upper part, the pair sums under the
+channels between partition pairs, and the SRAMs in the south corners. The
+stage blocks are filled to 35% rather than 50%, since on the narrower die
+their edges held 33 tracks of global-route overflow at 50% and 3 at 35%.
+The bumps stand in columns over the three seams and at the quarters of
+each partition, which puts one column over each partition's centre pair
+of banks.

@@ -18,7 +18,9 @@ HOME, layout at 8 threads and sign-off at ``-j 8``, alone on the machine.
 Both levels gave SIGNOFF PASS with the new power goals met, and every own
 check passed on the same layouts. The layouts equal those of the grade's
 record run at commit ef7ceab, which wrote ``runs/signoff.csv``, byte for
-byte (``runs/release-1.4.sha256``).
+byte (``runs/release-1.4.sha256``). The two synthesis netlists' sums in
+that file were added later from a rebuild of the tag (``runs/l2-1.rst``),
+so that CI holds the grade's synthesis to the release as well.
 
 It took 68 min 19 s and ended with exit status 0.
 

@@ -33,3 +33,10 @@ power-1-top,cpe_top_1100,8_finish,9457862,20.1,0.0,7.4,33,0,not recorded,not rec
 power-2-part,cpe_part_1100,8_finish,9b15bfa,4.5,0.0,8.9,0,0,14270.4,57985
 release-1.4-part,cpe_part_1100,8_finish,337c6ca,4.5,0.0,8.9,0,0,14270.4,57985
 release-1.4-top,cpe_top_1100,8_finish,337c6ca,24.0,0.0,7.8,8,0,97506.5,47911
+l2-1-north-pair,cpe_part_l2,7_route,c2e98e4,17.3,0.0,8.3,0,0,not recorded,not recorded
+l2-1-south-pair,cpe_part_l2,7_route,c2e98e4,20.9,0.0,9.3,0,0,not recorded,not recorded
+l2-1-blocks-50,cpe_top_l2,7_route,c2e98e4,27.5,0.0,7.0,48,0,not recorded,not recorded
+l2-1-columns,cpe_top_l2,7_route,c2e98e4,8.2,0.0,7.2,18,0,not recorded,not recorded
+l2-1-blocks-35,cpe_top_l2,7_route,b1d7465,31.9,0.0,7.4,24,0,not recorded,not recorded
+l2-1-part,cpe_part_l2,8_finish,dab33ba,24.7,0.0,10.2,0,0,10821.0,34804
+l2-1-top,cpe_top_l2,8_finish,dab33ba,12.3,0.0,6.3,13,0,77515.5,49886

@@ -8,9 +8,11 @@ dispersion) every block, returns one 16-bit phase correction per subband to the 
 CD compensator. Four hardened partitions (`cpe_part`, four lanes each) sit under a top (`cpe_top`) with the solve, the fast and slow
 loops, the AXI4-Lite register file and the equalizer's 1,024-bit pass-through. It is built on ASAP7 with RVT and LVT cells only, with
 34 SRAM macros, in two speed grades of the same function, outline and pins (Specification; Integration Notes, section Speed grades).
+A two-lane derivative (LANES = 2, a block every 32 cycles) of the same modules on a smaller outline is in its first full pass
+(Specification, section The two-lane derivative).
 
 | Release | Tag, commit | Grade | What it is |
-| --- | --- | --- | --- |
+| --- | --- | --- | --- | --- |
 | 1.4 | `v1.4`, 337c6ca | 1100 MHz (0.909 ns) | release 1.1's function with clock gates on the SRAMs, the running sums and the top's solve in the grade's RTL, laid out anew at both levels; signed off at the power goals |
 | 1.3 | `v1.3`, ab8909e | 1100 MHz (0.909 ns) | release 1.2's layouts with the power breakdown, power reports and the record of the power recovery; the power goals are not met, so it is not signed off |
 | 1.2 | `v1.2`, a1dab47 | 1100 MHz (0.909 ns) | release 1.1's function laid out anew at both levels (`cpe_part_1100`, `cpe_top_1100`) |
@@ -19,25 +21,26 @@ loops, the AXI4-Lite register file and the equalizer's 1,024-bit pass-through. I
 
 ## Targets and results
 
-The 1100 MHz column comes from the release 1.4 run at commit 337c6ca (`make signoff-1100 RELEASE=1` from a fresh clone,
+The derivative's column comes from run l2-1 (`runs/l2-1.rst`): layouts built at commit 467fac5 and unchanged since, signed off
+at commit dab33ba with `--record`. The 1100 MHz column comes from the release 1.4 run at commit 337c6ca (`make signoff-1100 RELEASE=1` from a fresh clone,
 `runs/release-1.4.rst`, `runs/census-1100.txt`); the 1050 MHz column from the release 1.1 run at commit 814e57d
 (`runs/release-1.1.rst`), whose partition and top are release 1.0's layouts. Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
 wires. SRAM figures rest on a typical-only view and power and IR drop on an assumed SRAM power, so those are estimates.
 
-| Target | Specification | 1100 MHz grade, release 1.4 | 1050 MHz grade, release 1.1 |
-| --- | --- | --- | --- |
-| `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +4.5 ps, +8.9 ps; top +24.0 ps, +7.8 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps |
-| Flat timing across the hierarchy | met, 0 unconstrained | +10.4 ps setup, +2.3 ps hold (FF), 0 unconstrained | +24.3 ps, +7.7 ps, 0 |
-| Scan shift | 10 ns | partition +4,599 ps; top +4,232 ps | partition +4,575 ps; top +4,212 ps |
-| Port budgets | as locked, in picoseconds | every group met (`runs/release-1.4.rst`) | every group met |
-| SLVT, RVT share | none; RVT at least 30% at each level | 0; partition 66.3%, top 72.5%, assembled 67.3% | 0; 74.9%, 72.7%, 74.6% |
-| Static IR drop per rail | 0.5% partition, 2.5% top, 3% summed | 0.47% and 1.76%; sum 2.23% | 0.42% and 2.39%; sum 2.81% |
-| Outline, channels | 22,500 and 145,800 um2; channels at most 12 um | 22,495 and 145,800 um2; 6.23 um | the same |
-| Fast loop, lane rate | at most 32 cycles; 16 x 4 at most 64 | 31 cycles; 64 | the same |
-| Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 |
-| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW |
-| Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks, cleared by the router; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged |
-| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (30) | `cpe_part` (29) and `cpe_top_eco1` (31) |
+| Target | Specification | 1100 MHz grade, release 1.4 | 1050 MHz grade, release 1.1 | Two-lane derivative, first pass |
+| --- | --- | --- | --- | --- |
+| `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +4.5 ps, +8.9 ps; top +24.0 ps, +7.8 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps | partition +24.7 ps, +10.2 ps; top +12.3 ps, +6.3 ps |
+| Flat timing across the hierarchy | met, 0 unconstrained | +10.4 ps setup, +2.3 ps hold (FF), 0 unconstrained | +24.3 ps, +7.7 ps, 0 | +4.2 ps setup, **-0.8 ps hold (FF)**, 0 unconstrained; open |
+| Scan shift | 10 ns | partition +4,599 ps; top +4,232 ps | partition +4,575 ps; top +4,212 ps | partition +4,599 ps; top +4,169 ps |
+| Port budgets | as locked, in picoseconds | every group met (`runs/release-1.4.rst`) | every group met | every group met |
+| SLVT, RVT share | none; RVT at least 30% at each level | 0; partition 66.3%, top 72.5%, assembled 67.3% | 0; 74.9%, 72.7%, 74.6% | 0; 80.9%, 77.7%, assembled 80.1% |
+| Static IR drop per rail | 0.5% partition, 2.5% top, 3% summed | 0.47% and 1.76%; sum 2.23% | 0.42% and 2.39%; sum 2.81% | 0.33% and 1.45%; sum 1.77% |
+| Outline, channels | 22,500 and 145,800 um2; channels at most 12 um | 22,495 and 145,800 um2; 6.23 um | the same | 17,458 and 120,206 um2, frozen by the trial (no goal yet); 6.44 um |
+| Fast loop, lane rate | at most 32 cycles; 16 x 4 at most 64 | 31 cycles; 64 | the same | 31 cycles; 32 x 2 = 64 |
+| Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 | 0 and 0 at both levels |
+| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW | recorded: 43.2 mW a partition, 204.5 mW, top's own 25.8 mW |
+| Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks, cleared by the router; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged | 12 tracks (13 after repair) in the stage blocks, cleared by the router |
+| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (30) | `cpe_part` (29) and `cpe_top_eco1` (31) | `cpe_part_l2` (27) and `cpe_top_l2` (29) SIGNOFF PASS, not under `--release` |
 
 ## What is closed and what is open
 
@@ -57,14 +60,30 @@ Release 1.4's partition timing model read the `corr_` clock-to-output at SS 0.6 
 The hand-off now times the partition model's clock-to-output tables again at every index point, and the model then lies within
 0.1 ps of its routed timing at both grades (`runs/model-1.rst`, Integration Notes, section Views).
 
+The two-lane derivative (`make GRADE=l2`, levels `cpe_part_l2` and `cpe_top_l2`, built into `build/l2`) has had its trial and
+first full pass (`runs/l2-1.rst`): the RTL through its bench at LANES = 2 (the locked bench with its absolute edge counts scaled
+by `derivative/l2/bench.patch`, Design Review, finding D1), the first synthesis (29,973 cells a partition and 23,016 at the top,
+against 32,000 and 30,000), an outline frozen from the trial placement (a 115.668 x 150.93 um partition in a 490.32 x 245.16 um
+die), two floorplans of the history banks compared, both levels through GDS, and a whole sign-off run of each level, both
+SIGNOFF PASS, with the own checks on the same layouts. Open for its closure and release 1.5:
+- Flat timing misses hold at FF by 0.8 ps on `rst_n` into `u_axi_regs.s_axi_wready`, which the top alone meets by +6.3 ps.
+- The top reaches detailed routing with 12 tracks of global-route overflow (13 after repair) inside the pass-through's stage
+  blocks, which the router clears with no violation.
+- The outline is not yet a goal in the derivative's locked limits; there is no release run, no `make signoff-l2` run as a
+  whole from a fresh clone, and no hand-off views of the derivative.
+
 Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
 - The top's global route still reaches detailed routing with 8 tracks of overflow at the pass-through's stage blocks, which the
   router clears with no violation. Columns over the whole bus band with their repeaters raised left 6 (`PASS_COLUMNS`, off).
-- The RTL-to-RTL equivalence against release 1.2 proves the partition, but gives no answer at the top on the solve's gates,
-  whose registers differ from release 1.2's between blocks while the outputs agree; there the locked bench at RTL and on both
-  routed netlists is the evidence. The SRAM wrappers' own gates sit inside the compared box.
-- One partition mutant survives that inverts a gate's clock: it shifts the sums' loads by half a cycle, which zero-delay
-  simulation cannot see. Three `else` branches behind the new gates are now unreachable (branch coverage 97.2%).
+- The RTL-to-RTL equivalence against release 1.2 proves the partition directly. The gated top still gives no answer; it
+  proves with the solve's gates held open by `CPE_PROOF_GATES_OPEN` (`make GRADE=1100 equivalence-rtl-top-open`), and a
+  formal check in Yosys and SymbiYosys proves that the gates change nothing that is read (`make solve-gates`). The step from
+  the two proofs to the gated top rests on the top's RTL, and scan shift and the state before the first reset are not
+  covered. The SRAM wrappers' own gates sit inside the compared box.
+- Sign-off's mutants check still lists the partition mutant that inverts the clock at one sum gate, since its benches do not
+  reach inside the design. A test of its own outside the locked bench (`make GRADE=1100 sum-gate-test`) holds every sum gate
+  and its sums to the rising edge of `clk` and fails on that mutant (`sum-gate-selftest`). Three `else` branches behind the
+  new gates are unreachable (branch coverage 97.2%).
 - The grade's margins are thin: the partition's `coef_valid` input into a clock gate has +4.5 ps, the partitions' minimum period
   +10.4 ps at the top, and flat hold +2.3 ps at FF on a `scan_in` path.
 - The direct equivalence proof of release 1.1's changed netlist gives no answer, so it runs in two links.
@@ -86,6 +105,11 @@ The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints 
   change 1 with its DEF compared with release 1.1's, its frozen figures, equivalence and gate-level `ctrl_reset` run, and `make handoff`;
 - the 1100 MHz grade's flow through GDS at both levels, sign-off's layout and early checks on it, and the route, census, floorplan,
   scan, flat-timing, equivalence, power-report and clock-insertion checks;
+- the two-lane derivative's RTL through its patched bench with its cases, model tests and the patch's selftest, and its flow
+  through GDS at both levels with sign-off's early checks and the floorplan (with the bank-site selftest), route, census, bump,
+  scan and flat-timing checks;
+- the sum gates' own test at both lane counts, the 1100 MHz grade's top equivalence with the solve's gates held open and the
+  gates' formal check, and the grade's synthesis and routed DEFs against release 1.4's SHA-256 (`runs/release-1.4.sha256`);
 - the project's checks on bad inputs.
 
 CI ran alone from a fresh clone of commit 41b4632 with an empty HOME in 27 min 29 s on 15 cores: 35 of its 36 steps passed, and
@@ -94,6 +118,8 @@ grade a bad log of its own, and `make GRADE=1100 scan-sim-selftest` then passed;
 
 Sign-off and hand-off, each from an empty build folder:
 - `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run).
+- `make signoff-l2`: the two-lane derivative into `build/l2`, sign-off of both levels and the own checks (written for the
+  derivative's closure; run l2-1 ran its steps one by one, not this target as a whole).
 - `make signoff-eco1 RELEASE=1`: release 1.1 (about 80 minutes); `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
 - `make handoff-1100` and `make handoff` write the grade's and release 1.1's views with their read-back; no view is committed.

@@ -22,7 +22,9 @@ $(BUILD)/%/7_route.odb: flow/%/route.tcl flow/%/corners.tcl $(BUILD)/%/6_cts.odb
 # buffering and an incremental route in between where a bar is missed
 # ECO_HOLD_TARGET_PS above 0 makes hold under it a miss, to try the repair on a level that meets its bars.
 ECO_HOLD_TARGET_PS ?= 0
-ECO_ENV = $(ROUTE_ENV) SHIFT_SDC=constraints/$*.shift.sdc ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) THREADS=$(ROUTE_THREADS)
+# A grade's settings may give one level a bar of its own (ECO_HOLD_TARGET_PS_cpe_top).
+ECO_ENV = $(ROUTE_ENV) SHIFT_SDC=constraints/$*.shift.sdc ECO_HOLD_TARGET_PS=$(or $(ECO_HOLD_TARGET_PS_$*),$(ECO_HOLD_TARGET_PS)) \
+	THREADS=$(ROUTE_THREADS)
 
 $(BUILD)/%/7_eco.odb: flow/%/eco.tcl flow/common/eco.tcl flow/%/corners.tcl $(BUILD)/%/7_route.odb
 	$(call timed,$(BUILD)/$*/7_eco_before.log,env $(ECO_ENV) ECO_STEP=before $(LAYPNR) -exit $<)

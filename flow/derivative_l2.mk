@@ -47,3 +47,8 @@ export PASS_FENCE_FILL := 0.35
 # The partition's run reads it through the locked bench, which looks under tests/cases.
 GRADE_POWER_CASE_cpe_part := ../cases_l2/workload
 GRADE_POWER_CASE_cpe_top := tests/cases_l2/workload
+
+# Repair the top's hold to 10 ps in the ECO stage, past its 5 ps floor
+# Flat timing read the top's hold 7.1 ps worse than the top alone on rst_n into u_axi_regs.s_axi_wready (+6.3 ps
+# alone, -0.8 ps flat at FF), more than the floor allows for (runs/l2-1.rst).
+ECO_HOLD_TARGET_PS_cpe_top := 10

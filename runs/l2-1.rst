@@ -8,14 +8,19 @@ two-lane derivative) from its first synthesis through a trial of the
 partition's floorplan and the top's stage blocks, to a first full pass of
 both levels through GDS, sign-off and the own checks. The layouts are built
 with ``make GRADE=l2 finish-part routed-views-part finish-top`` at 8 layout
-threads into ``build/l2``. The outline was frozen at commit 467fac5, and
-every later commit up to d9105f9 rebuilt the same routed DEFs, with the
+threads into ``build/l2``. The outline was frozen at commit 467fac5. The
+first full pass ran on the layouts of that commit, which later commits
+rebuilt byte for byte up to f21b12b. Its one miss, flat hold at FF, was
+mended at commit 6c14c56 by a higher hold bar in the top's ECO stage, and
+sign-off and the own checks ran again on the changed top. The routed DEFs'
 SHA-256 sums::
 
-    d93805e1b7acd8505af6e3e0a1b2f1672b1dffbd60058fa4c1c80ae7fe45ed4b  build/l2/cpe_part/8_finish.def
-    bbf64960cec7b25fb809dcd92175b5649599d9e8c644a02f24736e80a837493f  build/l2/cpe_top/8_finish.def
+    d93805e1b7acd8505af6e3e0a1b2f1672b1dffbd60058fa4c1c80ae7fe45ed4b  build/l2/cpe_part/8_finish.def, 467fac5 on
+    bbf64960cec7b25fb809dcd92175b5649599d9e8c644a02f24736e80a837493f  build/l2/cpe_top/8_finish.def, 467fac5 to f21b12b
+    a874598012e652d7bde40790ef85ab33c12f26ed857ef0d50066514d98f3af19  build/l2/cpe_top/8_finish.def, 6c14c56 on
 
-Every figure below comes from these layouts unless it names a trial.
+Every figure below comes from the layouts of 6c14c56 unless it names a
+trial or the first pass.
 
 First synthesis
 ---------------
@@ -138,9 +143,12 @@ Placement and routing
    * - Setup at SS, hold at FF after routing
      - +19.5, +10.4
      - +15.7, +7.7
-   * - Setup at SS, hold at FF after the ECO stage
+   * - Setup at SS, hold at FF after the ECO stage (first pass)
      - +19.5, +10.4
      - +15.7, +7.1
+   * - Setup at SS, hold at FF after the ECO stage with the 10 ps bar
+     - +19.5, +10.4
+     - +8.5, +11.8
    * - Router violations, antenna nets
      - 0, 0
      - 0, 0
@@ -156,67 +164,100 @@ of 785 or 786 flops on ``clk`` and one of 423 on ``axi_clk``).
 Sign-off
 --------
 
-``signoff run signoff/cpe_part_l2.toml -j 8 --record`` and then the same
-for ``cpe_top_l2`` ran at commit dab33ba on these layouts, with nothing
-else on the machine but a rebuild of release 1.0's levels for its hand-off
-check. The partition took 15 minutes and the top 35. Both runs wrote
-``runs/signoff.csv``::
+First pass. ``signoff run signoff/cpe_part_l2.toml -j 8 --record`` and then
+the same for ``cpe_top_l2`` ran at commit dab33ba on the layouts of
+467fac5, with nothing else on the machine but a rebuild of release 1.0's
+levels for its hand-off check. The partition took 15 minutes and the top
+35. An earlier partition run on the same layouts, without ``--record``,
+had failed only ``record``, since ``runs/signoff.csv`` had no row for the
+level yet::
 
     SIGNOFF PASS cpe_part_l2: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS cpe_top_l2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-No check failed, so ``signoff/pending`` holds no row for either level. An
-earlier partition run at the same commit's layouts, without ``--record``,
-failed only ``record``, since ``runs/signoff.csv`` had no row for the level
-yet.
+The own checks on those layouts passed but for flat timing, which missed
+hold at FF by 0.8 ps on ``rst_n`` into ``u_axi_regs.s_axi_wready`` (TNS
+-1.3 ps in both modes), a path that the top alone met by +6.3 ps. Flat
+timing reads the partitions' netlists with their parasitics in place of
+their views, and this path's register clock arrives later there than in
+the top's own timing. The top's ECO stage repairs hold only under its 5 ps
+floor, which the Specification set for a gap of 5.3 ps at LANES = 4; here
+the gap is 7.1 ps. CI's run of commit d9105f9 failed on this step alone.
+
+Second pass. Commit 6c14c56 gives the derivative's top a hold bar of 10 ps
+in the ECO stage (``ECO_HOLD_TARGET_PS_cpe_top``). The stage then added
+hold buffers, which took the top's flow figures from +15.7 ps setup at SS
+and +7.1 ps hold at FF to +8.5 ps and +11.8 ps, and left the partition as
+it was. A top run on the new layout failed only ``levels``, because the
+rebuild had written the partition's GDS anew, whose date records differ,
+after the partition's run. The partition was therefore signed off again on
+the same build, and then the top, both with ``--record`` at commit
+6c14c56::
+
+    SIGNOFF PASS cpe_part_l2: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS cpe_top_l2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+No check fails, so ``signoff/pending`` holds no row for either level.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``cpe_part_l2``
-     - ``cpe_top_l2``
+     - ``cpe_top_l2``, first pass
+     - ``cpe_top_l2``, second pass
    * - Setup at SS, func and shift (ps)
      - +24.7, +4,598.9
      - +12.3, +4,168.9
+     - +12.8, +4,168.9
    * - Hold at FF, both modes (ps)
      - +10.2
      - +6.3
+     - +10.1
    * - Partitions' minimum period at the top, SS (ps)
      -
+     - +19.5
      - +19.5
    * - Clock skew, insertion at SS (ps)
      - 13.4, 194.9
      - 25.1, 393.3
+     - 25.1, 393.3
    * - Static IR drop, worst rail
      - 0.326% (budget 0.5%)
+     - 1.445% (budget 2.5%)
      - 1.445% (budget 2.5%)
    * - Power at TT on the workload
      - 43.17 mW (SRAMs 27.81 mW, clock 2.02 mW, leakage 1.04 mW)
      - 204.51 mW for the block, the top's own instances 25.85 mW
+     - 204.58 mW for the block, the top's own instances 25.91 mW
    * - Logic cells, placed cells
      - 29,963, 34,804
      - 23,005, 49,886
+     - 23,005, 50,517
    * - RVT share, SLVT cells
      - 80.9%, 0
      - 77.7% (80.1% assembled), 0
+     - 78.1% (80.2% assembled), 0
    * - Router violations, judged DRC markers
+     - 0, 0
      - 0, 0
      - 0, 0
    * - Mutants caught, all and control
      - 93.3%, 90%
      - 96.7%, 100%
+     - 96.7%, 100%
    * - Fast loop, lanes, re-estimation
      - 31 cycles, 2, 32 cycles
      - 31 cycles, 2, 32 cycles
+     - 31 cycles, 2, 32 cycles
 
-The worst paths::
+The worst paths of the second pass::
 
     cpe_part_l2 setup/func/SS 0.024659 ns (at least 0), coef_valid to u_coef_gate.u_icg/ENA
     cpe_part_l2 hold/func/FF 0.010208 ns (at least 0), g_lane[0].u_lane.u_cordic.stage[6][1]$_DFF_P_/QN to g_lane[0].u_lane.u_cordic.stage[5][14]$_DFF_P_/SI
-    cpe_top_l2 setup/func/SS 0.012317 ns (at least 0), u_part2/sum_x0[7] to u_pair_high.pair_x0[21]$_DFF_P_/D
+    cpe_top_l2 setup/func/SS 0.012801 ns (at least 0), u_part2/sum_x0[9] to u_pair_high.pair_x0[21]$_DFF_P_/D
     cpe_top_l2 min_period/func/SS 0.019521 ns (at least 0), u_part0/clk
-    cpe_top_l2 hold/func/FF 0.006306 ns (at least 0), rst_n to u_axi_regs.s_axi_wready$_SDFF_PP0_/D
+    cpe_top_l2 hold/func/FF 0.010106 ns (at least 0), u_pass_through.sym_out_valid$_DFF_P_/QN to u_pass_through.sym_out_data[830]$_DFF_P_/SI
 
 The partition's worst setup path is the ``coef_valid`` input into its
 coefficient gate, as in the 1100 MHz grade, and the top's a partition's sum
@@ -227,8 +268,8 @@ GRADE=l2 power-breakdown``, against release 1.4's) gives the lanes' CORDIC
 partition's instances draw 19.17 mW against 37.51 mW in release 1.4 at
 four lanes and 1.1 GHz (``runs/breakdown-l2-1``).
 
-Own checks on the same layouts
-------------------------------
+Own checks on the second pass's layouts
+---------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -236,13 +277,13 @@ Own checks on the same layouts
    * - Check
      - Result
    * - ``make GRADE=l2 flat-timing``
-     - FAIL: setup +4.2 ps at SS (``u_part2`` ``sum_x0[7]`` into
-       ``u_pair_high.pair_x0[21]``), hold +16.1 ps at SS, hold -0.8 ps at
-       FF in both modes (TNS -1.3 ps), 0 unconstrained endpoints
+     - PASS: setup +7.9 ps at SS (``u_part0`` ``corr_data[7]``), hold
+       +24.2 ps at SS and +10.4 ps at FF, 0 unconstrained endpoints (first
+       pass: hold -0.8 ps at FF)
    * - ``make GRADE=l2 check-ir-sum``
      - PASS, 0.326% + 1.445% = 1.771%, at most 3%
    * - ``make GRADE=l2 census census-report``
-     - PASS, no SLVT, RVT 80.9%, 77.7% and 80.1% assembled
+     - PASS, no SLVT, RVT 80.9%, 78.1% and 80.2% assembled
        (``runs/census-l2.txt``)
    * - ``make GRADE=l2 check-floorplan check-floorplan-site-selftest``
      - PASS at both levels (62.8% and 64.4%), and the check fails on a
@@ -251,24 +292,16 @@ Own checks on the same layouts
      - PASS, 8 chains of 725 in the partition and 41 at the top, and every
        bad case refused
    * - ``make GRADE=l2 clock-insertion clock-insertion-selftest``
-     - PASS, the partition's insertion moved by up to 16.0 ps and the
-       top's tree meets it within 5 ps
+     - PASS, the partition's gates moved by up to 16.0 ps against the
+       reference and its registers by -1.6 ps, and the top's registers
+       stand 2.7 ps from the partitions' (402.1 and 404.8 ps)
    * - ``make GRADE=l2 power-breakdown power-breakdown-selftest``
      - PASS, each level's rows add up to sign-off's figure
    * - ``make GRADE=l2 power-part power-top power-report-selftest``
-     - PASS, 19.42 mW and 26.72 mW of instance power on the workload
+     - PASS, 19.42 mW and 26.78 mW of instance power on the workload
    * - ``make GRADE=l2 check-route``
      - PASS, 0 router violations and antennas, the ECO stage's slack
        positive in both modes
-
-Flat timing misses hold at FF by 0.8 ps on ``rst_n`` into
-``u_axi_regs.s_axi_wready``, which the top alone meets by +6.3 ps. Flat
-timing reads the partitions' netlists with their parasitics in place of
-their views, and on this path the top's register clock arrives later than
-in the top's own timing. It is the first pass's one open timing item, for
-the closure, where the top's ECO stage can take a larger hold margin on
-the reset's paths. The top's setup is also 11.5 ps worse flat than alone,
-on the partitions' sum outputs.
 
 Function
 --------

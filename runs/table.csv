@@ -40,3 +40,4 @@ l2-1-columns,cpe_top_l2,7_route,c2e98e4,8.2,0.0,7.2,18,0,not recorded,not record
 l2-1-blocks-35,cpe_top_l2,7_route,b1d7465,31.9,0.0,7.4,24,0,not recorded,not recorded
 l2-1-part,cpe_part_l2,8_finish,dab33ba,24.7,0.0,10.2,0,0,10821.0,34804
 l2-1-top,cpe_top_l2,8_finish,dab33ba,12.3,0.0,6.3,13,0,77515.5,49886
+l2-1-top-2,cpe_top_l2,8_finish,6c14c56,12.8,0.0,10.1,13,0,77559.2,50517

@@ -21,24 +21,24 @@ A two-lane derivative (LANES = 2, a block every 32 cycles) of the same modules o
 
 ## Targets and results
 
-The derivative's column comes from run l2-1 (`runs/l2-1.rst`): layouts built at commit 467fac5 and unchanged since, signed off
-at commit dab33ba with `--record`. The 1100 MHz column comes from the release 1.4 run at commit 337c6ca (`make signoff-1100 RELEASE=1` from a fresh clone,
+The derivative's column comes from the second pass of run l2-1 (`runs/l2-1.rst`): the partition's layout of commit 467fac5 and
+the top's of commit 6c14c56, signed off at 6c14c56 with `--record`. The 1100 MHz column comes from the release 1.4 run at commit 337c6ca (`make signoff-1100 RELEASE=1` from a fresh clone,
 `runs/release-1.4.rst`, `runs/census-1100.txt`); the 1050 MHz column from the release 1.1 run at commit 814e57d
 (`runs/release-1.1.rst`), whose partition and top are release 1.0's layouts. Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
 wires. SRAM figures rest on a typical-only view and power and IR drop on an assumed SRAM power, so those are estimates.
 
 | Target | Specification | 1100 MHz grade, release 1.4 | 1050 MHz grade, release 1.1 | Two-lane derivative, first pass |
 | --- | --- | --- | --- | --- |
-| `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +4.5 ps, +8.9 ps; top +24.0 ps, +7.8 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps | partition +24.7 ps, +10.2 ps; top +12.3 ps, +6.3 ps |
-| Flat timing across the hierarchy | met, 0 unconstrained | +10.4 ps setup, +2.3 ps hold (FF), 0 unconstrained | +24.3 ps, +7.7 ps, 0 | +4.2 ps setup, **-0.8 ps hold (FF)**, 0 unconstrained; open |
+| `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +4.5 ps, +8.9 ps; top +24.0 ps, +7.8 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps | partition +24.7 ps, +10.2 ps; top +12.8 ps, +10.1 ps |
+| Flat timing across the hierarchy | met, 0 unconstrained | +10.4 ps setup, +2.3 ps hold (FF), 0 unconstrained | +24.3 ps, +7.7 ps, 0 | +7.9 ps setup, +10.4 ps hold (FF), 0 unconstrained |
 | Scan shift | 10 ns | partition +4,599 ps; top +4,232 ps | partition +4,575 ps; top +4,212 ps | partition +4,599 ps; top +4,169 ps |
 | Port budgets | as locked, in picoseconds | every group met (`runs/release-1.4.rst`) | every group met | every group met |
-| SLVT, RVT share | none; RVT at least 30% at each level | 0; partition 66.3%, top 72.5%, assembled 67.3% | 0; 74.9%, 72.7%, 74.6% | 0; 80.9%, 77.7%, assembled 80.1% |
+| SLVT, RVT share | none; RVT at least 30% at each level | 0; partition 66.3%, top 72.5%, assembled 67.3% | 0; 74.9%, 72.7%, 74.6% | 0; 80.9%, 78.1%, assembled 80.2% |
 | Static IR drop per rail | 0.5% partition, 2.5% top, 3% summed | 0.47% and 1.76%; sum 2.23% | 0.42% and 2.39%; sum 2.81% | 0.33% and 1.45%; sum 1.77% |
 | Outline, channels | 22,500 and 145,800 um2; channels at most 12 um | 22,495 and 145,800 um2; 6.23 um | the same | 17,458 and 120,206 um2, frozen by the trial (no goal yet); 6.44 um |
 | Fast loop, lane rate | at most 32 cycles; 16 x 4 at most 64 | 31 cycles; 64 | the same | 31 cycles; 32 x 2 = 64 |
 | Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 | 0 and 0 at both levels |
-| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW | recorded: 43.2 mW a partition, 204.5 mW, top's own 25.8 mW |
+| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW | recorded: 43.2 mW a partition, 204.6 mW, top's own 25.9 mW |
 | Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks, cleared by the router; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged | 12 tracks (13 after repair) in the stage blocks, cleared by the router |
 | Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (30) | `cpe_part` (29) and `cpe_top_eco1` (31) | `cpe_part_l2` (27) and `cpe_top_l2` (29) SIGNOFF PASS, not under `--release` |
 
@@ -65,8 +65,8 @@ first full pass (`runs/l2-1.rst`): the RTL through its bench at LANES = 2 (the l
 by `derivative/l2/bench.patch`, Design Review, finding D1), the first synthesis (29,973 cells a partition and 23,016 at the top,
 against 32,000 and 30,000), an outline frozen from the trial placement (a 115.668 x 150.93 um partition in a 490.32 x 245.16 um
 die), two floorplans of the history banks compared, both levels through GDS, and a whole sign-off run of each level, both
-SIGNOFF PASS, with the own checks on the same layouts. Open for its closure and release 1.5:
-- Flat timing misses hold at FF by 0.8 ps on `rst_n` into `u_axi_regs.s_axi_wready`, which the top alone meets by +6.3 ps.
+SIGNOFF PASS, with the own checks on the same layouts. The first pass missed flat hold at FF by 0.8 ps, which a 10 ps hold bar
+in the top's ECO stage mended. Open for its closure and release 1.5:
 - The top reaches detailed routing with 12 tracks of global-route overflow (13 after repair) inside the pass-through's stage
   blocks, which the router clears with no violation.
 - The outline is not yet a goal in the derivative's locked limits; there is no release run, no `make signoff-l2` run as a

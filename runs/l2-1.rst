@@ -377,6 +377,25 @@ Items from release 1.4's review
   both grades (``runs/model-1.rst``).
 - A full CI of the main branch, alone and with its time, is in section CI.
 
+CI
+--
+
+CI (``.ci/run``) ran alone from a fresh clone with an empty HOME twice.
+The run of commit d9105f9, the first pass, took 27 min 55 s and passed 50
+of its 51 steps; ``flat-timing-l2`` failed on the hold miss above. The run
+of commit fa3209e, after the mend, took 29 min 26 s and passed all 51::
+
+    51 passed, 0 failed, 29 min
+
+The derivative's steps took: ``flow-l2-part`` 154 s, ``flow-l2-top``
+233 s, ``early-l2`` 251 s, ``scan-l2`` 36 s, ``flat-timing-l2`` 126 s and
+the other checks 13 s, 13.6 minutes for its layout lane within the 45
+asked, and ``function-l2`` 81 s and ``bench-l2`` 400 s. The longest
+steps stay the 1100 MHz grade's top timing checks (1,251 s) and partition
+layout checks (971 s). ``release-defs``, ``release-1.1-def`` and
+``release-1.4-defs`` passed, so releases 1.0 and 1.1 rebuild byte for byte
+and the 1100 MHz grade's synthesis and routed DEFs equal release 1.4's.
+
 Releases kept
 -------------
 

@@ -52,3 +52,15 @@ GRADE_POWER_CASE_cpe_top := tests/cases_l2/workload
 # Flat timing read the top's hold 7.1 ps worse than the top alone on rst_n into u_axi_regs.s_axi_wready (+6.3 ps
 # alone, -0.8 ps flat at FF), more than the floor allows for (runs/l2-1.rst).
 ECO_HOLD_TARGET_PS_cpe_top := 10
+
+# Keep the power grid's via stacks off the pass-through's M6 tracks
+# Each stack from M5 to the M8 mesh lands a pad on M6 at every M5 stripe, 0.44 um tall with six cuts, which cut
+# seven M6 tracks at every M8 strap; the bits on them left their tracks every 5.4 um, and the top's first global
+# route kept 12 tracks of overflow there. Stacks of two cuts block two tracks, and the pins keep off them.
+export TOP_MESH_VIA_ROWS := 2
+export PIN_MESH_KEEPOUT := 0.14
+
+# Put the stage blocks' own clock buffers inside their fences, and route the repaired top globally again
+# (runs/l2-2.rst)
+export PASS_GROUP_TREES := 1
+export GLOBAL_REROUTE := 1

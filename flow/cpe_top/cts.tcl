@@ -95,6 +95,7 @@ foreach entry $sram_clocks {
     incr index
 }
 global_connect
+join_pass_trees
 detailed_placement
 
 # Read the constraints again against the trees

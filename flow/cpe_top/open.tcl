@@ -220,6 +220,58 @@ proc raise_pass_repeaters {} {
     puts "pass repeaters: $moved moved into the bus band's upper part"
 }
 
+# Put the clock buffers that feed only a pass-through stage block into its fence
+# The tree builder's buffers join no group, so the legaliser lines them up along the fence's edge, on the first
+# rows above the bus band, whose tracks the blocks' own wiring then crowds.
+proc join_pass_trees {} {
+    if {![info exists ::env(PASS_GROUP_TREES)] || $::env(PASS_GROUP_TREES) ne "1"} {
+        return
+    }
+    set block [ord::get_db_block]
+    foreach name {pass_stage1 pass_stage2} {
+        set group [$block findGroup $name]
+        set members [dict create]
+        foreach inst [$group getInsts] {
+            dict set members [$inst getName] 1
+        }
+        set joined 0
+        set changed 1
+        while {$changed} {
+            set changed 0
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [dict exists $members [$inst getName]]} {
+                    continue
+                }
+                set output [$inst getFirstOutput]
+                if {$output eq "NULL" || $output eq ""} {
+                    continue
+                }
+                set net [$output getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                    continue
+                }
+                set loads 0
+                set inside 1
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                        if {![dict exists $members [[$iterm getInst] getName]]} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {$loads && $inside} {
+                    $group addInst $inst
+                    dict set members [$inst getName] 1
+                    incr joined
+                    set changed 1
+                }
+            }
+        }
+        puts "pass trees: $joined clock buffers joined $name"
+    }
+}
+
 # Whether the grade's settings stand the pass-through in columns
 proc pass_columns {} {
     return [expr {[info exists ::env(PASS_COLUMNS)] && $::env(PASS_COLUMNS) eq "1"}]

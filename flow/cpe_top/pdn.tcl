@@ -26,7 +26,7 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pi
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 8.64 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows [expr {[info exists ::env(TOP_MESH_VIA_ROWS)] ? $::env(TOP_MESH_VIA_ROWS) : 6}]
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

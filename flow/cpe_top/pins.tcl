@@ -14,6 +14,29 @@ proc port_names {pattern} {
     return [lmap entry [lsort -dictionary -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
 }
 
+# True of an M6 track that the power grid's via stacks from M5 to M8 cross
+# Where a grade's settings ask for it (PIN_MESH_KEEPOUT, in um each side of a strap's centre), pins keep off
+# those tracks: each stack lands a 0.44 um tall pad on M6 at every M5 stripe, so a bit on such a track must leave it
+# every 5.4 um. The straps follow the grid's M8 pattern.
+proc under_mesh_vias {y} {
+    if {![info exists ::env(PIN_MESH_KEEPOUT)]} {
+        return 0
+    }
+    set width [expr {[info exists ::env(TOP_MESH_WIDTH)] ? $::env(TOP_MESH_WIDTH) : 1.6}]
+    set spacing [expr {[info exists ::env(TOP_MESH_SPACING)] ? $::env(TOP_MESH_SPACING) : 2.72}]
+    set pitch 8.64
+    foreach centre [list [expr {2.0 + $width / 2}] [expr {2.0 + 1.5 * $width + $spacing}]] {
+        set offset [expr {fmod($y - $::core_lly - $centre, $pitch)}]
+        if {$offset < 0} {
+            set offset [expr {$offset + $pitch}]
+        }
+        if {min($offset, $pitch - $offset) <= $::env(PIN_MESH_KEEPOUT)} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Horizontal pin places between two heights, bottom first, at the M4 and M6 steps given (an M4 step of 0 for M6 alone)
 proc edge_slots {count low high {m4_step 0.096} {m6_step 0.128}} {
     set m4 {}
@@ -24,7 +47,9 @@ proc edge_slots {count low high {m4_step 0.096} {m6_step 0.128}} {
     }
     set m6 {}
     for {set y [expr {0.016 + ceil(($low - 0.016) / $m6_step) * $m6_step}]} {$y <= $high} {set y [expr {$y + $m6_step}]} {
-        lappend m6 [list M6 $y]
+        if {![under_mesh_vias $y]} {
+            lappend m6 [list M6 $y]
+        }
     }
     set room [expr {[llength $m4] + [llength $m6]}]
     if {$count > $room} {

@@ -18,6 +18,7 @@ set_routing_reserve
 # The global router ends without an error while edges stay over their adjusted capacity, so the report is read.
 # What overflow remains, a track or two on a few edges at the pass-through against a reserve cut to 5% in the
 # bus band, is left to the detailed router, whose violations the route check holds at zero.
+# A route that leaves no overflow stores no congestion markers and writes no report.
 proc overflow_tracks {} {
     set tracks 0
     if {[file exists $::build/7_route_congestion.rpt]} {
@@ -26,6 +27,11 @@ proc overflow_tracks {} {
             incr tracks $count
         }
         close $report
+    } else {
+        set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+        if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+            error "route: the global route left congestion markers but no report"
+        }
     }
     return $tracks
 }
@@ -47,9 +53,23 @@ raise_pass_repeaters
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+puts "route: repaired overflow [overflow_tracks] tracks"
+
+# Route the repaired design globally again, where the grade's settings ask for it
+# The incremental update reroutes only the nets that repair touched, with a few passes over their neighbours, and
+# leaves more overflow than a whole route, which spreads the added buffers' nets over the free tracks.
+if {[info exists ::env(GLOBAL_REROUTE)] && $::env(GLOBAL_REROUTE) eq "1"} {
+    file delete $build/7_route_congestion.rpt
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -guide_file $build/7_route.guide -congestion_iterations 100 \
+        -congestion_report_file $build/7_route_congestion.rpt -verbose
+    puts "route: rerouted overflow [overflow_tracks] tracks"
+}
 estimate_parasitics -global_routing
 report_corners 7_global_repaired
-puts "route: repaired overflow [overflow_tracks] tracks"
 save_stage 7_global
 
 # Repair antennas on the global routes

@@ -61,6 +61,9 @@ $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(KIT_STAMP)
 $(BUILD)/%/2_floorplan.odb: flow/%/floorplan.tcl flow/%/open.tcl flow/%/scan.tcl $(BUILD)/%/synth.v constraints/%.func.sdc
 	$(call timed,$(BUILD)/$*/2_floorplan.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
 
+# The top's floorplan also reads its pin and fence scripts
+$(BUILD)/cpe_top/2_floorplan.odb: flow/cpe_top/pins.tcl flow/cpe_top/fences.tcl
+
 $(BUILD)/%/3_pdn.odb: flow/%/pdn.tcl $(BUILD)/%/2_floorplan.odb
 	$(call timed,$(BUILD)/$*/3_pdn.log,env $(LAYOUT_ENV) $(LAYPNR) -exit $<)
 

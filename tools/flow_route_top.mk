@@ -9,11 +9,15 @@ $(BUILD)/cpe_top/6_cts.odb: $(PART_ROUTED_VIEWS)
 
 # Partition's register insertion at SS, to which the top's ECO delays the partitions' clock pins where a grade's
 # settings ask for it (TOP_PARTITION_MATCH)
+# A grade may measure it from the pin with a script and clock slew of its own (PART_INSERTION_SCRIPT,
+# PART_INSERTION_CLOCK_SLEW).
 PART_INSERTION := $(PART_ROUTED)/clock_insertion.txt
-$(PART_INSERTION): flow/common/clock_insertion.tcl $(BUILD)/cpe_part/8_finish.odb
+PART_INSERTION_SCRIPT ?= flow/common/clock_insertion.tcl
+$(PART_INSERTION): $(PART_INSERTION_SCRIPT) flow/common/clock_insertion.tcl $(BUILD)/cpe_part/8_finish.odb
 	@rm -f $@.new
 	env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part LEVEL=cpe_part THREADS=4 SPEF=$(BUILD)/cpe_part/7_eco.spef \
-		SDC=constraints/cpe_part.func.sdc $(LAYPNR) -exit $< | grep '^clock' > $@.new
+		SDC=constraints/cpe_part.func.sdc $(if $(PART_INSERTION_CLOCK_SLEW),CLOCK_SLEW=$(PART_INSERTION_CLOCK_SLEW)) \
+		$(LAYPNR) -exit $< | grep '^clock' > $@.new
 	@mv $@.new $@
 
 ifeq ($(TOP_PARTITION_MATCH),1)

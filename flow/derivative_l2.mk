@@ -64,3 +64,10 @@ export PIN_MESH_KEEPOUT := 0.14
 # (runs/l2-2.rst)
 export PASS_GROUP_TREES := 1
 export GLOBAL_REROUTE := 1
+
+# Measure the partition's register insertion for the top's match from its clock pin, at the top's 27 ps slew there
+# The partition's constraints drive the pin with a stand-in BUFx4, whose delay counted into the insertion: 213.6 ps
+# at SS against 192.7 ps that flat timing finds from the pin. The match then left the partitions' registers 21 ps
+# ahead of the top's at SS and 7 ps at FF, and flat timing counts the port budgets from them too.
+PART_INSERTION_SCRIPT := flow/cpe_part/clock_insertion_pin.tcl
+PART_INSERTION_CLOCK_SLEW := 27

@@ -117,6 +117,9 @@ check-selftest: kit $(BUILD)/cpe_part/cpe_part.lef
 	@! $(PYTHON) scripts/check_route.py --level cpe_part --log tests/cases/route_good.log --drc /dev/null \
 		--pending signoff/pending --eco-log tests/cases/eco_bad.log --eco-drc tests/cases/eco_bad_drc.rpt \
 		> $(BUILD)/check_route_eco_bad.log
+	@! $(PYTHON) scripts/check_route.py --level cpe_top --log tests/cases/route_overflow_bad.log --drc /dev/null \
+		--pending signoff/pending --max-overflow 0 > $(BUILD)/check_route_overflow_bad.log
+	@grep -q 'FAIL overflow into detailed routing: 3 tracks' $(BUILD)/check_route_overflow_bad.log
 	@! $(PYTHON) scripts/check_ir_sum.py --part tests/cases/ir_sum_bad/cpe_part.json \
 		--top tests/cases/ir_sum_bad/cpe_top.json > $(BUILD)/check_ir_sum_bad.log
 	@! $(PYTHON) scripts/view_tables.py fill --view tests/cases/view_tables.lib \
@@ -146,6 +149,7 @@ check-route: $(BUILD)/cpe_part/7_eco.odb $(BUILD)/cpe_top/7_eco.odb
 		--drc $(BUILD)/cpe_part/7_route_drc.rpt --pending signoff/pending \
 		--eco-log $(BUILD)/cpe_part/7_eco.log --eco-drc $(BUILD)/cpe_part/7_eco_drc.rpt
 	$(PYTHON) scripts/check_route.py --level cpe_top --log $(BUILD)/cpe_top/7_route.log \
+		$(if $(ROUTE_MAX_OVERFLOW_cpe_top),--max-overflow $(ROUTE_MAX_OVERFLOW_cpe_top)) \
 		--drc $(BUILD)/cpe_top/7_route_drc.rpt --pending signoff/pending \
 		--eco-log $(BUILD)/cpe_top/7_eco.log --eco-drc $(BUILD)/cpe_top/7_eco_drc.rpt
 
@@ -178,4 +182,7 @@ include derivative/l2/function.mk
 $(BUILD)/cpe_top/synth.v: $(ECO1_SRC)/patched.stamp
 $(KIT_STAMP) $(BUILD)/cpe_part/synth.v $(BUILD)/cpe_top/synth.v $(BUILD)/cpe_part/2_floorplan.odb \
 	$(BUILD)/cpe_top/2_floorplan.odb $(BUILD)/cpe_part/3_pdn.odb $(BUILD)/cpe_top/3_pdn.odb: flow/derivative_l2.mk
+
+# Hold the derivative's top to no global-route overflow where detailed routing starts
+ROUTE_MAX_OVERFLOW_cpe_top := 0
 endif

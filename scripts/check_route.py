@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--stage", default="7_route")
     parser.add_argument("--eco-log", help="the ECO stage's log; its final figures then judge the slack")
     parser.add_argument("--eco-drc", help="the violation report of the ECO's detailed route")
+    parser.add_argument("--max-overflow", type=int,
+                        help="most tracks of global-route overflow allowed where detailed routing starts")
     args = parser.parse_args()
     if bool(args.eco_log) != bool(args.eco_drc):
         print("check_route: FAIL, --eco-log and --eco-drc go together")
@@ -155,6 +157,19 @@ def main():
     print(f"  {'pass' if antenna_ok else 'FAIL'} antenna nets: {antennas[-1]}")
     if not antenna_ok:
         failures.append("antenna")
+
+    # Read the overflow of the last global route ahead of detailed routing
+    if args.max_overflow is not None:
+        routes = re.findall(r"^route: (global|repaired|rerouted) overflow (\d+) tracks$", log, re.MULTILINE)
+        if not routes:
+            print("check_route: FAIL, no global-route overflow line in the log")
+            return 1
+        stage, tracks = routes[-1]
+        overflow_ok = int(tracks) <= args.max_overflow or listed(keys, args.level, "overflow")
+        print(f"  {'pass' if overflow_ok else 'FAIL'} overflow into detailed routing: {tracks} tracks after the "
+              f"{stage} route (at most {args.max_overflow})")
+        if not overflow_ok:
+            failures.append("global-route overflow")
 
     # Read the slack of each corner on extracted wires
     pattern = rf"^{re.escape(args.stage)} (\w+): setup (-?[\d.]+) ps, tns (-?[\d.]+) ps, hold (-?[\d.]+) ps$"

@@ -65,5 +65,8 @@ empty = [layout.cell(index).name for index in top.called_cells()
 if empty:
     sys.exit(f"gds: cells without layout: {', '.join(sorted(set(empty)))}")
 
-layout.write(gds_file)
+# Write no dates, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file} with {len(list(top.called_cells()))} cells under {top_name}")

@@ -66,5 +66,8 @@ part = layout.cell(part_name)
 if part is None or part.child_instances() == 0:
     sys.exit(f"gds: {part_name} came in without its cells from {part_gds}")
 
-layout.write(gds_file)
+# Write no dates, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"gds: wrote {gds_file} with {len(list(top.called_cells()))} cells under {top_name}")

@@ -48,11 +48,6 @@ export PASS_FENCE_FILL := 0.35
 GRADE_POWER_CASE_cpe_part := ../cases_l2/workload
 GRADE_POWER_CASE_cpe_top := tests/cases_l2/workload
 
-# Repair the top's hold to 10 ps in the ECO stage, past its 5 ps floor
-# Flat timing read the top's hold 7.1 ps worse than the top alone on rst_n into u_axi_regs.s_axi_wready (+6.3 ps
-# alone, -0.8 ps flat at FF), more than the floor allows for (runs/l2-1.rst).
-ECO_HOLD_TARGET_PS_cpe_top := 10
-
 # Keep the power grid's via stacks off the pass-through's M6 tracks
 # Each stack from M5 to the M8 mesh lands a pad on M6 at every M5 stripe, 0.44 um tall with six cuts, which cut
 # seven M6 tracks at every M8 strap; the bits on them left their tracks every 5.4 um, and the top's first global
@@ -71,3 +66,5 @@ export GLOBAL_REROUTE := 1
 # ahead of the top's at SS and 7 ps at FF, and flat timing counts the port budgets from them too.
 PART_INSERTION_SCRIPT := flow/cpe_part/clock_insertion_pin.tcl
 PART_INSERTION_CLOCK_SLEW := 27
+# With the match, flat timing reads the top's register hold as the top alone does (rst_n into
+# u_axi_regs.s_axi_wready +55.5 ps flat against +50.9 ps alone at FF), so the top's ECO keeps its 5 ps floor.

@@ -51,10 +51,13 @@ image-route-top: $(BUILD)/cpe_top/8_finish.odb
 CLOCK_INSERTION := $(BUILD)/clock_insertion.txt
 CLOCK_REFERENCE ?= runs/clock-1.2.txt
 
-$(CLOCK_INSERTION): flow/common/clock_insertion.tcl $(BUILD)/cpe_part/8_finish.odb $(BUILD)/cpe_top/8_finish.odb
+# The partition's figures come as the match measures them (PART_INSERTION_SCRIPT).
+$(CLOCK_INSERTION): flow/common/clock_insertion.tcl $(PART_INSERTION_SCRIPT) $(BUILD)/cpe_part/8_finish.odb \
+		$(BUILD)/cpe_top/8_finish.odb
 	@rm -f $@.new
 	env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_part LEVEL=cpe_part THREADS=4 SPEF=$(BUILD)/cpe_part/7_eco.spef \
-		SDC=constraints/cpe_part.func.sdc $(LAYPNR) -exit $< | grep '^clock' >> $@.new
+		SDC=constraints/cpe_part.func.sdc $(if $(PART_INSERTION_CLOCK_SLEW),CLOCK_SLEW=$(PART_INSERTION_CLOCK_SLEW)) \
+		$(LAYPNR) -exit $(PART_INSERTION_SCRIPT) | grep '^clock' >> $@.new
 	env KIT_DIR=$(KIT_DIR) BUILD_DIR=$(BUILD)/cpe_top LEVEL=cpe_top THREADS=4 SPEF=$(BUILD)/cpe_top/7_eco.spef \
 		SDC=constraints/cpe_top.func.sdc PART_LIB=$(PART_ROUTED)/cpe_part_ss.lib $(LAYPNR) -exit $< | grep '^clock' >> $@.new
 	@mv $@.new $@

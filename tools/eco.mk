@@ -163,8 +163,14 @@ check-route-eco1: eco1-time
 # Hand-off views of release 1.1: the partition's of release 1.0 and the changed top's, into build/handoff/
 # handoff-release-1.0 builds release 1.0's views from build/ itself.
 .PHONY: handoff handoff-release-1.0
+ifeq ($(GRADE),l2)
+# Deliver the derivative's own layouts, since its top is synthesized from the changed RTL. The change's tree would
+# apply the change again to the routed top.
+handoff: handoff-views
+else
 handoff: $(ECO1_TREE)/ready
 	@$(MAKE) --no-print-directory handoff-views BUILD=$(ECO1_TREE) HANDOFF=$(abspath $(BUILD))/handoff \
 		HANDOFF_WORK=$(abspath $(BUILD))/handoff_work
+endif
 
 handoff-release-1.0: handoff-views

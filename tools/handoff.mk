@@ -17,6 +17,15 @@ HANDOFF_PART_BESIDE := $(BUILD)/cpe_part/8_finish.v $(BUILD)/cpe_part/8_finish_p
 HANDOFF_TOP_LAYOUT := $(BUILD)/cpe_top/8_finish.odb $(BUILD)/cpe_top/cpe_top.gds $(BUILD)/cpe_top/8_finish.spef
 HANDOFF_TOP_BESIDE := $(BUILD)/cpe_top/8_finish.v $(BUILD)/cpe_top/8_finish_power.v $(BUILD)/cpe_top/power_sources.toml
 
+# Deliver the routed DEF of both levels where the build's settings set HANDOFF_DEF to 1
+# The grades' hand-off has no DEF, and their layout stamps stay as they were without it.
+HANDOFF_DEF ?= 0
+ifeq ($(HANDOFF_DEF),1)
+HANDOFF_PART_LAYOUT += $(BUILD)/cpe_part/8_finish.def
+HANDOFF_TOP_LAYOUT += $(BUILD)/cpe_top/8_finish.def
+HANDOFF_DEFS := cpe_part.def cpe_top.def
+endif
+
 # Take a layout file that exists as built, and have its own rule make one that is missing
 # A checkout's files are newer than any build, so plain prerequisites would rerun the whole flow under a finished
 # layout. The level's stamp lists its files' times instead, and changes only when one of them does.
@@ -59,6 +68,13 @@ $(HANDOFF)/cpe_part.gds: $(HANDOFF_PART_STAMP)
 
 $(HANDOFF)/cpe_top.gds: $(HANDOFF_TOP_STAMP)
 	$(call handoff_copy,$(BUILD)/cpe_top/cpe_top.gds)
+
+# Routed DEF
+$(HANDOFF)/cpe_part.def: $(HANDOFF_PART_STAMP)
+	$(call handoff_copy,$(BUILD)/cpe_part/8_finish.def)
+
+$(HANDOFF)/cpe_top.def: $(HANDOFF_TOP_STAMP)
+	$(call handoff_copy,$(BUILD)/cpe_top/8_finish.def)
 
 # Abstracts: the partition's from its routed views, the top's from its final database
 HANDOFF_LEF := cpe_part.lef cpe_top.lef
@@ -142,11 +158,13 @@ $(HANDOFF)/clock_arrival.rpt: $(addprefix $(HANDOFF)/,$(HANDOFF_SDC))
 	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do \
 		echo "$$level $$mode"; cat $(HANDOFF_WORK)/clocks_$${level}_$$mode.rpt; echo; done; done > $@
 
-HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_DEFS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+	$(HANDOFF_SDC)
 
-.PHONY: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
+.PHONY: handoff-gds handoff-def handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
 
 handoff-gds: $(addprefix $(HANDOFF)/,$(HANDOFF_GDS))
+handoff-def: $(addprefix $(HANDOFF)/,$(HANDOFF_DEFS))
 handoff-lef: $(addprefix $(HANDOFF)/,$(HANDOFF_LEF))
 handoff-lib: $(addprefix $(HANDOFF)/,$(HANDOFF_LIB))
 handoff-netlist: $(addprefix $(HANDOFF)/,$(HANDOFF_NETLIST))
@@ -175,12 +193,23 @@ define handoff_readback
 		--expect $(1)/cpe_top.gds:cpe_top:cpe_part=4,fakeram_256x64=34 > $(2)/gds.log 2>&1 || tail -3 $(2)/gds.log
 endef
 
+# Hold the read-back's worst slacks to sign-off's recorded figures of the same levels, where the build's settings
+# set HANDOFF_SIGNOFF to 1
+# On the derivative's layouts the read-back's timer lies up to 1.7 ps from sign-off (the top's hold at FF), while
+# the top of its first pass, before the 10 ps hold bar, signed off with 3.8 ps less hold than the recorded one.
+HANDOFF_SIGNOFF ?= 0
+HANDOFF_SIGNOFF_CSV ?= runs/signoff.csv
+HANDOFF_SIGNOFF_GAP_PS ?= 3
+HANDOFF_SIGNOFF_ARGS = $(if $(filter 1,$(HANDOFF_SIGNOFF)),--signoff $(1) --signoff-suffix "$(GRADE_SUFFIX)" \
+	--signoff-gap $(HANDOFF_SIGNOFF_GAP_PS))
+
 # A session that stops leaves no report, which the check then refuses.
 $(HANDOFF)/readback.rpt: scripts/check_handoff.py scripts/handoff_gds.py flow/common/handoff_readback.tcl \
-		flow/common/handoff_power.tcl $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+		flow/common/handoff_power.tcl $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) \
+		$(if $(filter 1,$(HANDOFF_SIGNOFF)),$(HANDOFF_SIGNOFF_CSV))
 	$(call handoff_readback,$(HANDOFF),$(HANDOFF_WORK))
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF) --work $(HANDOFF_WORK) --views $(HANDOFF_VIEWS) \
-		--report $@.part
+		$(call HANDOFF_SIGNOFF_ARGS,$(HANDOFF_SIGNOFF_CSV)) --report $@.part
 	mv $@.part $@
 
 # The partition's timing view against its routed netlist at SS and FF
@@ -196,10 +225,14 @@ $(HANDOFF_WORK)/compare_routed_%.rpt: flow/cpe_part/model_compare.tcl $(HANDOFF)
 		NETLIST=$(HANDOFF)/cpe_part.v SPEF=$(HANDOFF)/cpe_part_$*.spef WORK_DIR=$(HANDOFF_WORK) REPORT=$@ \
 		$(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $<)
 
+# Every output's clock-to-output in the view must lie within 0.5 ps of the routed timing at SS.
+HANDOFF_MODEL_LIMIT_PS ?= 0.5
+
 $(HANDOFF)/model_compare.rpt: scripts/handoff_compare.py $(HANDOFF_COMPARE)
-	$(PYTHON) scripts/handoff_compare.py --out $@ \
+	$(PYTHON) scripts/handoff_compare.py --out $@.part --output-limit ss $(HANDOFF_MODEL_LIMIT_PS) \
 		$(foreach corner,ss ff,--corner $(corner) $(HANDOFF_WORK)/compare_view_$(corner).rpt \
 			$(HANDOFF_WORK)/compare_routed_$(corner).rpt)
+	mv $@.part $@
 
 # Manifest of every file in the folder
 HANDOFF_REPORTS := readback.rpt model_compare.rpt clock_arrival.rpt
@@ -207,6 +240,7 @@ HANDOFF_REPORTS := readback.rpt model_compare.rpt clock_arrival.rpt
 $(HANDOFF)/MANIFEST.tsv: scripts/handoff_manifest.py $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) --out $@ \
 		$(foreach name,$(HANDOFF_GDS),handoff-gds=$(name)) $(foreach name,$(HANDOFF_LEF),handoff-lef=$(name)) \
+		$(foreach name,$(HANDOFF_DEFS),handoff-def=$(name)) \
 		$(foreach name,$(HANDOFF_LIB),handoff-lib=$(name)) $(foreach name,$(HANDOFF_NETLIST),handoff-netlist=$(name)) \
 		$(foreach name,$(HANDOFF_SPEF),handoff-spef=$(name)) $(foreach name,$(HANDOFF_SDC),handoff-sdc=$(name)) \
 		handoff-sdc=clock_arrival.rpt handoff-readback=readback.rpt handoff-compare=model_compare.rpt
@@ -218,7 +252,7 @@ handoff-compare: $(HANDOFF)/model_compare.rpt
 handoff-views: $(HANDOFF)/MANIFEST.tsv
 	@grep '^handoff:' $(HANDOFF)/readback.rpt
 
-.NOTPARALLEL: handoff-views handoff-selftest
+.NOTPARALLEL: handoff-views handoff-selftest handoff-check-selftest
 
 # Show that the read-back fails on damaged views
 # Each case is a copy of the folder, linked file by file, with one view replaced. It must fail the check for its
@@ -237,7 +271,8 @@ define handoff_bad_case
 	@bad=$(HANDOFF_BAD)/$(1)/handoff/$(2); rm $$bad; $(3)
 	$(call handoff_readback,$(HANDOFF_BAD)/$(1)/handoff,$(HANDOFF_BAD)/$(1))
 	@if $(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_BAD)/$(1)/handoff --work $(HANDOFF_BAD)/$(1) \
-			--views $(HANDOFF_VIEWS) --report $(HANDOFF_BAD)/$(1)/readback.rpt > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
+			--views $(HANDOFF_VIEWS) $(call HANDOFF_SIGNOFF_ARGS,$(HANDOFF_SIGNOFF_CSV)) \
+			--report $(HANDOFF_BAD)/$(1)/readback.rpt > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
 		echo "handoff-selftest: FAIL the check passes $(1)"; exit 1; fi
 	@grep -q "$(4)" $(HANDOFF_BAD)/$(1)/check.log || { \
 		echo "handoff-selftest: FAIL the check refuses $(1) for another reason"; grep FAIL $(HANDOFF_BAD)/$(1)/check.log | head -3; exit 1; }
@@ -250,4 +285,54 @@ handoff-selftest: $(HANDOFF)/MANIFEST.tsv
 	$(call handoff_bad_case,cut_lef,cpe_top.lef,cp tests/cases/handoff_cut.lef $$bad,cpe_top.lef: no complete MACRO)
 	$(call handoff_bad_case,sourced_sdc,cpe_part.func.sdc,cp tests/cases/handoff_sourced.sdc $$bad,still uses 'source')
 	$(call handoff_bad_case,untimed_shift,cpe_part.shift.sdc,$(HANDOFF_PORT_CASE),readback_cpe_part_shift.rpt: sdc .* [1-9][0-9]* unconstrained endpoints)
+	@$(MAKE) --no-print-directory handoff-check-selftest
 	@echo "handoff-selftest: every damaged view fails the check"
+
+# Show that the comparison refuses a late model, and the check a cut DEF and slacks away from sign-off's figures
+# These cases reuse the read-back's and the comparison's own reports and replace one file each, so no view is read
+# back again.
+HANDOFF_READBACK_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	readback_$(level)_$(mode).rpt) power_$(level).rpt) gds.rpt
+HANDOFF_CHECK_CASES := $(if $(filter 1,$(HANDOFF_DEF)),cut_def) $(if $(filter 1,$(HANDOFF_SIGNOFF)),late_signoff no_signoff)
+
+# The late case records the top's setup 10 ps above its figure, as a sign-off of another layout would.
+HANDOFF_SIGNOFF_LATE = awk -F, -v OFS=, '$$1 == "cpe_top$(GRADE_SUFFIX)" && $$2 == "setup_slack_ns" {$$3 += 0.010} 1' \
+	$(HANDOFF_SIGNOFF_CSV) > $$bad
+HANDOFF_SIGNOFF_NONE = grep -v '^cpe_top$(GRADE_SUFFIX),' $(HANDOFF_SIGNOFF_CSV) > $$bad
+
+# $(1): case, $(2): file in the case's folder, $(3): command that writes the bad file to $$bad, $(4): text that the
+# check must print
+define handoff_check_case
+	@rm -rf $(HANDOFF_BAD)/$(1) && mkdir -p $(HANDOFF_BAD)/$(1)/handoff
+	@for name in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF))/$$name $(HANDOFF_BAD)/$(1)/handoff/$$name; done
+	@for name in $(HANDOFF_READBACK_REPORTS); do ln -s $(abspath $(HANDOFF_WORK))/$$name $(HANDOFF_BAD)/$(1)/$$name; done
+	@cp $(HANDOFF_SIGNOFF_CSV) $(HANDOFF_BAD)/$(1)/signoff.csv
+	@bad=$(HANDOFF_BAD)/$(1)/$(2); rm $$bad; $(3)
+	@if $(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_BAD)/$(1)/handoff --work $(HANDOFF_BAD)/$(1) \
+			--views $(HANDOFF_VIEWS) $(call HANDOFF_SIGNOFF_ARGS,$(HANDOFF_BAD)/$(1)/signoff.csv) \
+			--report $(HANDOFF_BAD)/$(1)/readback.rpt > $(HANDOFF_BAD)/$(1)/check.log 2>&1; then \
+		echo "handoff-check-selftest: FAIL the check passes $(1)"; exit 1; fi
+	@grep -q "$(4)" $(HANDOFF_BAD)/$(1)/check.log || { \
+		echo "handoff-check-selftest: FAIL the check refuses $(1) for another reason"; grep FAIL $(HANDOFF_BAD)/$(1)/check.log | head -3; exit 1; }
+	@echo "handoff-check-selftest: PASS the check refuses $(1): $$(grep -m1 "$(4)" $(HANDOFF_BAD)/$(1)/check.log)"
+endef
+
+# The late model reads the corr_ outputs' clock-to-output at SS 0.6 ps later than the view does, as the written
+# view of release 1.4 read them.
+HANDOFF_MODEL_LATE = awk '$$1 == "corr" && $$2 == "out" {$$3 += 0.6} 1' $(HANDOFF_WORK)/compare_view_ss.rpt > $$bad
+
+.PHONY: handoff-check-selftest
+handoff-check-selftest: $(HANDOFF)/readback.rpt $(HANDOFF)/model_compare.rpt
+	@rm -rf $(HANDOFF_BAD)/late_model && mkdir -p $(HANDOFF_BAD)/late_model
+	@bad=$(HANDOFF_BAD)/late_model/compare_view_ss.rpt; $(HANDOFF_MODEL_LATE)
+	@if $(PYTHON) scripts/handoff_compare.py --out $(HANDOFF_BAD)/late_model/model_compare.rpt \
+			--output-limit ss $(HANDOFF_MODEL_LIMIT_PS) --corner ss $(HANDOFF_BAD)/late_model/compare_view_ss.rpt \
+			$(HANDOFF_WORK)/compare_routed_ss.rpt > $(HANDOFF_BAD)/late_model/check.log 2>&1; then \
+		echo "handoff-check-selftest: FAIL the comparison passes late_model"; exit 1; fi
+	@grep -q "outputs at ss: .*corr .*FAIL" $(HANDOFF_BAD)/late_model/check.log || { \
+		echo "handoff-check-selftest: FAIL the comparison refuses late_model for another reason"; exit 1; }
+	@echo "handoff-check-selftest: PASS the comparison refuses late_model: $$(grep -m1 'outputs at ss' $(HANDOFF_BAD)/late_model/check.log)"
+	$(if $(filter cut_def,$(HANDOFF_CHECK_CASES)),$(call handoff_check_case,cut_def,handoff/cpe_part.def,head -n 1000 $(HANDOFF)/cpe_part.def > $$bad,cpe_part.def: no END DESIGN))
+	$(if $(filter late_signoff,$(HANDOFF_CHECK_CASES)),$(call handoff_check_case,late_signoff,signoff.csv,$(HANDOFF_SIGNOFF_LATE),signoff cpe_top: setup .* apart))
+	$(if $(filter no_signoff,$(HANDOFF_CHECK_CASES)),$(call handoff_check_case,no_signoff,signoff.csv,$(HANDOFF_SIGNOFF_NONE),no figure setup_slack_ns of cpe_top))
+	@echo "handoff-check-selftest: the checks refuse late_model $(HANDOFF_CHECK_CASES)"

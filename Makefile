@@ -18,6 +18,11 @@ BUILD := build/l2
 include flow/derivative_l2.mk
 # The derivative's copy of the sources takes its own patches after engineering change 1's
 GRADE_PATCHES := derivative/l2/model.patch derivative/l2/bench.patch
+# The derivative's hand-off also delivers both levels' routed DEF, and its read-back holds each level's worst setup
+# and hold to sign-off's recorded figures of cpe_part_l2 and cpe_top_l2. These stay out of flow/derivative_l2.mk,
+# whose date the derivative's synthesis, floorplans and grids follow.
+HANDOFF_DEF := 1
+HANDOFF_SIGNOFF := 1
 else ifneq ($(GRADE),1050)
 $(error GRADE is 1050, 1100 or l2, not $(GRADE))
 endif
@@ -89,6 +94,11 @@ image-small-top: $(BUILD)/cpe_top/8_finish.odb
 .PHONY: handoff-1100
 handoff-1100:
 	@$(MAKE) --no-print-directory GRADE=1100 handoff-views
+
+# Hand-off views of the two-lane derivative, from its own layouts, into build/l2/handoff
+.PHONY: handoff-l2
+handoff-l2:
+	@$(MAKE) --no-print-directory GRADE=l2 handoff-views
 
 # Run what continuous integration runs
 ci:

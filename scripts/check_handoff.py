@@ -1,5 +1,6 @@
 """Check the hand-off views and their read-back reports."""
 import argparse
+import csv
 import filecmp
 import re
 import sys
@@ -126,7 +127,100 @@ def check_lef(check, path, level):
             check.fail(f"{path}: no supply pin {pin}")
         elif level == "cpe_top" and supply_layers[pin] != ["M9"]:
             check.fail(f"{path}: {pin} has shapes on {', '.join(supply_layers[pin])}, expected M9 pad areas only")
-    return len(signal)
+    return len(signal), (width, height)
+
+
+def check_def(check, path, level, abstract, components):
+    """Header counts of a routed DEF against the level's abstract and its netlist with physical cells."""
+    design = units = die = None
+    counts = {}
+    signal = 0
+    last = ""
+    section = None
+    try:
+        with open(path, errors="replace") as file:
+            for line in file:
+                if line.strip():
+                    last = line.strip()
+                if line.startswith(("DESIGN ", "UNITS ", "DIEAREA ", "COMPONENTS ", "PINS ", "NETS ", "END ")):
+                    fields = line.split()
+                    if fields[0] == "DESIGN":
+                        design = fields[1]
+                    elif fields[0] == "UNITS":
+                        units = float(fields[3])
+                    elif fields[0] == "DIEAREA":
+                        die = [float(value) for value in re.findall(r"-?\d+", line)]
+                    elif fields[0] == "END":
+                        section = None
+                    else:
+                        counts[fields[0]] = int(fields[1])
+                        section = fields[0]
+                elif section == "PINS":
+                    if line.lstrip().startswith("- "):
+                        signal += 1
+                    if re.search(r"\+ USE (POWER|GROUND)\b", line):
+                        signal -= 1
+    except OSError as error:
+        check.fail(f"{path}: {error.strerror}")
+        return
+    if last != "END DESIGN":
+        check.fail(f"{path}: no END DESIGN, the file is cut short")
+        return
+    if design != level or units is None or die is None or len(die) != 4 or set(counts) != {"COMPONENTS", "PINS", "NETS"}:
+        check.fail(f"{path}: no DESIGN {level} with its UNITS, DIEAREA, COMPONENTS, PINS and NETS")
+        return
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    check.note(f"def {level}: {width:g} x {height:g} um, {counts['COMPONENTS']} components, {counts['PINS']} pins"
+               f" ({signal} signal), {counts['NETS']} nets")
+    if abstract is not None:
+        pins, size = abstract
+        if abs(width - size[0]) > 0.001 or abs(height - size[1]) > 0.001:
+            check.fail(f"{path}: die {width:g} x {height:g} um against {size[0]:g} x {size[1]:g} um in the abstract")
+        if signal != pins:
+            check.fail(f"{path}: {signal} signal pins against {pins} in the abstract")
+    if components is not None and counts["COMPONENTS"] != components:
+        check.fail(f"{path}: {counts['COMPONENTS']} components against {components} instances in the netlist with"
+                   " physical cells")
+
+
+def read_signoff(check, path, name):
+    """Sign-off's recorded worst setup and hold slack of one level, in ps."""
+    figures = {}
+    try:
+        with open(path, newline="") as file:
+            for row in csv.reader(file):
+                if len(row) == 3 and row[0] == name:
+                    figures[row[1]] = row[2]
+    except OSError as error:
+        check.fail(f"{path}: {error.strerror}")
+        return None
+    slacks = {}
+    for figure in ("setup_slack_ns", "hold_slack_ns"):
+        try:
+            slacks[figure] = 1000 * float(figures[figure])
+        except (KeyError, ValueError):
+            check.fail(f"{path}: no figure {figure} of {name}")
+    return slacks if len(slacks) == 2 else None
+
+
+def check_signoff(check, path, level, name, slacks, gap):
+    """The read-back's worst setup and hold over every corner and mode against sign-off's recorded figures."""
+    recorded = read_signoff(check, path, name)
+    if recorded is None:
+        return
+    if not slacks:
+        check.fail(f"{level}: no slack read back to compare with sign-off")
+        return
+    for side, figure in (("setup", "setup_slack_ns"), ("hold", "hold_slack_ns")):
+        value, mode, corner = min((slack[side], mode, corner) for mode, corner, slack in slacks)
+        difference = value - recorded[figure]
+        text = (f"signoff {level}: {side} {value:.1f} ps read back ({mode} {corner}) against {recorded[figure]:.1f} ps"
+                f" signed off ({name}), {difference:+.1f} ps")
+        if abs(difference) > gap:
+            check.fail(f"{text}, more than {gap:g} ps apart")
+        else:
+            check.note(text)
 
 
 def check_sdc(check, path, level, mode):
@@ -171,6 +265,7 @@ def check_readback(check, path, level, mode, ports):
     """Views of one read-back session, with every endpoint timed in both modes."""
     lines = report_lines(check, path)
     found = {"lef": 0, "lib": 0, "netlist": 0, "spef": 0, "sdc": 0, "slack": 0}
+    slacks = []
     for line in lines:
         kind = line.split(" ", 1)[0]
         if kind == "untimed":
@@ -200,6 +295,9 @@ def check_readback(check, path, level, mode, ports):
             for side, value in values:
                 if float(value) < 0:
                     check.fail(f"{path}: {side} slack {value} ps")
+            corner = re.match(r"slack \S+ (\w+):", line)
+            if len(values) == 2 and corner:
+                slacks.append((mode, corner.group(1), {side: float(value) for side, value in values}))
         if kind in ("slack", "spef", "sdc", "netlist") or kind == "lef" and level == "cpe_part":
             check.note(f"readback {level} {mode}: {line}")
     wanted = {"lef": 1 if level == "cpe_top" else 2, "lib": 3 if level == "cpe_top" else 6, "netlist": 1,
@@ -207,6 +305,7 @@ def check_readback(check, path, level, mode, ports):
     for kind, count in wanted.items():
         if found[kind] != count:
             check.fail(f"{path}: {found[kind]} '{kind}' lines, expected {count}")
+    return slacks
 
 
 def check_power(check, path, level):
@@ -222,6 +321,7 @@ def check_power(check, path, level):
     expected = f"fakeram_256x64 {2 * (SRAMS[level] if level == 'cpe_part' else 2)}"
     if opened.group(1) != expected:
         check.fail(f"{path}: open supply pins '{opened.group(1)}', expected '{expected}' from the SRAMs alone")
+    return int(match.group(1))
 
 
 def main():
@@ -229,8 +329,13 @@ def main():
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--work", required=True, help="folder of the read-back reports")
     parser.add_argument("--views", nargs="+", required=True, help="every view file the folder must hold")
+    parser.add_argument("--signoff", help="sign-off's recorded figures, to hold the read-back's slacks to")
+    parser.add_argument("--signoff-suffix", default="", help="suffix of the levels' names in the sign-off figures")
+    parser.add_argument("--signoff-gap", type=float, help="largest difference from sign-off in ps")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    if args.signoff and args.signoff_gap is None:
+        parser.error("--signoff needs --signoff-gap")
     check = Check()
 
     # Every view present and not empty
@@ -255,15 +360,19 @@ def main():
             if not same:
                 check.fail(f"{other}: differs from {first}")
 
-    ports = {}
+    abstracts = {}
     for level in LEVELS:
-        ports[level] = check_lef(check, f"{args.dir}/{level}.lef", level)
+        abstracts[level] = check_lef(check, f"{args.dir}/{level}.lef", level)
         for mode in MODES:
             check_sdc(check, f"{args.dir}/{level}.{mode}.sdc", level, mode)
+    components = {}
+    slacks = {}
     for level in LEVELS:
+        ports = abstracts[level][0] if abstracts[level] else None
+        slacks[level] = []
         for mode in MODES:
-            check_readback(check, f"{args.work}/readback_{level}_{mode}.rpt", level, mode, ports[level])
-        check_power(check, f"{args.work}/power_{level}.rpt", level)
+            slacks[level] += check_readback(check, f"{args.work}/readback_{level}_{mode}.rpt", level, mode, ports)
+        components[level] = check_power(check, f"{args.work}/power_{level}.rpt", level)
     for line in report_lines(check, f"{args.work}/gds.rpt"):
         if line.startswith("FAIL"):
             check.fail(f"{args.work}/gds.rpt: {line[5:]}")
@@ -271,6 +380,15 @@ def main():
             check.note(line)
     if sum(line.startswith("gds ") for line in check.lines) != len(LEVELS):
         check.fail(f"{args.work}/gds.rpt: not every GDS was read")
+
+    # Routed DEF, where the hand-off delivers it
+    for level in LEVELS:
+        if f"{level}.def" in args.views:
+            check_def(check, f"{args.dir}/{level}.def", level, abstracts[level], components[level])
+
+    if args.signoff:
+        for level in LEVELS:
+            check_signoff(check, args.signoff, level, level + args.signoff_suffix, slacks[level], args.signoff_gap)
 
     with open(args.report, "w") as report:
         for line in check.lines:

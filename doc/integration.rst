@@ -24,6 +24,12 @@ gives what differs between them. From release 1.4 the 1100 MHz grade clocks
 its SRAMs, its running sums and its solve through clock gates, which change
 nothing at the ports.
 
+The two-lane derivative is built from the same sources with two lanes in
+each partition, for a product with half the symbol rate per carrier. It has
+narrower ``pe_data`` and ``corr_data`` ports, a block of 32 cycles and a
+smaller outline, and section Two-lane derivative gives everything in which
+it differs from the grades.
+
 Views
 =====
 
@@ -67,6 +73,9 @@ them is committed.
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Constraints for each mode, with every figure resolved
+
+The two-lane derivative's hand-off also holds the routed DEF of both
+levels (section Two-lane derivative).
 
 ``MANIFEST.tsv`` lists each file with its size, SHA-256, the commit and the
 make target that made it. ``make handoff`` then reads every view back once.
@@ -634,3 +643,240 @@ the 1100 MHz grade with the block's own constraints, set the variable to
 one that sign-off reads, where the platform names the SIMPLE RVT library
 at FF twice. The delays are the same either way. To prepare your kit like
 the grade's, run ``KIT_ONE_RELEASE=1 bash scripts/setup_kit.sh DIR``.
+
+Two-lane derivative
+===================
+
+The two-lane derivative is the block for a product with half the symbol
+rate per carrier. It is the same design with two lanes in each partition
+(LANES = 2) instead of four, built from the same sources with the
+derivative's settings, which define ``CPE_LANES_2``. It has release 1.1's
+function, so CTRL resets to 0x0000_0005 and section Resets applies as it
+stands, and it has release 1.4's clock gates on the SRAMs, the running sums
+and the solve, as described in section Speed grades. It runs at the
+1050 MHz grade's clocks, with that grade's budgets. Its levels are signed
+off as ``cpe_part_l2`` and ``cpe_top_l2``.
+
+The derivative is smaller than the grades and has fewer pins on its north
+edge, so it does not drop into a grade's place on your floorplan.
+
+Ports and rates
+---------------
+
+Only ``pe_data`` and ``corr_data`` change width. Every other port, its
+budget and its edge are those of the grades (Interface, section The
+two-lane derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Grades
+     - Two-lane derivative
+   * - Lanes in a partition
+     - 4
+     - 2
+   * - ``pe_data`` of ``cpe_top``
+     - ``[511:0]``, partition p in ``[p·128 +: 128]``
+     - ``[255:0]``, partition p in ``[p·64 +: 64]``
+   * - ``corr_data`` of ``cpe_top``
+     - ``[255:0]``, partition p in ``[p·64 +: 64]``
+     - ``[127:0]``, partition p in ``[p·32 +: 32]``
+   * - ``pe_data``, ``corr_data`` of ``cpe_part``
+     - ``[127:0]``, ``[63:0]``
+     - ``[63:0]``, ``[31:0]``
+   * - Block length
+     - 16 valid cycles
+     - 32 valid cycles
+   * - Re-estimation of the coefficients
+     - once a block, every 16 cycles
+     - once a block, every 32 cycles
+   * - Lane rate (cycles a block × lanes)
+     - 64
+     - 64
+   * - Fast loop
+     - 31 cycles
+     - 31 cycles
+   * - SRAMs
+     - 34, eight in each partition and two at the top
+     - 34, four in each lane and two at the top
+
+Lane l of partition p still carries the bits ``[32l+31:32l]`` of the
+partition's ``pe_data`` slice and ``[16l+15:16l]`` of its ``corr_data``
+slice, now for l = 0 and 1. In block cycle c it carries stream
+j = 2c + l, so each of the 64 streams is corrected once every 32 cycles.
+
+The register file counts the slow loop's intervals in blocks, so every
+interval lasts twice as long as in the 1050 MHz grade. With the reset
+values the first dispersion update follows your write of SLOW_EN after
+1,536 blocks at the earliest, about 46.8 us against 23.4 us.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Grades
+     - Two-lane derivative
+   * - ``cpe_top`` die
+     - 540 × 270 um
+     - 490.32 × 245.16 um (900 rows of 9,040 sites)
+   * - ``cpe_part`` outline
+     - 127.98 × 175.77 um
+     - 115.668 × 150.93 um (551 rows of 2,102 sites)
+   * - Channels between partitions
+     - 6.23 um
+     - 6.444 um, a partition pitch of 122.112 um
+   * - Edge margins, west, east and north
+     - 4.61 um, 4.79 um, 4.18 um
+     - 4.03 um, 4.28 um, 4.18 um
+   * - Top strip under the partitions
+     - 86.67 um, partitions at y = 90.048 um
+     - the same
+
+The pins keep their edges and layers. The derivative's abstracts place
+them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 46
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch
+     - Ports
+   * - ``cpe_top`` north
+     - M5
+     - 400
+     - 0.336 um
+     - ``pe_`` and ``corr_``, in eight spans from x = 24.5 to 465.1 um,
+       two above each partition
+   * - ``cpe_top`` west
+     - M4, M6
+     - 464, 627
+     - 0.048 um, 0.064 um
+     - ``sym_in_`` and ``cd_upd_``, from y = 20.1 to 86.4 um
+   * - ``cpe_top`` east
+     - M4, M6
+     - 426, 599
+     - 0.048 um, 0.064 um
+     - ``sym_out_``, from y = 20.1 to 71.7 um
+   * - ``cpe_top`` south
+     - M5
+     - 193
+     - 0.096 um
+     - ``s_axi_``, scan, ``clk``, ``axi_clk`` and ``rst_n``, from x = 59.4
+       to 430.7 um
+   * - ``cpe_part`` north
+     - M5
+     - 100
+     - 0.336 um
+     - ``pe_`` and ``corr_`` in two spans, x = 20.5 to 38.5 um and 77.6
+       to 94.8 um
+   * - ``cpe_part`` south
+     - M5
+     - 347
+     - 0.192 um
+     - ``sum_``, status, ``coef_``, ``part_id``, ``clk``, ``rst_n`` and
+       scan, from x = 24.6 to 91.1 um
+
+Each partition's north edge holds lane 0's ``pe_data`` and ``corr_data``
+bits (48 pins) in its west span and ``pe_valid``, ``pe_sob``,
+``corr_valid`` and ``corr_first`` with lane 1's bits (52 pins) in its east
+span. Between the spans, at the centre of the north edge, stand the two
+lanes' fourth SRAM banks back to back. The other three banks of each lane
+stand in a column at the partition's west or east edge. The pin figures
+are read from the abstracts that ``make handoff-l2`` wrote from the layouts
+of run l2-1.
+
+Power
+-----
+
+The derivative's top has the 1050 MHz grade's M8/M9 mesh (1.6 um straps)
+and its bump pattern: 15 columns over the three seams and at the quarters
+of each partition, alternating VDD and VSS every 17.28 um along a column.
+On the narrower die this gives 203 sites. They are listed in
+``signoff/cpe_top_l2.power.toml``, and you must land a supply bump on every
+site listed there. The static IR drop keeps the split of 0.5% in a
+partition and 2.5% at the top, with 3 mW assumed for each SRAM.
+
+The figures below are sign-off's, at TT for power and at SS for insertion
+delay, from run l2-1 on the derivative's signed-off layouts, next to
+release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1050 MHz grade (release 1.1)
+     - Two-lane derivative (run l2-1)
+   * - Power, one partition
+     - 79.5 mW
+     - 43.2 mW
+   * - Power, the top's own instances (with its two SRAM models)
+     - 35.0 mW
+     - 25.9 mW
+   * - Power, whole block with four partitions and 3.0 mW assumed for
+       each SRAM
+     - 359.1 mW
+     - 204.6 mW
+   * - Static IR drop, partition and top (worst rail), summed
+     - 0.42%, 2.39%, 2.81%
+     - 0.326%, 1.445%, 1.771%
+   * - RVT share, partition, top, assembled (no SLVT)
+     - 74.9%, 72.7%, 74.6%
+     - 80.9%, 78.1%, 80.2%
+   * - ``clk`` insertion delay, partition and top (mean register arrival)
+     - 179 ps, 346 ps
+     - 195 ps, 393 ps
+   * - Scan chains of the partition
+     - 8 of 1,131 flops
+     - 8 of 725 flops
+
+The top keeps 41 scan chains, 32 of them through the partitions.
+
+Building the derivative and its views
+-------------------------------------
+
+``make signoff-l2 RELEASE=1`` builds the derivative from an empty
+``build/l2``, signs off ``cpe_part_l2`` and then ``cpe_top_l2``, and runs
+the block's own checks on the same layouts. The derivative's kit keeps one
+file name for each cell library, as the 1100 MHz grade's does. Its
+constraints use the default period of 952 ps.
+
+You build the derivative's hand-off views with ``make handoff-l2`` (the
+same as ``make GRADE=l2 handoff``). They are written to
+``build/l2/handoff/`` from the layouts in ``build/l2``, with the files of
+section Views and, in addition, the routed DEF of both levels
+(``cpe_part.def`` and ``cpe_top.def``). The partition's models have their
+clock-to-output tables timed again at every index point, as the grades'
+do. The read-back adds three checks for the derivative:
+
+- Each DEF must end complete, name its level, and match its abstract's
+  size and signal pins and the instance count of the level's netlist with
+  supply pins.
+- Each level's worst setup and hold slack over every corner and mode, as
+  the read-back times them with the delivered models, netlists, SPEF and
+  SDC, must lie within 3 ps of sign-off's recorded figures of
+  ``cpe_part_l2`` and ``cpe_top_l2``. ``readback.rpt`` prints both figures
+  and their difference.
+- As for every build, each output's clock-to-output in the partition's
+  model must lie within 0.5 ps of the routed timing at SS
+  (``model_compare.rpt``).
+
+``make GRADE=l2 handoff-check-selftest`` shows these checks failing on a
+cut DEF, on sign-off figures 10 ps away or missing, and on a model whose
+``corr_`` outputs read 0.6 ps late.
+
+In run handoff-1, on the layouts of run l2-1, every output of the
+partition's model lay within 0.1 ps of the routed timing at SS and FF, and
+the read-back's worst slacks lay 0.1 to 1.7 ps from sign-off's. The
+model's ``rst_n`` setup at SS reads 7.7 ps above the routed netlist
+(176.4 ps against 168.7 ps) and its hold 2.8 ps above, so a top timed with
+the model sees the reset input with that much less slack.

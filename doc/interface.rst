@@ -5,7 +5,9 @@ Lukuga-CPE Interface
 This document gives what is seen at the ports of ``cpe_top`` and
 ``cpe_part`` and in the register file, including the outcome wherever two
 requests can meet. The function behind the ports is described in the
-Specification. Widths are given at LANES = 4.
+Specification. Widths are given at LANES = 4, as both speed grades have
+them. The two-lane derivative differs in two ports and in the length of a
+block (section The two-lane derivative).
 
 Both speed grades have these ports, widths, cycle counts and registers.
 The budgets below are the 1050 MHz grade's, and the 1100 MHz grade's differ
@@ -815,3 +817,46 @@ accepted from the next ``axi_clk`` edge. The core takes the reset values
 of the settings at its next top block start. When both resets overlap,
 each has its own effect, and ready rises after the first edge that sees
 both ended.
+
+The two-lane derivative
+=======================
+
+The two-lane derivative has two lanes in each partition (LANES = 2). Its
+ports, clocks, budgets, edges and registers are those of the 1050 MHz grade
+given above, except for the widths of ``pe_data`` and ``corr_data`` and the
+length of a block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Port
+     - Level
+     - Width
+     - Meaning
+   * - ``pe_data``
+     - ``cpe_top``
+     - 256
+     - Partition p in bits [p·64 +: 64], lane l of it in [32l+31:32l],
+       each {I[15:0], Q[15:0]}
+   * - ``corr_data``
+     - ``cpe_top``
+     - 128
+     - Partition p in bits [p·32 +: 32], lane l of it in [16l+15:16l]
+   * - ``pe_data``
+     - ``cpe_part``
+     - 64
+     - Lane l in bits [32l+31:32l]
+   * - ``corr_data``
+     - ``cpe_part``
+     - 32
+     - Lane l in bits [16l+15:16l]
+
+A block takes 32 valid cycles (BLOCK_CYCLES = 32). In block cycle c, lane l
+of a partition carries the stream j = 2c + l, and the correction after
+partition edge k has rotation index i = k mod 32, so ``corr_first`` is 1
+once every 32 cycles. The registers that count blocks (CD_INTERVAL,
+CD_SETTLE, OFFSET_SETTLE and BLOCK_COUNT) keep their fields and reset
+values, and a block lasts twice as many cycles. The pins stand on the same
+edges as in the grades, at the positions given in the Integration Notes,
+section Two-lane derivative.

@@ -69,8 +69,9 @@ SIGNOFF PASS, with the own checks on the same layouts. The first pass missed fla
 in the top's ECO stage mended. Open for its closure and release 1.5:
 - The top reaches detailed routing with 12 tracks of global-route overflow (13 after repair) inside the pass-through's stage
   blocks, which the router clears with no violation.
-- The outline is not yet a goal in the derivative's locked limits; there is no release run, no `make signoff-l2` run as a
-  whole from a fresh clone, and no hand-off views of the derivative.
+- There is no release run and no `make signoff-l2` run as a whole from a fresh clone. The derivative's hand-off views
+  (`make handoff-l2`, `runs/handoff-1.rst`) were built from run l2-1's layouts and read back with 0 failures, within 1.7 ps
+  of sign-off's slacks; the partition model reads `rst_n`'s setup at SS 7.7 ps above the routed netlist.
 
 Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
 - The top's global route still reaches detailed routing with 8 tracks of overflow at the pass-through's stage blocks, which the
@@ -124,6 +125,7 @@ Sign-off and hand-off, each from an empty build folder:
 - `make signoff-eco1 RELEASE=1`: release 1.1 (about 80 minutes); `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
 - `make handoff-1100` and `make handoff` write the grade's and release 1.1's views with their read-back; no view is committed.
+  `make handoff-l2` writes the derivative's, with both levels' routed DEF and a comparison with sign-off's recorded slacks.
 
 The project needs the installed `signoff` command, which alone signs off (only SIGNOFF PASS counts), and the tools that
 `tools/README.rst` lists with their versions and steps.

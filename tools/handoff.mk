@@ -335,4 +335,4 @@ handoff-check-selftest: $(HANDOFF)/readback.rpt $(HANDOFF)/model_compare.rpt
 	$(if $(filter cut_def,$(HANDOFF_CHECK_CASES)),$(call handoff_check_case,cut_def,handoff/cpe_part.def,head -n 1000 $(HANDOFF)/cpe_part.def > $$bad,cpe_part.def: no END DESIGN))
 	$(if $(filter late_signoff,$(HANDOFF_CHECK_CASES)),$(call handoff_check_case,late_signoff,signoff.csv,$(HANDOFF_SIGNOFF_LATE),signoff cpe_top: setup .* apart))
 	$(if $(filter no_signoff,$(HANDOFF_CHECK_CASES)),$(call handoff_check_case,no_signoff,signoff.csv,$(HANDOFF_SIGNOFF_NONE),no figure setup_slack_ns of cpe_top))
-	@echo "handoff-check-selftest: the checks refuse late_model $(HANDOFF_CHECK_CASES)"
+	@echo "handoff-check-selftest: the checks refuse $(strip late_model $(HANDOFF_CHECK_CASES))"

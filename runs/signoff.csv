@@ -95,16 +95,16 @@ cpe_top_eco1,wire_length_um,1.00737e+06
 cpe_top_l2,bench_fast_loop_cycles,31
 cpe_top_l2,bench_lanes,2
 cpe_top_l2,bench_reestimate_cycles,32
-cpe_top_l2,cell_area_um2,6323.62
+cpe_top_l2,cell_area_um2,6246.86
 cpe_top_l2,core_area_um2,118623
 cpe_top_l2,die_area_um2,120207
 cpe_top_l2,excepted_endpoints,0
 cpe_top_l2,exceptions,2
-cpe_top_l2,hold_slack_ns,0.010106
+cpe_top_l2,hold_slack_ns,0.00918
 cpe_top_l2,lane_rate,64
 cpe_top_l2,period_ns,0.952
-cpe_top_l2,power_mw,204.58
-cpe_top_l2,setup_slack_ns,0.012801
+cpe_top_l2,power_mw,204.069
+cpe_top_l2,setup_slack_ns,0.014026
 cpe_top_l2,synth_cells,23016
 cpe_top_l2,timed_endpoints,30612
-cpe_top_l2,wire_length_um,934277
+cpe_top_l2,wire_length_um,925384

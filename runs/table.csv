@@ -41,3 +41,12 @@ l2-1-blocks-35,cpe_top_l2,7_route,b1d7465,31.9,0.0,7.4,24,0,not recorded,not rec
 l2-1-part,cpe_part_l2,8_finish,dab33ba,24.7,0.0,10.2,0,0,10821.0,34804
 l2-1-top,cpe_top_l2,8_finish,dab33ba,12.3,0.0,6.3,13,0,77515.5,49886
 l2-1-top-2,cpe_top_l2,8_finish,6c14c56,12.8,0.0,10.1,13,0,77559.2,50517
+l2-2-density-40,cpe_top_l2,7_route,b030d22,31.3,0.0,9.4,26,0,not recorded,not recorded
+l2-2-scan-columns,cpe_top_l2,7_route,b030d22,5.8,0.0,3.8,24,0,not recorded,not recorded
+l2-2-pins-off-stacks,cpe_top_l2,7_route,b030d22,8.4,0.0,4.7,15,0,not recorded,not recorded
+l2-2-repeaters-register-height,cpe_top_l2,7_route,b030d22,25.5,0.0,9.8,13,0,not recorded,not recorded
+l2-2-blocks-taller,cpe_top_l2,7_route,b030d22,25.3,0.0,-1.5,29,0,not recorded,not recorded
+l2-2-repeaters-pin-height,cpe_top_l2,7_route,b030d22,16.0,0.0,2.8,36,0,not recorded,not recorded
+l2-2-two-cut-stacks-reroute,cpe_top_l2,7_route,b030d22,33.3,0.0,-4.7,4,0,not recorded,not recorded
+l2-2-top-route,cpe_top_l2,7_route,375a3e1,23.2,0.0,0.8,0,0,not recorded,not recorded
+l2-2-top,cpe_top_l2,8_finish,375a3e1,14.0,0.0,9.2,0,0,77482.4,49751

@@ -450,7 +450,8 @@ whole sign-off runs pass (signoff-1). The layout rows stand as follows.
        alone over the SRAMs, which stand unturned in the south corners, and
        an upper part on M4 and M6 with the pass-through blocks. Global route
        leaves 15 tracks of overflow, one or two an edge inside the
-       pass-through blocks, which detailed routing clears with no violation.
+       pass-through blocks, with which detailed routing starts and ends with
+       no violation.
      - top-route-2, top-route-3
    * - R12
      - Closed. Sign-off's IR check gives 0.38% in the partition and 2.40%

@@ -2181,3 +2181,23 @@ their edges held 33 tracks of global-route overflow at 50% and 3 at 35%.
 The bumps stand in columns over the three seams and at the quarters of
 each partition, which puts one column over each partition's centre pair
 of banks.
+
+The grid's via stacks from M5 to the M8 mesh have two cuts rather than
+six. A six-cut stack lands a pad 0.444 um tall on M6 at every M5 stripe,
+which takes seven M6 tracks out of a straight run at each M8 strap, about
+a tenth of the bus band's M6. A two-cut pad takes two, and the bus pins
+keep 0.14 um off each stack row. The stacks feed only the strip's own
+cells, and the top's worst static drop stays at 1.445%. The clock tree's
+buffers that feed only a stage block join its fence, and the route stage
+routes the repaired top globally again from the start, so that the top
+reaches detailed routing with no overflow (run l2-2).
+
+The top's ECO matches the partitions' clock pins to the partition's
+register insertion measured from its ``clk`` pin at the 27 ps slew that the
+top delivers there (193.9 ps at SS). Measured under the partition's own
+constraints, the stand-in driver on ``clk`` counted into it (213.6 ps), and
+the match left the partitions' registers 21 ps ahead of the top's at SS and
+7 ps at FF. That offset is what moved flat timing's port budgets ahead of
+the top's own (section Engineering changes). With the match from the pin,
+flat timing reads the top's register hold as the top alone does, and the
+top's ECO keeps the 5 ps floor.

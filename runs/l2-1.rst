@@ -124,9 +124,9 @@ M2 and M4 stays free for the bits crossing its edges. The derivative keeps
 blocks at 35%. On the frozen outline the top reaches detailed routing with
 12 tracks of overflow, 13 after the repair's buffers (picture above), one
 track on each of 13 horizontal gcell edges inside the two blocks' lower
-part, 44 to 59 um above the die's south edge. The router clears them with
-0 violations.
-This stays open for closure.
+part, 44 to 59 um above the die's south edge. Detailed routing starts with
+that overflow and ends with 0 violations, so the overflow is not removed
+ahead of it. This stays open for closure (run l2-2 removes it).
 
 Placement and routing
 ---------------------

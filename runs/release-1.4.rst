@@ -239,8 +239,8 @@ Global route of the top
 The top reaches detailed routing with 8 tracks of overflow on 8 horizontal
 gcell edges (15 before the global route's repair), against 35 in release
 1.2, at the east edges of the pass-through's stage blocks
-(``runs/route-1.4/blocks_congestion.rpt``). The router clears them with 0
-violations. Columns over the whole bus band, with the repeaters between
+(``runs/route-1.4/blocks_congestion.rpt``). Detailed routing starts with
+them and ends with 0 violations. Columns over the whole bus band, with the repeaters between
 them raised into the band's upper part, left 6 edges
 (``runs/route-1.4/columns_congestion.rpt``), above the west SRAM and at the
 band's centre, with 1.9 ps less hold at FF before the ECO. Every bit crosses

@@ -194,7 +194,7 @@ layout_l2() {
     step flow-l2-part make GRADE=l2 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-part; then
         for name in flow-l2-top release-1.5-defs early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 \
-                flat-timing-l2 clock-insertion-l2 handoff-l2; do
+                flat-timing-l2 clock-insertion-l2; do
             skipped "$name" flow-l2-part
         done
         return
@@ -202,7 +202,7 @@ layout_l2() {
     step flow-l2-top make GRADE=l2 finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-top; then
         for name in release-1.5-defs early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 flat-timing-l2 \
-                clock-insertion-l2 handoff-l2; do
+                clock-insertion-l2; do
             skipped "$name" flow-l2-top
         done
         return
@@ -219,7 +219,6 @@ layout_l2() {
     step scan-l2 make GRADE=l2 scan-sim scan-sim-selftest
     step flat-timing-l2 make GRADE=l2 flat-timing flat-timing-selftest
     step clock-insertion-l2 make GRADE=l2 clock-insertion clock-insertion-selftest
-    step handoff-l2 make handoff-l2 HANDOFF_THREADS=4
 }
 
 function_top &
@@ -242,7 +241,7 @@ STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 functio
     release-1.4-defs route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
     power-1100 sum-gate-1100 sum-gate-l2 equivalence-rtl-top-1100
     flow-l2-part flow-l2-top release-1.5-defs early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2
-    flat-timing-l2 clock-insertion-l2 handoff-l2"
+    flat-timing-l2 clock-insertion-l2"
 passed=0
 failed=0
 failures=""

@@ -758,12 +758,12 @@ them as follows.
        two above each partition
    * - ``cpe_top`` west
      - M4, M6
-     - 464, 627
+     - 478, 613
      - 0.048 um, 0.064 um
      - ``sym_in_`` and ``cd_upd_``, from y = 20.1 to 86.4 um
    * - ``cpe_top`` east
      - M4, M6
-     - 426, 599
+     - 439, 586
      - 0.048 um, 0.064 um
      - ``sym_out_``, from y = 20.1 to 71.7 um
    * - ``cpe_top`` south
@@ -791,8 +791,9 @@ bits (48 pins) in its west span and ``pe_valid``, ``pe_sob``,
 span. Between the spans, at the centre of the north edge, stand the two
 lanes' fourth SRAM banks back to back. The other three banks of each lane
 stand in a column at the partition's west or east edge. The pin figures
-are read from the abstracts that ``make handoff-l2`` wrote from the layouts
-of run l2-1.
+are read from release 1.5's layouts. The M6 pins keep 0.14 um off the rows
+of the grid's via stacks (every 4.32 um, section Power), so their pitch
+leaves gaps there, and more bits stand on M4 than on the grades.
 
 Power
 -----
@@ -803,11 +804,14 @@ of each partition, alternating VDD and VSS every 17.28 um along a column.
 On the narrower die this gives 203 sites. They are listed in
 ``signoff/cpe_top_l2.power.toml``, and you must land a supply bump on every
 site listed there. The static IR drop keeps the split of 0.5% in a
-partition and 2.5% at the top, with 3 mW assumed for each SRAM.
+partition and 2.5% at the top, with 3 mW assumed for each SRAM. The top's
+via stacks from M5 to the M8 mesh have two cuts rather than the grades'
+six, so that their M6 pads leave the pass-through's M6 tracks free. They
+feed the strip's own cells only, and the top's worst drop did not move.
 
 The figures below are sign-off's, at TT for power and at SS for insertion
-delay, from run l2-1 on the derivative's signed-off layouts, next to
-release 1.1's.
+delay, from release 1.5's signed-off layouts (``runs/release-1.5.rst``),
+next to release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -815,26 +819,26 @@ release 1.1's.
 
    * - Figure
      - 1050 MHz grade (release 1.1)
-     - Two-lane derivative (run l2-1)
+     - Two-lane derivative (release 1.5)
    * - Power, one partition
      - 79.5 mW
      - 43.2 mW
    * - Power, the top's own instances (with its two SRAM models)
      - 35.0 mW
-     - 25.9 mW
+     - 25.4 mW
    * - Power, whole block with four partitions and 3.0 mW assumed for
        each SRAM
      - 359.1 mW
-     - 204.6 mW
+     - 204.1 mW
    * - Static IR drop, partition and top (worst rail), summed
      - 0.42%, 2.39%, 2.81%
      - 0.326%, 1.445%, 1.771%
    * - RVT share, partition, top, assembled (no SLVT)
      - 74.9%, 72.7%, 74.6%
-     - 80.9%, 78.1%, 80.2%
+     - 80.9%, 76.7%, 79.8%
    * - ``clk`` insertion delay, partition and top (mean register arrival)
      - 179 ps, 346 ps
-     - 195 ps, 393 ps
+     - 195 ps, 379 ps
    * - Scan chains of the partition
      - 8 of 1,131 flops
      - 8 of 725 flops
@@ -874,9 +878,17 @@ do. The read-back adds three checks for the derivative:
 cut DEF, on sign-off figures 10 ps away or missing, and on a model whose
 ``corr_`` outputs read 0.6 ps late.
 
-In run handoff-1, on the layouts of run l2-1, every output of the
-partition's model lay within 0.1 ps of the routed timing at SS and FF, and
-the read-back's worst slacks lay 0.1 to 1.7 ps from sign-off's. The
-model's ``rst_n`` setup at SS reads 7.7 ps above the routed netlist
+On release 1.5's layouts (``runs/release-1.5.rst``) every output of the
+partition's model lies within 0.1 ps of the routed timing at SS and FF.
+The model's ``rst_n`` setup at SS reads 7.7 ps above the routed netlist
 (176.4 ps against 168.7 ps) and its hold 2.8 ps above, so a top timed with
-the model sees the reset input with that much less slack.
+the model sees the reset input with that much less slack. The read-back
+gives the partition's worst slacks within 0.2 ps of sign-off's and the
+top's hold within 0.8 ps, but the top's setup at SS at +4.7 ps against
+sign-off's +14.0 ps. That path runs from ``u_combine.sum_y2[0]`` into the
+solve's multiplier, behind the solve's clock gate. Its launch and capture
+clocks pass the same trunk buffers with stage delays up to 9 ps apart from
+sign-off's, which extracts the wires itself, so the gap lies in the
+extracted clock trunk rather than in the models. With the delivered SPEF
+you therefore see the top's setup about 9 ps below sign-off's figure, and
+``make handoff-l2`` fails its 3 ps comparison on that figure.

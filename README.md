@@ -8,11 +8,12 @@ dispersion) every block, returns one 16-bit phase correction per subband to the 
 CD compensator. Four hardened partitions (`cpe_part`, four lanes each) sit under a top (`cpe_top`) with the solve, the fast and slow
 loops, the AXI4-Lite register file and the equalizer's 1,024-bit pass-through. It is built on ASAP7 with RVT and LVT cells only, with
 34 SRAM macros, in two speed grades of the same function, outline and pins (Specification; Integration Notes, section Speed grades).
-A two-lane derivative (LANES = 2, a block every 32 cycles) of the same modules on a smaller outline is in its first full pass
-(Specification, section The two-lane derivative).
+A two-lane derivative (LANES = 2, a block every 32 cycles) of the same modules on a smaller outline is released as 1.5
+(Specification, section The two-lane derivative; Integration Notes, section Two-lane derivative).
 
 | Release | Tag, commit | Grade | What it is |
-| --- | --- | --- | --- | --- |
+| --- | --- | --- | --- |
+| 1.5 | `v1.5`, 2e4a69d | two-lane derivative, 1050 MHz (0.952 ns) | release 1.4's sources at LANES = 2 on its own outline (`cpe_part_l2`, `cpe_top_l2`), with no global-route overflow at the top |
 | 1.4 | `v1.4`, 337c6ca | 1100 MHz (0.909 ns) | release 1.1's function with clock gates on the SRAMs, the running sums and the top's solve in the grade's RTL, laid out anew at both levels; signed off at the power goals |
 | 1.3 | `v1.3`, ab8909e | 1100 MHz (0.909 ns) | release 1.2's layouts with the power breakdown, power reports and the record of the power recovery; the power goals are not met, so it is not signed off |
 | 1.2 | `v1.2`, a1dab47 | 1100 MHz (0.909 ns) | release 1.1's function laid out anew at both levels (`cpe_part_1100`, `cpe_top_1100`) |
@@ -21,26 +22,26 @@ A two-lane derivative (LANES = 2, a block every 32 cycles) of the same modules o
 
 ## Targets and results
 
-The derivative's column comes from the second pass of run l2-1 (`runs/l2-1.rst`): the partition's layout of commit 467fac5 and
-the top's of commit 6c14c56, signed off at 6c14c56 with `--record`. The 1100 MHz column comes from the release 1.4 run at commit 337c6ca (`make signoff-1100 RELEASE=1` from a fresh clone,
+The derivative's column comes from the release 1.5 run at commit 2e4a69d (`make signoff-l2 RELEASE=1` from a fresh clone,
+`runs/release-1.5.rst`, `runs/l2-2.rst`, `runs/census-l2.txt`). The 1100 MHz column comes from the release 1.4 run at commit 337c6ca (`make signoff-1100 RELEASE=1` from a fresh clone,
 `runs/release-1.4.rst`, `runs/census-1100.txt`); the 1050 MHz column from the release 1.1 run at commit 814e57d
 (`runs/release-1.1.rst`), whose partition and top are release 1.0's layouts. Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
 wires. SRAM figures rest on a typical-only view and power and IR drop on an assumed SRAM power, so those are estimates.
 
-| Target | Specification | 1100 MHz grade, release 1.4 | 1050 MHz grade, release 1.1 | Two-lane derivative, first pass |
+| Target | Specification | 1100 MHz grade, release 1.4 | 1050 MHz grade, release 1.1 | Two-lane derivative, release 1.5 |
 | --- | --- | --- | --- | --- |
-| `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +4.5 ps, +8.9 ps; top +24.0 ps, +7.8 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps | partition +24.7 ps, +10.2 ps; top +12.8 ps, +10.1 ps |
-| Flat timing across the hierarchy | met, 0 unconstrained | +10.4 ps setup, +2.3 ps hold (FF), 0 unconstrained | +24.3 ps, +7.7 ps, 0 | +7.9 ps setup, +10.4 ps hold (FF), 0 unconstrained |
-| Scan shift | 10 ns | partition +4,599 ps; top +4,232 ps | partition +4,575 ps; top +4,212 ps | partition +4,599 ps; top +4,169 ps |
+| `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +4.5 ps, +8.9 ps; top +24.0 ps, +7.8 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps | partition +24.7 ps, +10.2 ps; top +14.0 ps, +9.2 ps |
+| Flat timing across the hierarchy | met, 0 unconstrained | +10.4 ps setup, +2.3 ps hold (FF), 0 unconstrained | +24.3 ps, +7.7 ps, 0 | +4.6 ps setup, +10.0 ps hold (FF), 0 unconstrained |
+| Scan shift | 10 ns | partition +4,599 ps; top +4,232 ps | partition +4,575 ps; top +4,212 ps | partition +4,599 ps; top +4,296 ps |
 | Port budgets | as locked, in picoseconds | every group met (`runs/release-1.4.rst`) | every group met | every group met |
-| SLVT, RVT share | none; RVT at least 30% at each level | 0; partition 66.3%, top 72.5%, assembled 67.3% | 0; 74.9%, 72.7%, 74.6% | 0; 80.9%, 78.1%, assembled 80.2% |
+| SLVT, RVT share | none; RVT at least 30% at each level | 0; partition 66.3%, top 72.5%, assembled 67.3% | 0; 74.9%, 72.7%, 74.6% | 0; 80.9%, 76.7%, assembled 79.8% |
 | Static IR drop per rail | 0.5% partition, 2.5% top, 3% summed | 0.47% and 1.76%; sum 2.23% | 0.42% and 2.39%; sum 2.81% | 0.33% and 1.45%; sum 1.77% |
-| Outline, channels | 22,500 and 145,800 um2; channels at most 12 um | 22,495 and 145,800 um2; 6.23 um | the same | 17,458 and 120,206 um2, frozen by the trial (no goal yet); 6.44 um |
+| Outline, channels | 22,500 and 145,800 um2; channels at most 12 um | 22,495 and 145,800 um2; 6.23 um | the same | 17,458 (at most 17,460) and 120,207 um2 (at most 120,210); 6.44 um |
 | Fast loop, lane rate | at most 32 cycles; 16 x 4 at most 64 | 31 cycles; 64 | the same | 31 cycles; 32 x 2 = 64 |
 | Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 | 0 and 0 at both levels |
-| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW | recorded: 43.2 mW a partition, 204.6 mW, top's own 25.9 mW |
-| Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks, cleared by the router; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged | 12 tracks (13 after repair) in the stage blocks, cleared by the router |
-| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (30) | `cpe_part` (29) and `cpe_top_eco1` (31) | `cpe_part_l2` (27) and `cpe_top_l2` (29) SIGNOFF PASS, not under `--release` |
+| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW | recorded: 43.2 mW a partition, 204.1 mW, top's own 25.4 mW |
+| Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks enter detailed routing, which ends with 0 violations; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged | 0 tracks (`runs/l2-2.rst`) |
+| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (30) | `cpe_part` (29) and `cpe_top_eco1` (31) | `cpe_part_l2` (28) and `cpe_top_l2` (29) |
 
 ## What is closed and what is open
 
@@ -60,22 +61,38 @@ Release 1.4's partition timing model read the `corr_` clock-to-output at SS 0.6 
 The hand-off now times the partition model's clock-to-output tables again at every index point, and the model then lies within
 0.1 ps of its routed timing at both grades (`runs/model-1.rst`, Integration Notes, section Views).
 
-The two-lane derivative (`make GRADE=l2`, levels `cpe_part_l2` and `cpe_top_l2`, built into `build/l2`) has had its trial and
-first full pass (`runs/l2-1.rst`): the RTL through its bench at LANES = 2 (the locked bench with its absolute edge counts scaled
-by `derivative/l2/bench.patch`, Design Review, finding D1), the first synthesis (29,973 cells a partition and 23,016 at the top,
-against 32,000 and 30,000), an outline frozen from the trial placement (a 115.668 x 150.93 um partition in a 490.32 x 245.16 um
-die), two floorplans of the history banks compared, both levels through GDS, and a whole sign-off run of each level, both
-SIGNOFF PASS, with the own checks on the same layouts. The first pass missed flat hold at FF by 0.8 ps, which a 10 ps hold bar
-in the top's ECO stage mended. Open for its closure and release 1.5:
-- The top reaches detailed routing with 12 tracks of global-route overflow (13 after repair) inside the pass-through's stage
-  blocks, which the router clears with no violation.
-- There is no release run and no `make signoff-l2` run as a whole from a fresh clone. The derivative's hand-off views
-  (`make handoff-l2`, `runs/handoff-1.rst`) were built from run l2-1's layouts and read back with 0 failures, within 1.7 ps
-  of sign-off's slacks; the partition model reads `rst_n`'s setup at SS 7.7 ps above the routed netlist.
+The two-lane derivative (`make GRADE=l2`, levels `cpe_part_l2` and `cpe_top_l2`, built into `build/l2`) is released as 1.5
+from one `make signoff-l2 RELEASE=1` run from a fresh clone of commit 2e4a69d (`runs/release-1.5.rst`): both levels SIGNOFF
+PASS under `--release` with the locked outline goals met, and every own check passed on the same layouts. Its trial and
+first full pass are `runs/l2-1.rst`; its closure is `runs/l2-2.rst`:
+- The top reaches detailed routing with no global-route overflow. The grid's M5-to-M8 via stacks cut seven M6 tracks of the
+  bus band at every M8 strap, where most of run l2-1's 12 tracks lay. The derivative's stacks take two cuts, the bus pins keep
+  off their rows, the stage blocks' own clock buffers join their fences, and the repaired top is routed globally again
+  (first route 2 tracks, rerouted 0). `make GRADE=l2 check-route` holds it to 0.
+- Flat timing read the top's register hold 7.1 ps worse than the top alone because the top's ECO matched the partitions'
+  clocks to an insertion that counted the partition constraints' stand-in clock driver, which left the partitions' registers
+  ahead of the top's and moved the port budgets' reference. The derivative measures the insertion from the pin, flat timing
+  and the top alone now agree, and the 10 ps hold bar of run l2-1 is gone.
+- The GDS merge writes no date records, so a rebuild gives the same GDS byte for byte.
+- The derivative's hand-off (`make handoff-l2`) delivers both levels' DEF and GDS, the partition abstract, its models at SS,
+  TT and FF with the clock-to-output tables timed again at every index point (every output within 0.1 ps of the routed
+  timing), netlists, SPEF and SDC, and reads them back. Its comparison with sign-off fails at the top's setup, below.
+- CI rebuilds the derivative and holds its synthesis netlists and routed DEFs to release 1.5's SHA-256
+  (`runs/release-1.5.sha256`).
 
 Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
-- The top's global route still reaches detailed routing with 8 tracks of overflow at the pass-through's stage blocks, which the
-  router clears with no violation. Columns over the whole bus band with their repeaters raised left 6 (`PASS_COLUMNS`, off).
+- The 1100 MHz grade's top still reaches detailed routing with 8 tracks of global-route overflow at the pass-through's stage
+  blocks, and detailed routing then ends with 0 violations. Five of the 8 lie in the gcell rows of the grid's via stacks, the
+  cause that the derivative removed (`runs/l2-2.rst`); the released grades were not laid out again. Its ECO matched the
+  partitions' clocks to an insertion with the stand-in driver counted in, as the derivative's first pass did.
+- Listed miss: `make handoff-l2` fails its comparison with sign-off's recorded slacks at the top's setup: the delivered views
+  read +4.7 ps at SS against sign-off's +14.0 ps (3 ps allowed), on the gated solve's path from `u_combine.sum_y2[0]`, where
+  sign-off's own extraction puts the shared clock trunk's stage delays up to 9 ps apart from the delivered SPEF's
+  (`runs/release-1.5.rst`). CI does not run the derivative's hand-off. The 1100 MHz grade's read-back is 11.9 ps apart on a
+  path in the same gated solve (`runs/handoff-1.rst`), and its comparison is not turned on. The derivative's partition model
+  reads `rst_n`'s setup at SS 7.7 ps below the routed netlist's slack, which is pessimistic.
+- The derivative's margins are thin: the top's flat setup at SS is +4.6 ps, and its partitions' registers stand +4.9 ps after
+  the top's, against the clock-insertion check's 5 ps.
 - The RTL-to-RTL equivalence against release 1.2 proves the partition directly. The gated top still gives no answer; it
   proves with the solve's gates held open by `CPE_PROOF_GATES_OPEN` (`make GRADE=1100 equivalence-rtl-top-open`), and a
   formal check in Yosys and SymbiYosys proves that the gates change nothing that is read (`make solve-gates`). The step from
@@ -92,7 +109,8 @@ Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
 - DRC runs on sampled windows, ASAP7 has no LVS deck, and sign-off's RTL comparison rests partly on random cycles.
 - Every SRAM figure rests on a typical-only view, and the fakeram has no layout.
 - Three partition mutants change no output, and one top branch stays uncovered. The scan simulation checks no timing.
-- The ECO stage's setup repair and its retry after a pin without access have never run.
+- The ECO stage's setup repair ran first on the derivative's top (release 1.5); its retry after a pin without access has never
+  run.
 - Release 1.1's `ctrl_reset` first-update edge (16,799) is written in both the bench and the model's test; the case
   `settings_mid_block` sets SLOW_EN with its CTRL writes; the change's close-up picture draws only the changed nets.
 - CI leaves out the whole sign-off runs, the IR-drop sum, DRC, LVS and eleven of the twelve gate-level bench runs.
@@ -107,8 +125,9 @@ The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints 
 - the 1100 MHz grade's flow through GDS at both levels, sign-off's layout and early checks on it, and the route, census, floorplan,
   scan, flat-timing, equivalence, power-report and clock-insertion checks;
 - the two-lane derivative's RTL through its patched bench with its cases, model tests and the patch's selftest, and its flow
-  through GDS at both levels with sign-off's early checks and the floorplan (with the bank-site selftest), route, census, bump,
-  scan and flat-timing checks;
+  through GDS at both levels with its synthesis and routed DEFs against release 1.5's SHA-256 (`runs/release-1.5.sha256`),
+  sign-off's early checks and the floorplan (with the bank-site selftest), route (with no global-route overflow at the top),
+  census, bump, scan, flat-timing and clock-insertion checks;
 - the sum gates' own test at both lane counts, the 1100 MHz grade's top equivalence with the solve's gates held open and the
   gates' formal check, and the grade's synthesis and routed DEFs against release 1.4's SHA-256 (`runs/release-1.4.sha256`);
 - the project's checks on bad inputs.
@@ -120,12 +139,13 @@ commit 6c14c56 mended (`runs/l2-1.rst`, section CI).
 
 Sign-off and hand-off, each from an empty build folder:
 - `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run).
-- `make signoff-l2`: the two-lane derivative into `build/l2`, sign-off of both levels and the own checks (written for the
-  derivative's closure; run l2-1 ran its steps one by one, not this target as a whole).
+- `make signoff-l2 RELEASE=1`: the two-lane derivative into `build/l2`, sign-off of both levels and the own checks (51 minutes in
+  the release 1.5 run).
 - `make signoff-eco1 RELEASE=1`: release 1.1 (about 80 minutes); `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
 - `make handoff-1100` and `make handoff` write the grade's and release 1.1's views with their read-back; no view is committed.
-  `make handoff-l2` writes the derivative's, with both levels' routed DEF and a comparison with sign-off's recorded slacks.
+  `make handoff-l2` writes the derivative's, with both levels' routed DEF and a comparison with sign-off's recorded slacks,
+  which fails at the top's setup on release 1.5 (listed above).
 
 The project needs the installed `signoff` command, which alone signs off (only SIGNOFF PASS counts), and the tools that
 `tools/README.rst` lists with their versions and steps.

@@ -170,6 +170,16 @@ which is pessimistic. The Vt census of both levels is
 ``runs/census-l2.txt`` (no SLVT instance). At the 1100 MHz grade the model
 lies within 0.1 ps as well (``runs/handoff-1.rst``).
 
+CI
+--
+
+CI ran alone from a fresh clone of commit a0206ef with an empty HOME
+(``.ci/run``) in 24 min 44 s on 15 cores, and all 53 steps passed,
+``release-1.5-defs`` (``sha256sum -c runs/release-1.5.sha256``),
+``route-l2`` with no overflow and ``clock-insertion-l2`` among them, beside
+release 1.0's, 1.1's and 1.4's DEF checks. The derivative's layout lane
+took 11.7 minutes.
+
 What is open
 ------------
 

@@ -132,10 +132,9 @@ The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints 
   gates' formal check, and the grade's synthesis and routed DEFs against release 1.4's SHA-256 (`runs/release-1.4.sha256`);
 - the project's checks on bad inputs.
 
-CI ran alone from a fresh clone of commit fa3209e with an empty HOME in 29 min 26 s on 15 cores, and all 51 steps passed. The
-derivative's layout lane took 13.6 minutes (flow 154 s and 233 s, early checks 251 s) and its bench 400 s. An earlier run of
-commit d9105f9 passed 50 of 51 steps in 27 min 55 s and failed `flat-timing-l2`, the derivative's first-pass hold miss, which
-commit 6c14c56 mended (`runs/l2-1.rst`, section CI).
+CI ran alone from a fresh clone of commit a0206ef with an empty HOME in 24 min 44 s on 15 cores, and all 53 steps passed,
+among them the derivative's DEFs and netlists against release 1.5's sums. The derivative's layout lane took 11.7 minutes (flow
+134 s and 209 s, early checks 222 s) and its bench 360 s.
 
 Sign-off and hand-off, each from an empty build folder:
 - `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run).

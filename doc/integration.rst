@@ -888,7 +888,8 @@ top's hold within 0.8 ps, but the top's setup at SS at +4.7 ps against
 sign-off's +14.0 ps. That path runs from ``u_combine.sum_y2[0]`` into the
 solve's multiplier, behind the solve's clock gate. Its launch and capture
 clocks pass the same trunk buffers with stage delays up to 9 ps apart from
-sign-off's, which extracts the wires itself, so the gap lies in the
-extracted clock trunk rather than in the models. With the delivered SPEF
+sign-off's, which extracts the wires itself (``clknet_0_clk`` 33.1 fF
+against 29.8 fF in the delivered SPEF), so the gap lies in the clock
+trunk's extraction and delay calculation rather than in the models. With the delivered SPEF
 you therefore see the top's setup about 9 ps below sign-off's figure, and
 ``make handoff-l2`` fails its 3 ps comparison on that figure.

@@ -153,9 +153,10 @@ in flat timing), and sign-off reads the same path at +16.4 ps. The data
 arrives 3.8 ps earlier in sign-off (1,233.9 against 1,237.7 ps), and the
 capture clock 8.5 ps later. On the clock trunk, sign-off's stage delays on ``clk (in)``, ``clkbuf_0_clk``
 and ``clkbuf_1_0__f_clk`` are 23.3, 34.0 and 52.1 ps against the delivered
-SPEF's 16.5, 43.0 and 44.8 ps on the capture side. Sign-off extracts the wires itself, while the
-hand-off delivers the flow's extraction. The partition's model is not on
-this path. On run l2-1's layouts the same comparison had passed, with
+SPEF's 16.5, 43.0 and 44.8 ps on the capture side. Sign-off extracts the
+wires itself (``clknet_0_clk`` 33.1 fF against 29.8 fF, ``clk`` 8.3 fF
+against 9.1 fF), while the hand-off delivers the flow's extraction. The
+partition's model is not on this path. On run l2-1's layouts the same comparison had passed, with
 the top's worst setup on a partition's sum output (``runs/handoff-1.rst``).
 The check stays at 3 ps and this item stays open.
 

@@ -87,7 +87,7 @@ Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
   partitions' clocks to an insertion with the stand-in driver counted in, as the derivative's first pass did.
 - Listed miss: `make handoff-l2` fails its comparison with sign-off's recorded slacks at the top's setup: the delivered views
   read +4.7 ps at SS against sign-off's +14.0 ps (3 ps allowed), on the gated solve's path from `u_combine.sum_y2[0]`, where
-  sign-off's own extraction puts the shared clock trunk's stage delays up to 9 ps apart from the delivered SPEF's
+  sign-off's own extraction and timing put the shared clock trunk's stage delays up to 9 ps apart from the delivered SPEF's
   (`runs/release-1.5.rst`). CI does not run the derivative's hand-off. The 1100 MHz grade's read-back is 11.9 ps apart on a
   path in the same gated solve (`runs/handoff-1.rst`), and its comparison is not turned on. The derivative's partition model
   reads `rst_n`'s setup at SS 7.7 ps below the routed netlist's slack, which is pessimistic.

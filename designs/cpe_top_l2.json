@@ -79,7 +79,8 @@
       "+test=axi",
       "+test=cd_loop",
       "+test=xcheck",
-      "+test=ctrl_reset"
+      "+test=ctrl_reset",
+      "+test=settle_first_block"
     ]
   },
   "spec": "doc/specification.rst",

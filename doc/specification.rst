@@ -871,10 +871,12 @@ takes from port paths (section Engineering changes above). A spare
 ``INVx2`` therefore inverts the register file's reset-asserted net
 instead, which keeps the path at 25 ps.
 
-``u_slow_loop.previous_slow_en`` keeps its reset value 1. It is the
-memory of the rise detector, not a copy of SLOW_EN, and with 1 at reset
-the end of a core reset loads ``settle`` once, as in release 1.0, while
-the first rise of SLOW_EN after it loads it again.
+``u_slow_loop.previous_slow_en``, the memory of the slow loop's SLOW_EN
+rise detector, takes the shadow's reset value (``CTRL_RESET[1]``) at the
+core reset, 0 from release 1.1. The end of a core reset loads ``settle``
+with the register file's CD_SETTLE, and the first block start whose shadow
+holds SLOW_EN = 1 loads it again with the CD_SETTLE of that shadow. In
+the 1050 MHz grade's layout this register is changed by change 2 below.
 
 The change script (``eco/eco1/eco_top.tcl``) finds both registers by
 their RTL names, the reset nets by query from the port and from rq4, and

@@ -273,7 +273,7 @@ class Top:
         self.curvature = [0, 0]
         self.broadcast = Coefficients()
         self.previous_running = 1
-        self.previous_slow_en = 1
+        self.previous_slow_en = (SETTING_RESET[CTRL] >> 1) & 1
         self.offset_settle = self.registers[OFFSET_SETTLE]
         self.settle = self.registers[CD_SETTLE]
         self.blocks_since_handshake = 0

@@ -3,7 +3,7 @@
 L2_FUNCTION := $(BUILD)/function
 L2_CASES := tests/cases_l2
 L2_CASE_NAMES := workload dispersion freq_gaps history framing freeze settings_mid_block
-L2_RUNS := $(addprefix case=$(L2_CASES)/,$(L2_CASE_NAMES)) test=resets test=axi test=cd_loop test=xcheck test=ctrl_reset
+L2_RUNS := $(addprefix case=$(L2_CASES)/,$(L2_CASE_NAMES)) test=resets test=axi test=cd_loop test=xcheck test=ctrl_reset test=settle_first_block
 
 .PHONY: cases-l2 cases-l2-check cases-l2-check-selftest model-test-l2 l2-sim l2-bench-selftest
 

@@ -41,7 +41,7 @@ index 37ca714..aeb51ce 100644
      builder.blocks_run(FREEZE_START)
      builder.write(even(builder.cycle + 6), cm.CTRL, 0xF)
 diff --git a/model/cpe_model.py b/model/cpe_model.py
-index 4ca8ea2..ab89f35 100644
+index 75dc731..f4a1758 100644
 --- a/model/cpe_model.py
 +++ b/model/cpe_model.py
 @@ -40,7 +40,7 @@ C_Y = 0x098
@@ -54,10 +54,10 @@ index 4ca8ea2..ab89f35 100644
      NU_LIMIT: 0x7FFFFF,
      B_LIMIT: 0x7FFFFF,
 diff --git a/model/test_model.py b/model/test_model.py
-index aa29e21..15c9ada 100644
+index aa29e21..5376e71 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -183,6 +183,45 @@ def test_two_lanes():
+@@ -183,6 +183,56 @@ def test_two_lanes():
      assert all(len(line[part]) == 2 for line in corrections for part in range(4))
  
  
@@ -98,6 +98,17 @@ index aa29e21..15c9ada 100644
 +    edges = [update["edge"] for update in model.updates]
 +    print(f"SLOW_EN written at edge {SLOW_EN_WRITE_EDGE}: first update after edge {edges}")
 +    assert edges == [update_edge(SLOW_EN_BLOCK, SLOW_EN_SETTLE)] == [16799]
++
++
++# Load the settle again when the shadow's SLOW_EN first rises after the core reset
++def test_slow_en_written_before_first_block():
++    writes = [(2, cm.CD_SETTLE, SLOW_EN_SETTLE), (4, cm.CTRL, 0x7)]
++    model = slow_loop_run(writes, SLOW_EN_SETTLE + cm.WINDOW_ENTRIES + 2)
++    assert model.blocks[0]["settings"].slow_en and model.blocks[0]["settings"].cd_settle == SLOW_EN_SETTLE
++    assert all(record["fill"] == 0 for record in model.blocks[:SLOW_EN_SETTLE])
++    edges = [update["edge"] for update in model.updates]
++    print(f"CD_SETTLE and SLOW_EN written before block 0: first update after edge {edges}")
++    assert edges == [update_edge(0, SLOW_EN_SETTLE)] == [8351]
 +
 +
  # Generate a case twice from its seeds

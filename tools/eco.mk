@@ -68,7 +68,7 @@ eco1-time: $(ECO1_TOP)/cpe_top_eco1.def
 # Synthesize the patched RTL, the netlist that equivalence compares the changed layout with
 $(ECO1)/synth/synth.v: tools/synth.tcl constraints/cpe_top.func.sdc $(ECO1_SRC)/patched.stamp $(KIT_STAMP)
 	$(call timed,$(ECO1)/synth/synth.log,env KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
-		SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=constraints/cpe_top.func.sdc \
+		SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=constraints/cpe_top.func.sdc $(if $(RTL_DEFINES),SYNTH_DEFINES="$(RTL_DEFINES)") \
 		SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_cpe_top)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_cpe_top)" \
 		$(GATESYN) tools/synth.tcl cpe_top $(ECO1)/synth)
 
@@ -159,18 +159,3 @@ check-route-eco1: eco1-time
 	@cat $(ECO1_TOP)/route.log $(ECO1_TOP)/time_after.log > $(ECO1_TOP)/route_check.log
 	$(PYTHON) scripts/check_route.py --level cpe_top --log $(ECO1_TOP)/route_check.log --stage eco1_after \
 		--drc $(ECO1_TOP)/eco_route_drc.rpt --pending signoff/pending
-
-# Hand-off views of release 1.1: the partition's of release 1.0 and the changed top's, into build/handoff/
-# handoff-release-1.0 builds release 1.0's views from build/ itself.
-.PHONY: handoff handoff-release-1.0
-ifeq ($(GRADE),l2)
-# Deliver the derivative's own layouts, since its top is synthesized from the changed RTL. The change's tree would
-# apply the change again to the routed top.
-handoff: handoff-views
-else
-handoff: $(ECO1_TREE)/ready
-	@$(MAKE) --no-print-directory handoff-views BUILD=$(ECO1_TREE) HANDOFF=$(abspath $(BUILD))/handoff \
-		HANDOFF_WORK=$(abspath $(BUILD))/handoff_work
-endif
-
-handoff-release-1.0: handoff-views

@@ -47,9 +47,10 @@ POPPY ?= poppy
 ECO1_GATE ?= $(ECO1)/gate
 ECO1_GATE_TOP ?= $(ECO1)/cpe_top/cpe_top_eco1.v
 ECO1_GATE_PART ?= $(BUILD)/cpe_part/8_finish.v
-ECO1_GATE_RUNS ?= $(BENCH_RUNS) test=ctrl_reset
+ECO1_GATE_RUNS ?= $(BENCH_RUNS) test=ctrl_reset test=settle_first_block
 ECO1_GATE_KIT ?= $(FLOW_HOME)/platforms/asap7
-ECO1_GATE_SIM = $(POPPY) sim --timescale 1ns/1ps --top $(BENCH_TOP) -nospecify --seed 1 --build-threads 4 --threads 4
+ECO1_GATE_SIM = $(POPPY) sim --timescale 1ns/1ps --top $(BENCH_TOP) -nospecify --seed 1 --build-threads 4 --threads 4 \
+	$(addprefix -D,$(RTL_DEFINES))
 ECO1_GATE_BENCH = $(addprefix $(ECO1_SRC)/,rtl/cpe_pkg.sv $(sort $(wildcard tb/models/*.sv)) tb/cpe_tb.sv)
 
 # The release's top, on which the ctrl_reset run must fail with the CTRL errors that the RTL selftest names

@@ -3,18 +3,35 @@
 import json
 import sys
 
+# Where each verdict names the point at which the designs were seen to differ
+POINT_TEXT = {
+    "NOT-EQUIVALENT": "the designs differ at ",
+    "INCONCLUSIVE": "a difference was seen under a guessed pairing only: ",
+}
+
 
 def main():
-    report_path, expected = sys.argv[1:3]
+    # With --within, the point must lie inside the named instance, and a difference seen under a guessed pairing
+    # counts as well, since it fails the proof too
+    within = "--within" in sys.argv[1:]
+    report_path, expected = [argument for argument in sys.argv[1:] if argument != "--within"][:2]
     with open(report_path) as handle:
         report = json.load(handle)
     verdict = report.get("verdict")
     why = report.get("why", "")
     print(f"equivalence: verdict {verdict}: {why}")
-    if verdict != "NOT-EQUIVALENT":
-        print(f"equivalence: FAIL, expected NOT-EQUIVALENT, got {verdict}")
+    verdicts = POINT_TEXT if within else {"NOT-EQUIVALENT": POINT_TEXT["NOT-EQUIVALENT"]}
+    if verdict not in verdicts:
+        print(f"equivalence: FAIL, expected {' or '.join(verdicts)}, got {verdict}")
         return 1
-    if not why.startswith(f"the designs differ at {expected} "):
+    text = verdicts[verdict]
+    if within:
+        if not why.startswith(text + expected + "."):
+            print(f"equivalence: FAIL, the first difference is not inside {expected}")
+            return 1
+        print(f"equivalence: PASS, the designs differ first inside {expected}, as expected")
+        return 0
+    if not why.startswith(f"{text}{expected} "):
         print(f"equivalence: FAIL, the first difference is not at {expected}")
         return 1
     print(f"equivalence: PASS, the designs differ first at {expected}, as expected")

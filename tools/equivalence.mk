@@ -16,7 +16,8 @@ EQ_STAGE_cpe_top := 8_finish
 equivalence: equivalence-part equivalence-top
 
 equivalence-part: equivalence-cpe_part
-equivalence-top: equivalence-cpe_top
+# A top changed in metal is proved in the two links of its change (tools/eco2.mk)
+equivalence-top: $(if $(TOP_CHANGE_EDITS),eco2-equivalence,equivalence-cpe_top)
 
 .SECONDEXPANSION:
 

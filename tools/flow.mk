@@ -15,6 +15,9 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL
 # A grade's settings may name another source list for the top (GRADE_TOP_RTL).
 LEVEL_RTL_cpe_part = $(RTL)
 LEVEL_RTL_cpe_top = $(or $(GRADE_TOP_RTL),$(RTL))
+# The layout's synthesis may read the sources of an earlier release, where a metal change follows (GRADE_LAYOUT_RTL).
+LAYOUT_RTL_cpe_part = $(LEVEL_RTL_cpe_part)
+LAYOUT_RTL_cpe_top = $(or $(GRADE_LAYOUT_RTL),$(LEVEL_RTL_cpe_top))
 SYNTH_BLACKBOXES_cpe_part :=
 SYNTH_BLACKBOXES_cpe_top := cpe_part
 SYNTH_MACRO_LIBS_cpe_part :=
@@ -53,7 +56,7 @@ $(KIT_STAMP): scripts/setup_kit.sh
 # Synthesis
 $(BUILD)/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(RTL) $(KIT_STAMP)
 	$(call timed,$(BUILD)/$*/synth.log,env KIT_DIR=$(KIT_DIR) SYNTH_THREADS=$(THREADS) \
-		SYNTH_RTL="$(LEVEL_RTL_$*)" SYNTH_SDC=constraints/$*.func.sdc $(if $(RTL_DEFINES),SYNTH_DEFINES="$(RTL_DEFINES)") \
+		SYNTH_RTL="$(LAYOUT_RTL_$*)" SYNTH_SDC=constraints/$*.func.sdc $(if $(RTL_DEFINES),SYNTH_DEFINES="$(RTL_DEFINES)") \
 		SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$*)" $(POWER_SYNTH_ENV) \
 		$(GATESYN) tools/synth.tcl $* $(BUILD)/$*)
 

@@ -13,11 +13,17 @@ GRADE_SUFFIX :=
 ifeq ($(GRADE),1100)
 BUILD := build/g1100
 include flow/grade_1100.mk
+# The grade's top is release 1.4's, laid out from the sources before engineering change 2 and changed in metal
+GRADE_LAYOUT_RTL = $(ECO2_BASE_RTL)
+TOP_CHANGE_EDITS := eco/eco2/edits.tcl
 else ifeq ($(GRADE),l2)
 BUILD := build/l2
 include flow/derivative_l2.mk
 # The derivative's copy of the sources takes its own patches after engineering change 1's
 GRADE_PATCHES := derivative/l2/model.patch derivative/l2/bench.patch
+# The derivative's top is release 1.5's, laid out from the sources before engineering change 2 and changed in metal
+GRADE_LAYOUT_RTL = $(ECO2_BASE_RTL)
+TOP_CHANGE_EDITS := eco/eco2/edits.tcl
 # The derivative's hand-off also delivers both levels' routed DEF, and its read-back holds each level's worst setup
 # and hold to sign-off's recorded figures of cpe_part_l2 and cpe_top_l2. These stay out of flow/derivative_l2.mk,
 # whose date the derivative's synthesis, floorplans and grids follow.
@@ -51,6 +57,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/equivalence_rtl.mk
 include tools/eco_bench.mk
+include tools/eco2.mk
 include tools/sum_gate.mk
 include tools/power.mk
 include flow/power_breakdown.mk
@@ -69,6 +76,13 @@ signoff:
 signoff-eco1:
 	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
 		bash scripts/signoff_eco1.sh
+
+# Rebuild release 1.0 and engineering change 1, apply engineering change 2 to the changed top, sign off the partition
+# and the top of change 2, and run the own checks on its layout
+.PHONY: signoff-eco2
+signoff-eco2:
+	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
+		bash scripts/signoff_eco2.sh
 
 # Build the 1100 MHz grade from an empty build/g1100, sign off its partition and then its top, and run the own
 # checks on the same layouts

@@ -954,6 +954,73 @@ register and no clock. Sign-off's ``frozen`` check holds the ports, pins,
 outline, placement, base layers and clock tree, and every metal and via
 layer from V4 up, with V0, to release 1.0's routed top.
 
+Change 2: the settle at the first rise of SLOW_EN
+-------------------------------------------------
+
+The slow loop's rise detector (``u_slow_loop.previous_slow_en``) resets
+to the shadow's reset value of SLOW_EN (section Change 1 above). Every
+delivered top with release 1.1's function carries the change in metal,
+on the layout that it was released with. The partitions do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Release
+     - Top
+     - Layout before the change
+   * - 1.6
+     - ``cpe_top_eco2``
+     - release 1.1's top (change 1 on release 1.0's), 1050 MHz
+   * - 1.7
+     - ``cpe_top_1100``
+     - release 1.4's top, 1100 MHz
+   * - 1.8
+     - ``cpe_top_l2``
+     - release 1.5's top, the two-lane derivative
+
+The change puts the same AND in front of the register's D pin as change
+1 does, with ``released`` taken from ``core_rst_n``. The gate's input
+net is routed again from scratch on M2 to M4, so the script takes the
+net of ``core_rst_n``'s buffer tree nearest the register among the nets
+wired on M4 and below. Rerouting a trunk of the tree would move its
+wiring on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 28 36
+
+   * - Release
+     - Spare ``AO22x1``
+     - Place (um), distance
+     - ``released`` net, pins before the change
+   * - 1.6
+     - ``spare_slow_loop_4_11``
+     - (161.46, 25.92), 16.0
+     - ``_07567_`` (``core_rst_n``), 3
+   * - 1.7
+     - ``spare_slow_loop_0_11``
+     - (182.14, 23.76), 4.2
+     - ``net4203``, 16
+   * - 1.8
+     - ``spare_slow_loop_0_11``
+     - (152.28, 23.22), 7.0
+     - ``net30694``, 3
+
+Each change reroutes 4 nets: the old D net, the gate's output to D (new),
+the ``released`` net and the cluster's tie-low net. That bound is the
+goal on ``nets_rerouted`` in each top's sign-off configuration, and
+sign-off's ``frozen`` check holds the same layers as for change 1 to the
+layout before the change.
+
+The 1050 MHz grade's top of change 2 is written from change 1's routed
+top in ``build/eco2``. A grade's top is synthesized from the patched
+sources with ``eco/eco2/rtl.patch`` taken back out, so that its layout
+repeats its release's byte for byte. The routed top is finished into
+``cpe_top/base``, and the change then writes the grade's finished stage.
+Equivalence proves each changed top against the patched RTL in change
+1's two links.
+
 Floorplan
 =========
 

@@ -89,7 +89,7 @@ layout() {
     step flow-part make finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-part; then
         for name in flow-top release-defs bump-points route census floorplan selftest eco-layout release-1.1-def \
-                eco-frozen eco-equivalence eco-gate-sim handoff; do
+                eco2-layout release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff; do
             skipped "$name" flow-part
         done
         return
@@ -97,8 +97,8 @@ layout() {
 
     step flow-top make finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-top; then
-        for name in release-defs bump-points route census floorplan selftest eco-layout release-1.1-def eco-frozen \
-                eco-equivalence eco-gate-sim handoff; do
+        for name in release-defs bump-points route census floorplan selftest eco-layout release-1.1-def eco2-layout \
+                release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff; do
             skipped "$name" flow-top
         done
         return
@@ -118,18 +118,28 @@ layout() {
     # Scan, flat timing, the early checks and equivalence run in the 1100 MHz lane only. When release-defs passes,
     # these layouts are the signed-off ones byte for byte, and the checks would repeat the release runs' results.
 
-    # Engineering change 1 on the routed top, its DEF against release 1.1's, its frozen figures, its proof against
-    # the patched RTL, its ctrl_reset run on the changed netlist and the hand-off views
+    # Engineering change 1 on the routed top and its DEF against release 1.1's, then engineering change 2 on that
+    # top, its DEF against release 1.6's, its frozen figures, its proof against the patched RTL, its ctrl_reset and
+    # settle_first_block runs on the changed netlist and the hand-off views
     step eco-layout make eco1-tree check-route-eco1
     if passed_step eco-layout; then
         step release-1.1-def sha256sum -c eco/eco1/release-1.1.sha256
-        step eco-frozen signoff run signoff/cpe_top_eco1.toml --only frozen --out "$OUT/eco-frozen" -j 1 &
-        step eco-equivalence make eco1-equivalence eco1-equivalence-selftest eco1-equivalence-release EQ_WALL=900
-        step eco-gate-sim make eco1-gate-sim eco1-gate-selftest ECO1_GATE_RUNS=test=ctrl_reset
+        step eco2-layout make eco2-tree check-route-eco2
+    else
+        skipped release-1.1-def eco-layout
+        skipped eco2-layout eco-layout
+    fi
+    if passed_step eco2-layout; then
+        step release-1.6-def sha256sum -c runs/release-1.6.sha256
+        step eco-frozen signoff run signoff/cpe_top_eco2.toml --only frozen --out "$OUT/eco-frozen" -j 1 &
+        step eco-equivalence make eco2-equivalence eco2-equivalence-selftest eco1-equivalence-selftest \
+            eco1-equivalence-release EQ_WALL=900
+        step eco-gate-sim make eco2-gate-sim eco2-gate-selftest eco1-gate-selftest \
+            ECO2_GATE_RUNS="test=ctrl_reset test=settle_first_block"
         step handoff make handoff HANDOFF_THREADS=4
     else
-        for name in release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff; do
-            skipped "$name" eco-layout
+        for name in release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff; do
+            skipped "$name" eco2-layout
         done
     fi
     wait
@@ -147,7 +157,7 @@ LAYOUT_CHECKS=$TIMING_CHECKS,$PHYSICAL_CHECKS
 layout_1100() {
     step flow-1100-part make GRADE=1100 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-part; then
-        for name in layout-1100-part flow-1100-top release-1.4-defs layout-1100-top-timing layout-1100-top-layout \
+        for name in layout-1100-part flow-1100-top release-1.7-defs layout-1100-top-timing layout-1100-top-layout \
                 bump-points-1100 route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 \
                 equivalence-1100 power-1100; do
             skipped "$name" flow-1100-part
@@ -157,9 +167,9 @@ layout_1100() {
 
     step layout-1100-part signoff run signoff/cpe_part_1100.toml --only "$LAYOUT_CHECKS" \
         --out "$OUT/layout-1100-part" -j 3 &
-    step flow-1100-top make GRADE=1100 finish-top PLACE_THREADS=$LAYOUT_THREADS
+    step flow-1100-top make GRADE=1100 finish-top eco1-synth PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-top; then
-        for name in release-1.4-defs layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 \
+        for name in release-1.7-defs layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 \
                 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 power-1100; do
             skipped "$name" flow-1100-top
         done
@@ -167,17 +177,17 @@ layout_1100() {
         return
     fi
 
-    # The grade's synthesis and routed DEFs against release 1.4's
-    step release-1.4-defs sha256sum -c runs/release-1.4.sha256
+    # The grade's synthesis and routed DEFs against release 1.7's, whose top before change 2 is release 1.4's
+    step release-1.7-defs sha256sum -c runs/release-1.7.sha256
 
     step layout-1100-top-timing signoff run signoff/cpe_top_1100.toml --only "$TIMING_CHECKS" \
         --out "$OUT/layout-1100-top-timing" -j 4 &
-    step layout-1100-top-layout signoff run signoff/cpe_top_1100.toml --only "$PHYSICAL_CHECKS" \
+    step layout-1100-top-layout signoff run signoff/cpe_top_1100.toml --only "$PHYSICAL_CHECKS,frozen" \
         --out "$OUT/layout-1100-top-layout" -j 4 &
 
     # Project checks on the grade's levels, beside sign-off's
     step bump-points-1100 cmp build/g1100/cpe_top/power_sources.toml signoff/cpe_top_1100.power.toml
-    step route-1100 make GRADE=1100 check-route
+    step route-1100 make GRADE=1100 check-route check-route-change
     step census-1100 make GRADE=1100 census
     step floorplan-1100 make GRADE=1100 check-floorplan
     step scan-1100 make GRADE=1100 scan-sim scan-sim-selftest
@@ -193,27 +203,28 @@ layout_1100() {
 layout_l2() {
     step flow-l2-part make GRADE=l2 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-part; then
-        for name in flow-l2-top release-1.5-defs early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 \
-                flat-timing-l2 clock-insertion-l2; do
+        for name in flow-l2-top release-1.8-defs early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 \
+                scan-l2 flat-timing-l2 clock-insertion-l2; do
             skipped "$name" flow-l2-part
         done
         return
     fi
-    step flow-l2-top make GRADE=l2 finish-top PLACE_THREADS=$LAYOUT_THREADS
+    step flow-l2-top make GRADE=l2 finish-top eco1-synth PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-top; then
-        for name in release-1.5-defs early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2 flat-timing-l2 \
-                clock-insertion-l2; do
+        for name in release-1.8-defs early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 scan-l2 \
+                flat-timing-l2 clock-insertion-l2; do
             skipped "$name" flow-l2-top
         done
         return
     fi
 
-    # The derivative's synthesis and routed DEFs against release 1.5's
-    step release-1.5-defs sha256sum -c runs/release-1.5.sha256
+    # The derivative's synthesis and routed DEFs against release 1.8's, whose top before change 2 is release 1.5's
+    step release-1.8-defs sha256sum -c runs/release-1.8.sha256
 
     step early-l2 make GRADE=l2 early THREADS=3
     step bump-points-l2 cmp build/l2/cpe_top/power_sources.toml signoff/cpe_top_l2.power.toml
-    step route-l2 make GRADE=l2 check-route
+    step route-l2 make GRADE=l2 check-route check-route-change
+    step frozen-l2 signoff run signoff/cpe_top_l2.toml --only frozen --out "$OUT/frozen-l2" -j 1
     step census-l2 make GRADE=l2 census
     step floorplan-l2 make GRADE=l2 check-floorplan check-floorplan-site-selftest
     step scan-l2 make GRADE=l2 scan-sim scan-sim-selftest
@@ -236,11 +247,11 @@ wait "${lanes[@]}"
 # Count the verdicts, a step without one as failed
 STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 function-l2 bench-l2 model-test function-part reset-xcheck eco-bench
     flow-part flow-top release-defs bump-points route census floorplan selftest
-    eco-layout release-1.1-def eco-frozen eco-equivalence eco-gate-sim handoff
+    eco-layout release-1.1-def eco2-layout release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100
-    release-1.4-defs route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
+    release-1.7-defs route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
     power-1100 sum-gate-1100 sum-gate-l2 equivalence-rtl-top-1100
-    flow-l2-part flow-l2-top release-1.5-defs early-l2 bump-points-l2 route-l2 census-l2 floorplan-l2 scan-l2
+    flow-l2-part flow-l2-top release-1.8-defs early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 scan-l2
     flat-timing-l2 clock-insertion-l2"
 passed=0
 failed=0

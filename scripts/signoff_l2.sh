@@ -42,6 +42,10 @@ step kit commands grade kit
 step sources - grade eco1-src
 step layout-part kit grade finish-part routed-views-part PLACE_THREADS=$PLACE_THREADS
 step layout-top layout-part grade finish-top PLACE_THREADS=$PLACE_THREADS
+step release-1.5-base layout-top bash -c \
+    "sed 's|cpe_top/8_finish.def|cpe_top/base/8_finish.def|' runs/release-1.5.sha256 | sha256sum -c"
+step synthesis sources grade eco1-synth
+step change layout-top grade check-route-change
 step bump-points layout-top cmp "$BUILD/cpe_top/power_sources.toml" signoff/cpe_top_l2.power.toml
 step pictures layout-top grade image-route-part image-route-top image-small-top
 
@@ -51,6 +55,8 @@ step signoff-top layout-top signoff_level cpe_top_l2
 
 # Run the project's own checks on the same layouts
 step flat-timing layout-top grade flat-timing
+step equivalence change grade eco2-equivalence eco2-equivalence-selftest
+step gate-sim change grade eco2-gate-sim eco2-gate-selftest ECO2_GATE_RUNS="test=ctrl_reset test=settle_first_block"
 step bench sources grade l2-sim
 step scan layout-top grade scan-sim
 step reset-xcheck sources grade eco1-reset-xcheck

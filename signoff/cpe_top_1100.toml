@@ -1,5 +1,6 @@
 # Lukuga-CPE top level, 1100 MHz grade: release 1.1's function (the released RTL with engineering change 1's
-# patches), synthesized and laid out anew for 0.909 ns in build/g1100 on the grade's partition
+# patches), synthesized and laid out anew for 0.909 ns in build/g1100 on the grade's partition, with engineering
+# change 2 in metal on release 1.4's top
 include = ["signoff/cpe_top_1100.limits.toml", "signoff/cpe_top_1100.power.toml"]
 design = "designs/cpe_top_1100.json"
 
@@ -18,10 +19,41 @@ report = "build/signoff/cpe_part_1100/report.json"
 [vars]
 build = "build/g1100"
 
+# The patched RTL's netlist, and the finished top with engineering change 2 in metal
 [files]
-synth = "$build/cpe_top/synth.v"
+synth = "$build/eco1/synth/synth.v"
 def = "$build/cpe_top/8_finish.def"
 gds = "$build/cpe_top/cpe_top.gds"
+
+# A metal-only change on release 1.4's finished top
+# The change needs M1 to M4 and V1 to V3 for its spare gate's pins and wires, so every other metal and via layer is
+# held as it was, with the cells, the clock tree and the pins.
+[frozen]
+start = "$build/cpe_top/base/8_finish.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The register gains an AND gate, which touches its old next state, the gate's output to D, the released core reset
+# and the cluster's tie-low net: at most 4 nets (Specification, section Engineering changes)
+[[goal]]
+figure = "nets_rerouted"
+max = 4
 
 # modes
 # The constraints read the core clock's period from CPE_CLK_PERIOD_PS

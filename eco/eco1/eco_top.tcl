@@ -15,9 +15,17 @@ set edits {
     u_axi_regs.slow_en       axi_reset_asserted   eco1_slow_en
     u_combine.shadow_slow_en core_reset_released  eco1_shadow_slow_en
 }
+set change eco1
+set name cpe_top_$change
+
 set spare_group registers
 set gate_master AO22x1_ASAP7_75t_R
 set inverter_master INVx2_ASAP7_75t_R
+
+# Take a later change's registers and layout name from its own file
+if {[info exists ::env(ECO_EDITS)]} {
+    source $::env(ECO_EDITS)
+}
 
 # Route the changed nets on the lowest layers only
 set bottom_layer M2
@@ -61,7 +69,7 @@ proc find_register {block name} {
 }
 
 # The net that is high while s_axi_aresetn is asserted: the inverter behind the port's input buffer
-proc axi_reset_asserted {block} {
+proc axi_reset_asserted {block {register {}}} {
     set net [[$block findBTerm s_axi_aresetn] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -77,7 +85,7 @@ proc axi_reset_asserted {block} {
 }
 
 # The net that is high once the core reset is released: the inverted output of the last reset flop
-proc core_reset_released {block} {
+proc core_reset_released {block {register {}}} {
     set last [find_register $block u_reset.rq4]
     set net [[$last findITerm QN] getNet]
     foreach iterm [$net getITerms] {
@@ -86,6 +94,66 @@ proc core_reset_released {block} {
         }
     }
     error "eco: no inverter on [$net getName], the core reset flop's output"
+}
+
+# Whether a net's wiring stays on M4 and below
+proc low_wired {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $shapes begin $wire
+    set low 1
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > 4} {
+            set low 0
+        }
+    }
+    odb::delete_dbWireShapeItr $shapes
+    odb::delete_dbShape $shape
+    return $low
+}
+
+# The released core reset on the net of its buffer tree nearest a register, among the nets wired on M4 and below
+# The change routes the net that it takes again from scratch, on M2 to M4 only, so a net with wiring on the
+# upper layers would move those layers too.
+proc core_reset_released_near {block register} {
+    lassign [core_reset_released $block] net
+    lassign [$register getLocation] rx ry
+    set best NULL
+    set best_distance 1e30
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue candidate]
+        foreach iterm [$candidate getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+            if {![low_wired $candidate]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $candidate
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no net of the released core reset is wired on M4 and below"
+    }
+    return [list $best released]
 }
 
 # Spare cells of some masters with open outputs, from the group's cluster nearest a place
@@ -142,7 +210,7 @@ if {$step eq "connect"} {
         set inst [find_register $block $register]
         set d_pin [$inst findITerm D]
         set next_state [$d_pin getNet]
-        lassign [$reset $block] reset_net polarity
+        lassign [$reset $block $inst] reset_net polarity
         set masters [expr {$polarity eq "asserted" ? [list $gate_master $inverter_master] : [list $gate_master]}]
         lassign [nearest_spares $block $spare_group $masters [$inst getLocation]] gate inverter
         set tie [[$gate findITerm A1] getNet]
@@ -285,7 +353,7 @@ if {$step eq "connect"} {
 } elseif {$step eq "finish"} {
     # Write the database and netlists of the spliced layout
     read_views
-    read_def $out/cpe_top_eco1.def
+    read_def $out/$name.def
     set block [ord::get_db_block]
 
     # Fill the rows, which must find no gap, because no cell moved
@@ -305,10 +373,10 @@ if {$step eq "connect"} {
             lappend physical $master
         }
     }
-    write_verilog -remove_cells $physical $out/cpe_top_eco1.v
-    write_verilog -include_pwr_gnd $out/cpe_top_eco1_power.v
-    write_db $out/cpe_top_eco1.odb
-    puts "eco: wrote $out/cpe_top_eco1.odb"
+    write_verilog -remove_cells $physical $out/$name.v
+    write_verilog -include_pwr_gnd $out/${name}_power.v
+    write_db $out/$name.odb
+    puts "eco: wrote $out/$name.odb"
 } elseif {$step eq "time"} {
     # Time one layout in both modes at SS and FF, and the changed registers' D pins
     # The extraction is that of the post-route stage: the V0 cut at zero and fixed values on the others.
@@ -354,7 +422,7 @@ if {$step eq "connect"} {
             }
             puts $line
             puts $report $line
-            puts [format "eco1_%s %s_%s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $::env(TIME_NAME) $mode $corner \
+            puts [format "%s_%s %s_%s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $change $::env(TIME_NAME) $mode $corner \
                 [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
                 [worst_slack -min -corner $corner]]
         }

@@ -507,7 +507,7 @@ Register map
    * - 0x040
      - STATUS
      - ``clk``, W1C [5:0], RO above
-     - 0
+     - 0x0000_1800 (0x0000_1000 with CD_SETTLE = 0)
      - See STATUS fields
    * - 0x044
      - BLOCK_COUNT
@@ -523,7 +523,7 @@ Register map
      - SAT_COUNT
      - ``clk``, RO, write clears
      - 0
-     - [15:0] blocks with a clamp, saturating
+     - [15:0] blocks with a clamp of nu, B or C, saturating
    * - 0x050
      - CD_UPDATES
      - ``clk``, RO, write clears
@@ -637,6 +637,32 @@ STATUS fields
      - level
      - The ``hist_hold`` last sent to the partitions
 
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - Event
+     - Flags and counters
+     - Edge at which they change
+   * - Short block or stray phasor sampled at edge t
+     - FRAME, FRAME_COUNT
+     - t+2
+   * - Mismatch of a block
+     - MISMATCH, FRAME_COUNT
+     - E19 of that block
+   * - Combined block
+     - BLOCK_COUNT
+     - E19
+   * - Clamp of nu, B or C
+     - NU_SAT, B_SAT, C_SAT, SAT_COUNT
+     - E24
+   * - Clamp of the dispersion step
+     - CD_SAT
+     - E32, the edge after which ``cd_upd_valid`` rises with the update
+   * - Handshake on ``cd_upd_`` at edge h
+     - CD_UPDATES
+     - h+1
+
 Access rules
 ------------
 
@@ -686,6 +712,10 @@ Where requests meet
        computed, and the slow window keeps filling and sliding.
    * - ``cd_upd_ready`` high in the cycle ``cd_upd_valid`` rises
      - The update is taken at the next edge.
+   * - ``cd_upd_`` handshake near a block's E24
+     - A handshake taken at E23 of a block or earlier acts before that
+       block in the slow loop, so the block counts in the new settle. One
+       at E24 or later acts after it.
    * - Pending update when SLOW_EN is cleared or the loop is frozen
      - The update stays offered until it is taken. The window empties as
        usual.
@@ -809,7 +839,9 @@ After A, the ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0,
 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. A
 write or read whose address or data handshake falls on A is never
 answered, so a master that is not reset with ``s_axi_aresetn`` must not
-wait for its response.
+wait for its response. Such a master must also abandon every write and
+read that it started before A, and send no address or data of them after
+A.
 
 ``s_axi_aresetn`` first sampled high at ``axi_clk`` edge B ends its reset
 at that edge. The ready outputs rise after B, so a transfer can be

@@ -342,8 +342,10 @@ and partitions 2 and 3 near theirs, at edge E18 (see the pipeline table).
 The combine at E19 takes a block only when all four partitions reported
 ``sum_valid`` in the same cycle. The top sums are exact. When some but not
 all partitions report ``sum_valid`` in one cycle, the top flags a
-mismatch, and that block gives no loop update and no block count. The
-check compares only the cycle in which the partitions complete. Slices
+mismatch, and that block gives no loop update and no block count. It is
+no top block start either: it takes no shadow copy, and the 0-to-1 checks
+of running and SLOW_EN and the settle counts do not see it. The check
+compares only the cycle in which the partitions complete. Slices
 that frame different blocks which happen to complete in the same cycle
 are not detected.
 
@@ -411,9 +413,10 @@ The slow loop keeps a window of the last 512 values of C for each
 polarization, sign-extended to 32 bits, two to a 64-bit word (odd block in
 bits 63:32, even block in bits 31:0), in one ``fakeram_256x64`` per
 polarization. The macro has no write mask, so the even block's C waits in
-a register, and at the odd block the leaving word is read and both entries
-are written. The first entry after the window empties is an even one. The
-running sums Mx and My are 33-bit signed, and ``fill`` counts the entries
+a register, and the leaving word is read at the even block and both
+entries are written at the odd one. Mx and My change at every entry, which
+replaces the entry 512 before it. The first entry after the window empties
+is an even one. The running sums Mx and My are 33-bit signed, and ``fill`` counts the entries
 in the window (0 to 512). As in the partitions, the leaving entry counts as
 zero until ``fill`` has reached 512 once since the window last emptied.
 
@@ -424,8 +427,11 @@ Mx and My go to zero and the waiting even entry is dropped.
 
 ``settle`` is loaded with CD_SETTLE, and the window is emptied, when the
 core reset ends, at every handshake on ``cd_upd_``, when running goes from
-0 to 1 and when SLOW_EN goes from 0 to 1. It falls by 1 at every combined
-block while it is not zero, and window writes resume when it reaches zero.
+0 to 1 and when SLOW_EN goes from 0 to 1. A handshake loads CD_SETTLE from
+the shadow of the last block start. The end of the core reset loads the
+register file's value. It falls by 1 at every combined block while it is
+not zero, and window writes resume when it reaches zero. The block at which
+settle is loaded writes no entry, also with CD_SETTLE = 0.
 A freeze, a disable or a reset in the middle of a settle therefore
 restarts the full count, and the window stays empty until it ends. The
 settle is longer than the compensator's latency and the fast loop's

@@ -318,8 +318,8 @@ completes at the port, but the register file drops an address, data or
 read request taken there and answers none of them (Interface, section
 Resets at the ports). A master that is not reset with ``s_axi_aresetn``
 must not wait for that response. Such a master must also abandon every
-write and read that it started before A, and send no address or data of
-them after A. The
+write and read that it started before that edge, and send no address or
+data of them after it. The
 equalizer's bus on ``sym_in_`` and ``sym_out_`` never sees a reset and
 keeps its fixed latency of two cycles.
 

@@ -217,3 +217,27 @@ check-route-change: change-time
 	$(PYTHON) scripts/check_route.py --level cpe_top --log $(TOP_CHANGE)/route_check.log --stage eco2_after \
 		--drc $(TOP_CHANGE)/eco_route_drc.rpt --pending signoff/pending
 endif
+
+# Run the patched bench's runs that sign-off's designs leave out, on the patched RTL with the grade's macros
+# Sign-off's design check admits twelve bench runs, and each design lists twelve, so settle_first_block runs here.
+.PHONY: eco2-sim
+ECO2_SIM_RUNS ?= test=settle_first_block
+ECO2_SIM := $(ECO2)/sim
+ECO2_SIM_BENCH := $(ECO2_SIM)/verilator/$(BENCH_TOP)
+
+$(ECO2_SIM_BENCH): $(ECO1_SRC)/patched.stamp
+	@mkdir -p $(dir $@)
+	@echo "eco2-sim: building the patched bench$(if $(RTL_DEFINES), with $(RTL_DEFINES)) into $(dir $@)"
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+		$(addprefix -D,$(RTL_DEFINES)) --top-module $(BENCH_TOP) -Mdir $(dir $@) -o $(BENCH_TOP) \
+		$(addprefix $(ECO1_SRC)/,$(BENCH_FILES)) > $(ECO2_SIM)/build.log 2>&1 || { tail -20 $(ECO2_SIM)/build.log; exit 1; }
+
+eco2-sim: $(ECO2_SIM_BENCH)
+	@failed=""; \
+	for run in $(ECO2_SIM_RUNS); do \
+	  log=$(ECO2_SIM)/$${run##*=}.log; \
+	  (cd $(ECO1_SRC) && $(abspath $<) +$$run +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; status=$$?; \
+	  if $(call bench_verdict,$$log); then echo "pass  $$run on the patched RTL$(if $(RTL_DEFINES), with $(RTL_DEFINES))"; \
+	  else echo "FAIL  $$run on the patched RTL ($$log)"; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }

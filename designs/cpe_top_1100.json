@@ -78,8 +78,7 @@
       "+test=axi",
       "+test=cd_loop",
       "+test=xcheck",
-      "+test=ctrl_reset",
-      "+test=settle_first_block"
+      "+test=ctrl_reset"
     ]
   },
   "spec": "doc/specification.rst",

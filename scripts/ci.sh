@@ -61,6 +61,7 @@ function_top() {
     # gates held open, and a formal check proves that the gates change nothing that is read (runs/l2-1.rst).
     step function-1100 signoff run signoff/cpe_top_1100.toml --only design,bench --out "$OUT/function-1100" -j 3
     step reset-xcheck-1100 make GRADE=1100 eco1-reset-xcheck
+    step bench-1100 make GRADE=1100 eco2-sim
     step equivalence-rtl-1100 make GRADE=1100 equivalence-rtl-part equivalence-rtl-selftest EQ_THREADS=3
     step equivalence-rtl-top-1100 make GRADE=1100 equivalence-rtl-top-open equivalence-rtl-top-open-selftest \
         solve-gates solve-gates-selftest EQ_THREADS=3
@@ -245,7 +246,7 @@ lanes+=($!)
 wait "${lanes[@]}"
 
 # Count the verdicts, a step without one as failed
-STEPS="function-top function-1100 reset-xcheck-1100 equivalence-rtl-1100 function-l2 bench-l2 model-test function-part reset-xcheck eco-bench
+STEPS="function-top function-1100 reset-xcheck-1100 bench-1100 equivalence-rtl-1100 function-l2 bench-l2 model-test function-part reset-xcheck eco-bench
     flow-part flow-top release-defs bump-points route census floorplan selftest
     eco-layout release-1.1-def eco2-layout release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100

@@ -58,6 +58,7 @@ step flat-timing layout-top grade flat-timing
 step equivalence change grade eco2-equivalence eco2-equivalence-selftest
 step gate-sim change grade eco2-gate-sim eco2-gate-selftest ECO2_GATE_RUNS="test=ctrl_reset test=settle_first_block"
 step scan layout-top grade scan-sim
+step bench sources grade eco2-sim
 step reset-xcheck sources grade eco1-reset-xcheck
 # The IR sum and the breakdown read sign-off's ir and power figures, which a run writes whatever its verdict, so
 # they need only the layouts; a run that wrote no such figures fails them.

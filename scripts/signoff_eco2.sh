@@ -59,7 +59,7 @@ step signoff-part layout-part signoff_level cpe_part
 step signoff-top eco2-layout signoff_level cpe_top_eco2
 
 # Run the project's own checks on the changed layout and the patched RTL
-step bench-release sources make --no-print-directory eco1-bench-selftest
+step bench sources make --no-print-directory eco1-sim eco1-bench-selftest
 step gate-sim eco2-layout make --no-print-directory eco2-gate-sim eco2-gate-selftest eco1-gate-selftest
 step equivalence eco2-layout make --no-print-directory eco2-equivalence eco2-equivalence-selftest \
     eco1-equivalence-selftest

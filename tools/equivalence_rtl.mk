@@ -29,13 +29,15 @@ $(EQ_RTL_REFERENCE_cpe_part)/ready: tools/equivalence_rtl.mk
 	@git archive $(EQ_RTL_RELEASE) rtl eco | tar -x -C $(@D)
 	@touch $@
 
-# The top's reference also has engineering change 1's RTL patch, as the grade's top has
-$(EQ_RTL_REFERENCE_cpe_top)/ready: tools/equivalence_rtl.mk
+# The top's reference also has engineering change 1's RTL patch and change 2's, as the grade's top has
+$(EQ_RTL_REFERENCE_cpe_top)/ready: tools/equivalence_rtl.mk eco/eco2/rtl.patch
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@git archive $(EQ_RTL_RELEASE) rtl eco | tar -x -C $(@D)
 	@echo "eq-rtl: applying $(EQ_RTL_RELEASE):eco/eco1/rtl.patch"
 	@patch -p1 -s -N -d $(@D) < $(@D)/eco/eco1/rtl.patch
+	@echo "eq-rtl: applying eco/eco2/rtl.patch"
+	@patch -p1 -s -N -d $(@D) < eco/eco2/rtl.patch
 	@touch $@
 
 EQ_RTL_ENV = KIT_DIR=$(KIT_DIR) RTL_DEFINES="$(RTL_DEFINES)" PACKED_WORDS="$(EQ_RTL_PACKED)" \

@@ -75,11 +75,12 @@ eco2-equivalence-layout: $(ECO2_TREE)/ready $(ECO1_SYNTH_COMPARED)
 eco2-equivalence: eco2-equivalence-synth eco2-equivalence-layout
 	@echo "eco2-equivalence: PASS, the layout of change 2 equals the patched synthesized netlist, which equals the patched RTL"
 
-# Show that the layout link fails on the top before change 2, first inside the slow loop
+# Show that the layout link fails on the top before change 2, first inside the slow loop or at an output that the
+# settle drives (SETTLING's read-back bit, the dispersion update)
 # That top is change 1's in the 1050 MHz grade and a grade's finished top before the change. The register is named
-# after its reset value, so the two tops' registers do not pair by name, and the checker's first difference may be
-# the register under a guessed pairing or a later point of the slow loop.
-ECO2_SELFTEST_POINT ?= u_slow_loop
+# after its reset value, so the two tops' registers do not pair by name, and the checker's first difference, which
+# moves with its thread count, may be the register under a guessed pairing or a later point.
+ECO2_SELFTEST_POINT ?= u_slow_loop s_axi_rdata[11] cd_upd_valid cd_upd_data
 ECO2_BEFORE_TREE := $(if $(TOP_CHANGE_EDITS),$(ECO2)/tree_before,$(ECO1_TREE))
 
 $(ECO2)/tree_before/ready: $(BUILD)/cpe_top/base/8_finish.odb
@@ -98,7 +99,7 @@ eco2-equivalence-selftest: $(ECO2_BEFORE_TREE)/ready $(ECO1_SYNTH_COMPARED)
 		$(ECO2_BEFORE_TREE) > $(ECO2)/equivalence-selftest.log 2>&1; then \
 		echo "eco2-equivalence-selftest: FAIL, the top before change 2 passes against the patched netlist"; exit 1; fi
 	@$(PYTHON) tools/eq_differences.py $(ECO2_BEFORE_TREE)/eq_eco2_selftest/cpe_top/report.json \
-		--within '$(ECO2_SELFTEST_POINT)'
+		--within $(foreach point,$(ECO2_SELFTEST_POINT),'$(point)')
 
 # Census of the top of change 2 with release 1.0's partition, into the committed report
 census-eco2: $(ECO2_TOP)/cpe_top_eco2.def

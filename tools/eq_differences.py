@@ -11,10 +11,12 @@ POINT_TEXT = {
 
 
 def main():
-    # With --within, the point must lie inside the named instance, and a difference seen under a guessed pairing
-    # counts as well, since it fails the proof too
+    # With --within, the point must be one of the names given or lie inside one of them, and a difference seen under
+    # a guessed pairing counts as well, since it fails the proof too
     within = "--within" in sys.argv[1:]
-    report_path, expected = [argument for argument in sys.argv[1:] if argument != "--within"][:2]
+    arguments = [argument for argument in sys.argv[1:] if argument != "--within"]
+    report_path, expected = arguments[0], arguments[1]
+    names = arguments[1:]
     with open(report_path) as handle:
         report = json.load(handle)
     verdict = report.get("verdict")
@@ -26,10 +28,11 @@ def main():
         return 1
     text = verdicts[verdict]
     if within:
-        if not why.startswith(text + expected + "."):
-            print(f"equivalence: FAIL, the first difference is not inside {expected}")
+        point = why[len(text):].split(" ")[0] if why.startswith(text) else ""
+        if not any(point == name or point.startswith(name + ".") for name in names):
+            print(f"equivalence: FAIL, the first difference is not at or inside {' or '.join(names)}")
             return 1
-        print(f"equivalence: PASS, the designs differ first inside {expected}, as expected")
+        print(f"equivalence: PASS, the designs differ first at {point}, at or inside {' or '.join(names)}, as expected")
         return 0
     if not why.startswith(f"{text}{expected} "):
         print(f"equivalence: FAIL, the first difference is not at {expected}")

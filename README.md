@@ -9,10 +9,15 @@ CD compensator. Four hardened partitions (`cpe_part`, four lanes each) sit under
 loops, the AXI4-Lite register file and the equalizer's 1,024-bit pass-through. It is built on ASAP7 with RVT and LVT cells only, with
 34 SRAM macros, in two speed grades of the same function, outline and pins (Specification; Integration Notes, section Speed grades).
 A two-lane derivative (LANES = 2, a block every 32 cycles) of the same modules on a smaller outline is released as 1.5
-(Specification, section The two-lane derivative; Integration Notes, section Two-lane derivative).
+(Specification, section The two-lane derivative; Integration Notes, section Two-lane derivative). Releases 1.6, 1.7 and
+1.8 carry engineering change 2, the slow loop's settle at the first rise of SLOW_EN after a core reset, in metal on the
+tops of releases 1.1, 1.4 and 1.5 (Specification, section Change 2).
 
 | Release | Tag, commit | Grade | What it is |
 | --- | --- | --- | --- |
+| 1.8 | `v1.8`, d835e43 | two-lane derivative, 1050 MHz (0.952 ns) | release 1.5's layouts with engineering change 2 in metal on the top |
+| 1.7 | `v1.7`, d835e43 | 1100 MHz (0.909 ns) | release 1.4's layouts with engineering change 2 in metal on the top |
+| 1.6 | not tagged, d835e43 | 1050 MHz (0.952 ns) | release 1.1 with engineering change 2, a second metal-only change on its top (`cpe_top_eco2`); its release run is open (below) |
 | 1.5 | `v1.5`, 2e4a69d | two-lane derivative, 1050 MHz (0.952 ns) | release 1.4's sources at LANES = 2 on its own outline (`cpe_part_l2`, `cpe_top_l2`), with no global-route overflow at the top |
 | 1.4 | `v1.4`, 337c6ca | 1100 MHz (0.909 ns) | release 1.1's function with clock gates on the SRAMs, the running sums and the top's solve in the grade's RTL, laid out anew at both levels; signed off at the power goals |
 | 1.3 | `v1.3`, ab8909e | 1100 MHz (0.909 ns) | release 1.2's layouts with the power breakdown, power reports and the record of the power recovery; the power goals are not met, so it is not signed off |
@@ -22,13 +27,14 @@ A two-lane derivative (LANES = 2, a block every 32 cycles) of the same modules o
 
 ## Targets and results
 
-The derivative's column comes from the release 1.5 run at commit 2e4a69d (`make signoff-l2 RELEASE=1` from a fresh clone,
-`runs/release-1.5.rst`, `runs/l2-2.rst`, `runs/census-l2.txt`). The 1100 MHz column comes from the release 1.4 run at commit 337c6ca (`make signoff-1100 RELEASE=1` from a fresh clone,
-`runs/release-1.4.rst`, `runs/census-1100.txt`); the 1050 MHz column from the release 1.1 run at commit 814e57d
-(`runs/release-1.1.rst`), whose partition and top are release 1.0's layouts. Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
+Each column comes from its release run at commit d835e43 (`make signoff-1100`, `make signoff-eco2` and `make signoff-l2`,
+each with `RELEASE=1` from a fresh clone, `runs/eco-2.rst`; release 1.6's top passed 30 of its 31 checks), and the censuses from `runs/census-1100.txt`,
+`runs/census-eco2.txt` and `runs/census-l2.txt`. Change 2 moved no slack, IR drop or power figure of the tops from their
+releases 1.4, 1.1 and 1.5, whose records give the rest (`runs/release-1.4.rst`, `runs/release-1.1.rst`,
+`runs/release-1.5.rst`, `runs/l2-2.rst`). Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
 wires. SRAM figures rest on a typical-only view and power and IR drop on an assumed SRAM power, so those are estimates.
 
-| Target | Specification | 1100 MHz grade, release 1.4 | 1050 MHz grade, release 1.1 | Two-lane derivative, release 1.5 |
+| Target | Specification | 1100 MHz grade, release 1.7 | 1050 MHz grade, release 1.6 | Two-lane derivative, release 1.8 |
 | --- | --- | --- | --- | --- |
 | `clk` at SS, hold at FF | 0.909 ns or 0.952 ns by grade | partition +4.5 ps, +8.9 ps; top +24.0 ps, +7.8 ps | partition +22.7 ps, +8.1 ps; top +50.7 ps, +8.6 ps | partition +24.7 ps, +10.2 ps; top +14.0 ps, +9.2 ps |
 | Flat timing across the hierarchy | met, 0 unconstrained | +10.4 ps setup, +2.3 ps hold (FF), 0 unconstrained | +24.3 ps, +7.7 ps, 0 | +4.6 ps setup, +10.0 ps hold (FF), 0 unconstrained |
@@ -39,14 +45,39 @@ wires. SRAM figures rest on a typical-only view and power and IR drop on an assu
 | Outline, channels | 22,500 and 145,800 um2; channels at most 12 um | 22,495 and 145,800 um2; 6.23 um | the same | 17,458 (at most 17,460) and 120,207 um2 (at most 120,210); 6.44 um |
 | Fast loop, lane rate | at most 32 cycles; 16 x 4 at most 64 | 31 cycles; 64 | the same | 31 cycles; 32 x 2 = 64 |
 | Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 | 0 and 0 at both levels |
-| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW | recorded: 43.2 mW a partition, 204.1 mW, top's own 25.4 mW |
+| Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW (release 1.1's breakdown) | recorded: 43.2 mW a partition, 204.1 mW, top's own 25.4 mW |
 | Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks enter detailed routing, which ends with 0 violations; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged | 0 tracks (`runs/l2-2.rst`) |
-| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (30) | `cpe_part` (29) and `cpe_top_eco1` (31) | `cpe_part_l2` (28) and `cpe_top_l2` (29) |
+| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (31) | `cpe_part` (29) and `cpe_top_eco2` (30 of 31, record open) | `cpe_part_l2` (29) and `cpe_top_l2` (31) |
 
 ## What is closed and what is open
 
-Closed: releases 1.0, 1.1, 1.2 and 1.4, each from one run of its sign-off target from a fresh clone with `--release`, and its
-hand-off views read back (`make handoff`, `make handoff-1100`). Release 1.4 met the grade's power goals with clock gates in
+Releases 1.6, 1.7 and 1.8 (`runs/eco-2.rst`) mend the slow loop's SLOW_EN rise detector, which reset to release 1.0's
+SLOW_EN: when software wrote CD_SETTLE and SLOW_EN after a core reset and before the first block, the settle was not
+loaded again and the first dispersion update followed the 1,024 blocks that the end of the reset had loaded. The RTL
+and the model now reset it to the shadow's reset value, and release 1.0's sources keep 1, so release 1.0 still
+rebuilds byte for byte. Each top with release 1.1's function carries the mend as a metal-only change on the layout it
+was released with, by one spare `AO22x1` that rewires 4 nets. A grade's top is synthesized from the sources with
+`eco/eco2/rtl.patch` taken back out and repeats its release's byte for byte before the change. A new layout of each
+grade's top from the mended RTL did not close (setup after the ECO stage -52.7 ps at 1100 MHz, -16.1 ps on the
+derivative), so the grades keep their released layouts. Sign-off's `frozen` check holds each changed top to the one
+before it on every layer from V4 up, V0, the cells, pins and clock tree.
+
+The new bench run `settle_first_block` fails on the unmended RTL at four and two lanes and on the netlists before the
+change, and passes after. Sign-off's design check admits twelve bench runs and each sign-off design lists twelve, so
+the designs keep their released runs and `settle_first_block` runs in the project's steps instead (`eco1-sim`,
+`eco2-sim`, `l2-sim`, `eco2-gate-sim`, `eco2-gate-selftest`), in the sign-off runs and in CI. Sign-off's own bench,
+gatesim, coverage and mutants checks do not run it.
+
+Earlier releases rebuild from their tags. Release 1.1's sign-off run (`make signoff-eco1`, `scripts/signoff_eco1.sh`,
+`signoff/cpe_top_eco1.toml`, `designs/cpe_top_eco1.json`) stays in the tree and runs at `v1.1` (814e57d): on this
+branch the patched sources carry the mend, which change 1's top lacks. Change 1's layout is still built, as the start of
+change 2, and CI holds it to release 1.1's SHA-256.
+
+Closed: releases 1.0, 1.1, 1.2, 1.4, 1.5, 1.7 and 1.8, each from one run of its sign-off target from a fresh clone with
+`--release`. Release 1.6 is open: its release run passed the partition and 30 of the top's 31 checks, and failed sign-off's
+`record` check, because `runs/signoff.csv` had no row for the new design `cpe_top_eco2` (`runs/eco-2.rst`). The hand-off views of 1.0, 1.1, 1.2 and 1.4 read back (`make handoff`, `make handoff-1100`), those of 1.7 on its
+release build (24 views, PASS), and those of 1.6 on a build of its layouts before its release run; `make handoff-l2` keeps
+its listed miss on 1.5 and 1.8. Release 1.4 met the grade's power goals with clock gates in
 the RTL (`CPE_GATED_CLOCKS`, which only the grade's settings define): each SRAM's clock behind a gate opened by its `ce`, the
 running sums' and the solve's registers behind gates of their own (Specification, section Power of the 1100 MHz grade). The
 function at every port is release 1.1's, and the 1050 MHz grade reads the same sources without the macro, so releases 1.0 and
@@ -77,10 +108,17 @@ first full pass are `runs/l2-1.rst`; its closure is `runs/l2-2.rst`:
 - The derivative's hand-off (`make handoff-l2`) delivers both levels' DEF and GDS, the partition abstract, its models at SS,
   TT and FF with the clock-to-output tables timed again at every index point (every output within 0.1 ps of the routed
   timing), netlists, SPEF and SDC, and reads them back. Its comparison with sign-off fails at the top's setup, below.
-- CI rebuilds the derivative and holds its synthesis netlists and routed DEFs to release 1.5's SHA-256
-  (`runs/release-1.5.sha256`).
+- CI rebuilds the derivative and holds its synthesis netlists and routed DEFs to release 1.8's SHA-256
+  (`runs/release-1.8.sha256`), whose top before change 2 is release 1.5's.
 
 Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
+- Release 1.6 is not signed off. `make signoff-eco2 RELEASE=1` at d835e43 failed only the top's `record` check among
+  sign-off's (no row for `cpe_top_eco2` in `runs/signoff.csv`), and its own equivalence selftest, which named too narrow a
+  first difference and has been widened since (`runs/eco-2.rst`). `make signoff-eco2 RECORD=1` must write and commit the
+  rows, and the release run must then be repeated from a fresh clone. Its IR-drop sum step did not run after the failed
+  top and is 0.418% + 2.389% = 2.807% from the two reports.
+- `settle_first_block` is not among sign-off's bench runs, which take twelve at most, so sign-off's bench, gate-level,
+  coverage and mutant checks do not run it (above). The project's RTL and gate-level steps run it.
 - The 1100 MHz grade's top still reaches detailed routing with 8 tracks of global-route overflow at the pass-through's stage
   blocks, and detailed routing then ends with 0 violations. Five of the 8 lie in the gcell rows of the grid's via stacks, the
   cause that the derivative removed (`runs/l2-2.rst`); the released grades were not laid out again. Its ECO matched the
@@ -119,30 +157,37 @@ Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
 
 The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints one line a step and ends with `N passed, N failed`:
 - the model's unit tests and sign-off's function checks at both levels, and the 1100 MHz grade's RTL through the locked bench,
-  the four-state reset check and the partition's equivalence with release 1.2's RTL;
-- the 1050 MHz grade's flow through GDS at both levels, with the routed DEFs compared with release 1.0's SHA-256, and engineering
-  change 1 with its DEF compared with release 1.1's, its frozen figures, equivalence and gate-level `ctrl_reset` run, and `make handoff`;
-- the 1100 MHz grade's flow through GDS at both levels, sign-off's layout and early checks on it, and the route, census, floorplan,
-  scan, flat-timing, equivalence, power-report and clock-insertion checks;
+  `settle_first_block`, the four-state reset check and the partition's equivalence with release 1.2's RTL;
+- the 1050 MHz grade's flow through GDS at both levels, with the routed DEFs compared with release 1.0's SHA-256, engineering
+  change 1 with its DEF compared with release 1.1's, and engineering change 2 on it with its DEF and the patched synthesis
+  compared with release 1.6's, its frozen figures, equivalence, gate-level `ctrl_reset` and `settle_first_block` runs, and
+  `make handoff`;
+- the 1100 MHz grade's flow through GDS at both levels with change 2, its DEFs and netlists against release 1.7's SHA-256 (the
+  top before the change is release 1.4's), sign-off's layout, frozen and early checks on it, and the route (with the change's),
+  census, floorplan, scan, flat-timing, equivalence, power-report and clock-insertion checks;
 - the two-lane derivative's RTL through its patched bench with its cases, model tests and the patch's selftest, and its flow
-  through GDS at both levels with its synthesis and routed DEFs against release 1.5's SHA-256 (`runs/release-1.5.sha256`),
-  sign-off's early checks and the floorplan (with the bank-site selftest), route (with no global-route overflow at the top),
+  through GDS at both levels with change 2, its synthesis and routed DEFs against release 1.8's SHA-256
+  (`runs/release-1.8.sha256`, the top before the change being release 1.5's), sign-off's early and frozen checks and the
+  floorplan (with the bank-site selftest), route (with no global-route overflow at the top, and the change's route),
   census, bump, scan, flat-timing and clock-insertion checks;
-- the sum gates' own test at both lane counts, the 1100 MHz grade's top equivalence with the solve's gates held open and the
-  gates' formal check, and the grade's synthesis and routed DEFs against release 1.4's SHA-256 (`runs/release-1.4.sha256`);
+- the sum gates' own test at both lane counts, and the 1100 MHz grade's top equivalence with the solve's gates held open and the
+  gates' formal check;
 - the project's checks on bad inputs.
 
-CI ran alone from a fresh clone of commit a0206ef with an empty HOME in 24 min 44 s on 15 cores, and all 53 steps passed,
-among them the derivative's DEFs and netlists against release 1.5's sums. The derivative's layout lane took 11.7 minutes (flow
-134 s and 209 s, early checks 222 s) and its bench 360 s.
+CI has 57 steps. A run of commit d835e43 from a fresh clone with an empty HOME took 32 min on 15 cores beside a sign-off
+run and passed 56: `equivalence-rtl-top-1100` failed, because release 1.2's reference lacked change 2's RTL patch. The
+patch is now applied there, and that step's targets passed alone afterwards (both links EQUIVALENT, the selftest failing as
+it must, `solve-gates` PASS in 144 s); CI has not run again as a whole since.
 
 Sign-off and hand-off, each from an empty build folder:
-- `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run).
+- `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run alone, 87 in the release 1.7 run beside others).
 - `make signoff-l2 RELEASE=1`: the two-lane derivative into `build/l2`, sign-off of both levels and the own checks (51 minutes in
-  the release 1.5 run).
-- `make signoff-eco1 RELEASE=1`: release 1.1 (about 80 minutes); `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
+  the release 1.5 run alone, 103 in the release 1.8 run beside others).
+- `make signoff-eco2 RELEASE=1`: the 1050 MHz grade's change 2 (release 1.6), which rebuilds release 1.0 and change 1
+  into `build/` and applies change 2 in `build/eco2`; `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
+  `make signoff-eco1 RELEASE=1` is release 1.1's run and belongs to `v1.1`.
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
-- `make handoff-1100` and `make handoff` write the grade's and release 1.1's views with their read-back; no view is committed.
+- `make handoff-1100` and `make handoff` write the grade's and the 1050 MHz change's views with their read-back; no view is committed.
   `make handoff-l2` writes the derivative's, with both levels' routed DEF and a comparison with sign-off's recorded slacks,
   which fails at the top's setup on release 1.5 (listed above).
 

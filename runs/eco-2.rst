@@ -255,20 +255,26 @@ them back with one failure, release 1.5's listed miss unchanged::
 CI
 --
 
-A CI run of commit d835e43 (`.ci/run` from a fresh clone, empty HOME,
+A CI run of commit d835e43 (``.ci/run`` from a fresh clone, empty HOME,
 15 cores, beside release 1.6's record run) passed 56 of 57 steps in
-32 min. `equivalence-rtl-top-1100` failed (`eq-rtl cpe_top: FAIL,
-release: not equivalent (exit 1 after 43 s)`), because release 1.2's
-reference of the top lacked change 2's RTL patch. Commit 7f77ec3 applies it;
-`make GRADE=1100 equivalence-rtl-top-open equivalence-rtl-top-open-selftest
-solve-gates solve-gates-selftest` then passed on this build, and CI has
-not run again as a whole.
+32 min. ``equivalence-rtl-top-1100`` failed (``eq-rtl cpe_top: FAIL,
+release: not equivalent (exit 1 after 43 s)``), because release 1.2's
+reference of the top lacked change 2's RTL patch. Commit 7f77ec3 applies
+it, and ``make GRADE=1100 equivalence-rtl-top-open
+equivalence-rtl-top-open-selftest solve-gates solve-gates-selftest`` then
+passed on this build. CI has not run again as a whole.
 
 Open
 ----
 
-- Release 1.6 is not signed off: the rows of `cpe_top_eco2` in
-  `runs/signoff.csv` must come from a `RECORD=1` run. A release run must
-  then follow.
-- `settle_first_block` stays outside sign-off's bench, gatesim, coverage
+- Release 1.6 is not signed off: the rows of ``cpe_top_eco2`` in
+  ``runs/signoff.csv`` must come from a ``RECORD=1`` run. A release run must
+  then follow. A ``signoff run signoff/cpe_top_eco2.toml --record`` on
+  release 1.6's build, started at 19:46 beside the CI run and the release
+  run's own checks, was killed by the kernel's out-of-memory killer about
+  7 minutes in (a sign-off process of 11.8 GB), after 9 checks had passed,
+  and wrote no row. ``--record`` with ``--release`` is refused ("CI and
+  releases compare figures with the record; write it in a run of your
+  own").
+- ``settle_first_block`` stays outside sign-off's bench, gatesim, coverage
   and mutants checks, which take twelve runs at most.

@@ -92,6 +92,22 @@ cpe_top_eco1,setup_slack_ns,0.050719
 cpe_top_eco1,synth_cells,23048
 cpe_top_eco1,timed_endpoints,31356
 cpe_top_eco1,wire_length_um,1.00737e+06
+cpe_top_eco2,bench_fast_loop_cycles,31
+cpe_top_eco2,bench_lanes,4
+cpe_top_eco2,bench_reestimate_cycles,16
+cpe_top_eco2,cell_area_um2,5827.49
+cpe_top_eco2,core_area_um2,144055
+cpe_top_eco2,die_area_um2,145800
+cpe_top_eco2,excepted_endpoints,0
+cpe_top_eco2,exceptions,2
+cpe_top_eco2,hold_slack_ns,0.00861
+cpe_top_eco2,lane_rate,64
+cpe_top_eco2,period_ns,0.952
+cpe_top_eco2,power_mw,359.058
+cpe_top_eco2,setup_slack_ns,0.05072
+cpe_top_eco2,synth_cells,22974
+cpe_top_eco2,timed_endpoints,31356
+cpe_top_eco2,wire_length_um,1.00743e+06
 cpe_top_l2,bench_fast_loop_cycles,31
 cpe_top_l2,bench_lanes,2
 cpe_top_l2,bench_reestimate_cycles,32

@@ -1,5 +1,5 @@
 Engineering change 2: the settle at the first rise of SLOW_EN (eco-2)
-====================================================================
+=====================================================================
 
 The slow loop's SLOW_EN rise detector, ``u_slow_loop.previous_slow_en``,
 reset to 1, release 1.0's SLOW_EN. Engineering change 1 made the shadow
@@ -177,7 +177,8 @@ Release runs
 
 Each release ran its sign-off target with ``RELEASE=1`` from a fresh
 clone of commit d835e43 beside the specification's lock, with an empty
-HOME, one sign-off run at a time. A release's own checks after its top's
+HOME, one sign-off run at a time; release 1.6 ran again at commit 8ab68c1
+(below). A release's own checks after its top's
 sign-off overlapped the next release's layout steps.
 
 .. list-table::
@@ -194,7 +195,7 @@ sign-off overlapped the next release's layout steps.
        synthesized netlists, the partition's DEF, the top's DEF before
        the change (release 1.5's) and after it match
        ``runs/release-1.8.sha256``.
-   * - 1.6
+   * - 1.6, first run
      - ``make signoff-eco2 RELEASE=1``, from 18:37
      - Release 1.0's DEFs and change 1's DEF matched their sums, and the
        partition passed (``SIGNOFF PASS cpe_part: 29 passed``). The top
@@ -211,6 +212,31 @@ sign-off overlapped the next release's layout steps.
        passed; the bench's 13 runs, the gate-level runs, flat timing
        (+24.3 ps setup at SS, +7.7 ps hold at FF), scan, census (RVT
        72.7% at the top), floorplan and route passed.
+   * - 1.6, record
+     - ``signoff run signoff/cpe_top_eco2.toml --record -j 8`` on the
+       first run's build at commit 8f03402, 21:09 to 21:50, alone
+     - ``SIGNOFF PASS cpe_top_eco2: 30 passed; not applicable: antenna,
+       rebuilt, faults, record`` ("16 figures were written to
+       runs/signoff.csv, not compared"). The rows are committed in
+       8ab68c1: setup +50.72 ps, hold +8.61 ps, 22,974 cells, 359.06 mW,
+       1,007,430 um of wire, 31,356 timed endpoints. An earlier
+       ``--record`` run at 19:46, beside a CI run and the first run's own
+       checks, was killed by the kernel's out-of-memory killer about
+       7 minutes in (a sign-off process of 11.8 GB) and wrote no row.
+       ``--record`` with ``--release`` is refused ("CI and releases
+       compare figures with the record; write it in a run of your own").
+   * - 1.6
+     - ``make signoff-eco2 RELEASE=1`` from a fresh clone of commit
+       8ab68c1, 21:57 to 23:26, alone
+     - 24 of 24 steps passed. ``SIGNOFF PASS cpe_part: 29 passed``,
+       ``SIGNOFF PASS cpe_top_eco2: 31 passed`` (``record`` 18 of 18,
+       ``frozen`` 20 of 20). Release 1.0's DEFs and change 1's DEF match
+       their SHA-256; the IR-drop sum is 0.418% + 2.389% = 2.807%; flat
+       timing +24.3 ps setup at SS, 0 unconstrained endpoints; both
+       equivalence links EQUIVALENT and both selftests failing as they
+       must (change 1's top first differs at ``s_axi_rdata[11]`` in frame
+       11,156); the bench's 13 runs, gate-level runs, scan, census,
+       floorplan and route passed. Tagged ``v1.6``.
    * - 1.7
      - ``make signoff-1100 RELEASE=1``, 17:22 to 18:49
      - 25 of 25 steps passed. ``SIGNOFF PASS cpe_part_1100: 29 passed``,
@@ -242,6 +268,14 @@ The project's gate-level runs took 1,023 s, 980 s of it for
     pass  gate-level test=settle_first_block on build/l2/cpe_top/8_finish.v  (23 s)
     pass  eco2-gate-selftest: settle_first_block fails on build/l2/cpe_top/base/8_finish.v with the expected errors
 
+Release 1.6's figures are release 1.1's (setup and hold above). Its
+project gate-level runs at commit 8ab68c1 (``gate-sim``, 271 s)::
+
+    pass  gate-level test=ctrl_reset on build/eco2/cpe_top/cpe_top_eco2.v  (14 s)
+    pass  gate-level test=settle_first_block on build/eco2/cpe_top/cpe_top_eco2.v  (19 s)
+    pass  eco2-gate-selftest: settle_first_block fails on build/eco1/cpe_top/cpe_top_eco1.v with the expected errors
+    pass  eco1-gate-selftest: ctrl_reset fails on release 1.0's routed top with the expected errors
+
 ``make handoff-1100`` on release 1.7's build: ``handoff: PASS, 24 views, 0
 failures``. ``make handoff`` on a build of commit 7747512, whose layouts
 are release 1.6's (the same DEF sums): PASS, 24 views.
@@ -267,14 +301,5 @@ passed on this build. CI has not run again as a whole.
 Open
 ----
 
-- Release 1.6 is not signed off: the rows of ``cpe_top_eco2`` in
-  ``runs/signoff.csv`` must come from a ``RECORD=1`` run. A release run must
-  then follow. A ``signoff run signoff/cpe_top_eco2.toml --record`` on
-  release 1.6's build, started at 19:46 beside the CI run and the release
-  run's own checks, was killed by the kernel's out-of-memory killer about
-  7 minutes in (a sign-off process of 11.8 GB), after 9 checks had passed,
-  and wrote no row. ``--record`` with ``--release`` is refused ("CI and
-  releases compare figures with the record; write it in a run of your
-  own").
 - ``settle_first_block`` stays outside sign-off's bench, gatesim, coverage
   and mutants checks, which take twelve runs at most.

@@ -17,7 +17,7 @@ tops of releases 1.1, 1.4 and 1.5 (Specification, section Change 2).
 | --- | --- | --- | --- |
 | 1.8 | `v1.8`, d835e43 | two-lane derivative, 1050 MHz (0.952 ns) | release 1.5's layouts with engineering change 2 in metal on the top |
 | 1.7 | `v1.7`, d835e43 | 1100 MHz (0.909 ns) | release 1.4's layouts with engineering change 2 in metal on the top |
-| 1.6 | not tagged, d835e43 | 1050 MHz (0.952 ns) | release 1.1 with engineering change 2, a second metal-only change on its top (`cpe_top_eco2`); its release run is open (below) |
+| 1.6 | `v1.6`, 8ab68c1 | 1050 MHz (0.952 ns) | release 1.1 with engineering change 2, a second metal-only change on its top (`cpe_top_eco2`) |
 | 1.5 | `v1.5`, 2e4a69d | two-lane derivative, 1050 MHz (0.952 ns) | release 1.4's sources at LANES = 2 on its own outline (`cpe_part_l2`, `cpe_top_l2`), with no global-route overflow at the top |
 | 1.4 | `v1.4`, 337c6ca | 1100 MHz (0.909 ns) | release 1.1's function with clock gates on the SRAMs, the running sums and the top's solve in the grade's RTL, laid out anew at both levels; signed off at the power goals |
 | 1.3 | `v1.3`, ab8909e | 1100 MHz (0.909 ns) | release 1.2's layouts with the power breakdown, power reports and the record of the power recovery; the power goals are not met, so it is not signed off |
@@ -27,8 +27,8 @@ tops of releases 1.1, 1.4 and 1.5 (Specification, section Change 2).
 
 ## Targets and results
 
-Each column comes from its release run at commit d835e43 (`make signoff-1100`, `make signoff-eco2` and `make signoff-l2`,
-each with `RELEASE=1` from a fresh clone, `runs/eco-2.rst`; release 1.6's top passed 30 of its 31 checks), and the censuses from `runs/census-1100.txt`,
+Each column comes from its release run (`make signoff-1100` and `make signoff-l2` at commit d835e43, `make signoff-eco2` at
+commit 8ab68c1, each with `RELEASE=1` from a fresh clone, `runs/eco-2.rst`), and the censuses from `runs/census-1100.txt`,
 `runs/census-eco2.txt` and `runs/census-l2.txt`. Change 2 moved no slack, IR drop or power figure of the tops from their
 releases 1.4, 1.1 and 1.5, whose records give the rest (`runs/release-1.4.rst`, `runs/release-1.1.rst`,
 `runs/release-1.5.rst`, `runs/l2-2.rst`). Slacks are sign-off's at SS (setup) and FF (hold) with 5% OCV, 30/10 ps uncertainty and extracted
@@ -47,7 +47,7 @@ wires. SRAM figures rest on a typical-only view and power and IR drop on an assu
 | Router, DRC | no violation | 0 and 0 at both levels | 0 and 0 | 0 and 0 at both levels |
 | Power at TT on the workload | 1100 MHz: at most 70.0 mW a partition, 317.4 mW for the block, top's own 31.1 mW | 62.7 mW, 285.1 mW, top's own 27.9 mW | 79.5 mW, 359.1 mW, top's own 35.0 mW (release 1.1's breakdown) | recorded: 43.2 mW a partition, 204.1 mW, top's own 25.4 mW |
 | Global route of the top | 0 overflow before detailed routing, or why not | 8 tracks at the pass-through's stage blocks enter detailed routing, which ends with 0 violations; 6 with the stages in columns (`runs/release-1.4.rst`) | not judged | 0 tracks (`runs/l2-2.rst`) |
-| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (31) | `cpe_part` (29) and `cpe_top_eco2` (30 of 31, record open) | `cpe_part_l2` (29) and `cpe_top_l2` (31) |
+| Sign-off | SIGNOFF PASS under `--release` | `cpe_part_1100` (29) and `cpe_top_1100` (31) | `cpe_part` (29) and `cpe_top_eco2` (31) | `cpe_part_l2` (29) and `cpe_top_l2` (31) |
 
 ## What is closed and what is open
 
@@ -73,9 +73,10 @@ Earlier releases rebuild from their tags. Release 1.1's sign-off run (`make sign
 branch the patched sources carry the mend, which change 1's top lacks. Change 1's layout is still built, as the start of
 change 2, and CI holds it to release 1.1's SHA-256.
 
-Closed: releases 1.0, 1.1, 1.2, 1.4, 1.5, 1.7 and 1.8, each from one run of its sign-off target from a fresh clone with
-`--release`. Release 1.6 is open: its release run passed the partition and 30 of the top's 31 checks, and failed sign-off's
-`record` check, because `runs/signoff.csv` had no row for the new design `cpe_top_eco2` (`runs/eco-2.rst`). The hand-off views of 1.0, 1.1, 1.2 and 1.4 read back (`make handoff`, `make handoff-1100`), those of 1.7 on its
+Closed: releases 1.0, 1.1, 1.2, 1.4, 1.5, 1.6, 1.7 and 1.8, each from one run of its sign-off target from a fresh clone with
+`--release`. Release 1.6's first release run, at d835e43, failed sign-off's `record` check, because `runs/signoff.csv` had no
+row for the new design `cpe_top_eco2`; a `--record` run wrote the rows (commit 8ab68c1), and the release run at 8ab68c1 passed
+24 of 24 steps (`runs/eco-2.rst`). The hand-off views of 1.0, 1.1, 1.2 and 1.4 read back (`make handoff`, `make handoff-1100`), those of 1.7 on its
 release build (24 views, PASS), and those of 1.6 on a build of its layouts before its release run; `make handoff-l2` keeps
 its listed miss on 1.5 and 1.8. Release 1.4 met the grade's power goals with clock gates in
 the RTL (`CPE_GATED_CLOCKS`, which only the grade's settings define): each SRAM's clock behind a gate opened by its `ce`, the
@@ -112,11 +113,6 @@ first full pass are `runs/l2-1.rst`; its closure is `runs/l2-2.rst`:
   (`runs/release-1.8.sha256`), whose top before change 2 is release 1.5's.
 
 Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
-- Release 1.6 is not signed off. `make signoff-eco2 RELEASE=1` at d835e43 failed only the top's `record` check among
-  sign-off's (no row for `cpe_top_eco2` in `runs/signoff.csv`), and its own equivalence selftest, which named too narrow a
-  first difference and has been widened since (`runs/eco-2.rst`). `make signoff-eco2 RECORD=1` must write and commit the
-  rows, and the release run must then be repeated from a fresh clone. Its IR-drop sum step did not run after the failed
-  top and is 0.418% + 2.389% = 2.807% from the two reports.
 - `settle_first_block` is not among sign-off's bench runs, which take twelve at most, so sign-off's bench, gate-level,
   coverage and mutant checks do not run it (above). The project's RTL and gate-level steps run it.
 - The 1100 MHz grade's top still reaches detailed routing with 8 tracks of global-route overflow at the pass-through's stage
@@ -184,7 +180,8 @@ Sign-off and hand-off, each from an empty build folder:
 - `make signoff-l2 RELEASE=1`: the two-lane derivative into `build/l2`, sign-off of both levels and the own checks (51 minutes in
   the release 1.5 run alone, 103 in the release 1.8 run beside others).
 - `make signoff-eco2 RELEASE=1`: the 1050 MHz grade's change 2 (release 1.6), which rebuilds release 1.0 and change 1
-  into `build/` and applies change 2 in `build/eco2`; `make signoff RELEASE=1`: release 1.0 (about 50 minutes).
+  into `build/` and applies change 2 in `build/eco2` (88 minutes in the release 1.6 run alone); `make signoff RELEASE=1`:
+  release 1.0 (about 50 minutes).
   `make signoff-eco1 RELEASE=1` is release 1.1's run and belongs to `v1.1`.
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
 - `make handoff-1100` and `make handoff` write the grade's and the 1050 MHz change's views with their read-back; no view is committed.

@@ -84,6 +84,25 @@ signoff-eco2:
 	@SIGNOFF_FLAGS="$(strip $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record))" \
 		bash scripts/signoff_eco2.sh
 
+# Sign-off's design, bench and gate-level checks on settle_first_block
+# Sign-off admits twelve bench runs, and each design of release 1.1's function lists twelve, so this copy of the
+# grade's top design lists settle_first_block alone, on the same sources, netlists and layout. It needs the grade's
+# changed top built; its verdict is SIGNOFF PARTIAL, since the other checks are left out, and it passes only when all
+# three checks pass. SETTLE_RUNS names other runs; an unknown one fails the target (runs/eco-2.rst).
+SETTLE_LEVEL := $(if $(filter 1050,$(GRADE)),cpe_top_eco2,cpe_top_$(GRADE))
+SETTLE_OUT := $(BUILD)/settle
+SETTLE_RUNS ?= +test=settle_first_block
+.PHONY: signoff-settle
+signoff-settle:
+	@mkdir -p $(SETTLE_OUT)
+	@$(PYTHON) scripts/bench_listing.py designs/$(SETTLE_LEVEL).json $(SETTLE_OUT)/$(SETTLE_LEVEL)_settle.json \
+		$(SETTLE_RUNS)
+	@signoff run signoff/$(SETTLE_LEVEL).toml -D design=$(SETTLE_OUT)/$(SETTLE_LEVEL)_settle.json \
+		--only design,bench,gatesim --out $(SETTLE_OUT)/signoff -j 3 | tee $(SETTLE_OUT)/signoff.log; \
+		status=$${PIPESTATUS[0]}; \
+		grep -q '^SIGNOFF PARTIAL $(SETTLE_LEVEL) (not signed off): 3 passed; not run:' $(SETTLE_OUT)/signoff.log \
+		&& [ "$$status" -eq 0 ]
+
 # Build the 1100 MHz grade from an empty build/g1100, sign off its partition and then its top, and run the own
 # checks on the same layouts
 signoff-1100:

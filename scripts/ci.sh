@@ -90,7 +90,7 @@ layout() {
     step flow-part make finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-part; then
         for name in flow-top release-defs bump-points route census floorplan selftest eco-layout release-1.1-def \
-                eco2-layout release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff; do
+                eco2-layout release-1.6-def eco-frozen eco-equivalence eco-gate-sim settle handoff; do
             skipped "$name" flow-part
         done
         return
@@ -99,7 +99,7 @@ layout() {
     step flow-top make finish-top PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-top; then
         for name in release-defs bump-points route census floorplan selftest eco-layout release-1.1-def eco2-layout \
-                release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff; do
+                release-1.6-def eco-frozen eco-equivalence eco-gate-sim settle handoff; do
             skipped "$name" flow-top
         done
         return
@@ -137,9 +137,10 @@ layout() {
             eco1-equivalence-release EQ_WALL=900
         step eco-gate-sim make eco2-gate-sim eco2-gate-selftest eco1-gate-selftest \
             ECO2_GATE_RUNS="test=ctrl_reset test=settle_first_block"
+        step settle make signoff-settle
         step handoff make handoff HANDOFF_THREADS=4
     else
-        for name in release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff; do
+        for name in release-1.6-def eco-frozen eco-equivalence eco-gate-sim settle handoff; do
             skipped "$name" eco2-layout
         done
     fi
@@ -158,7 +159,7 @@ LAYOUT_CHECKS=$TIMING_CHECKS,$PHYSICAL_CHECKS
 layout_1100() {
     step flow-1100-part make GRADE=1100 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-part; then
-        for name in layout-1100-part flow-1100-top release-1.7-defs layout-1100-top-timing layout-1100-top-layout \
+        for name in layout-1100-part flow-1100-top release-1.7-defs settle-1100 layout-1100-top-timing layout-1100-top-layout \
                 bump-points-1100 route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 \
                 equivalence-1100 power-1100; do
             skipped "$name" flow-1100-part
@@ -170,7 +171,7 @@ layout_1100() {
         --out "$OUT/layout-1100-part" -j 3 &
     step flow-1100-top make GRADE=1100 finish-top eco1-synth PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-1100-top; then
-        for name in release-1.7-defs layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 \
+        for name in release-1.7-defs settle-1100 layout-1100-top-timing layout-1100-top-layout bump-points-1100 route-1100 \
                 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100 power-1100; do
             skipped "$name" flow-1100-top
         done
@@ -180,6 +181,7 @@ layout_1100() {
 
     # The grade's synthesis and routed DEFs against release 1.7's, whose top before change 2 is release 1.4's
     step release-1.7-defs sha256sum -c runs/release-1.7.sha256
+    step settle-1100 make GRADE=1100 signoff-settle &
 
     step layout-1100-top-timing signoff run signoff/cpe_top_1100.toml --only "$TIMING_CHECKS" \
         --out "$OUT/layout-1100-top-timing" -j 4 &
@@ -204,7 +206,7 @@ layout_1100() {
 layout_l2() {
     step flow-l2-part make GRADE=l2 finish-part routed-views-part PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-part; then
-        for name in flow-l2-top release-1.8-defs early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 \
+        for name in flow-l2-top release-1.8-defs settle-l2 early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 \
                 scan-l2 flat-timing-l2 clock-insertion-l2; do
             skipped "$name" flow-l2-part
         done
@@ -212,7 +214,7 @@ layout_l2() {
     fi
     step flow-l2-top make GRADE=l2 finish-top eco1-synth PLACE_THREADS=$LAYOUT_THREADS
     if ! passed_step flow-l2-top; then
-        for name in release-1.8-defs early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 scan-l2 \
+        for name in release-1.8-defs settle-l2 early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 scan-l2 \
                 flat-timing-l2 clock-insertion-l2; do
             skipped "$name" flow-l2-top
         done
@@ -221,6 +223,7 @@ layout_l2() {
 
     # The derivative's synthesis and routed DEFs against release 1.8's, whose top before change 2 is release 1.5's
     step release-1.8-defs sha256sum -c runs/release-1.8.sha256
+    step settle-l2 make GRADE=l2 signoff-settle &
 
     step early-l2 make GRADE=l2 early THREADS=3
     step bump-points-l2 cmp build/l2/cpe_top/power_sources.toml signoff/cpe_top_l2.power.toml
@@ -231,6 +234,7 @@ layout_l2() {
     step scan-l2 make GRADE=l2 scan-sim scan-sim-selftest
     step flat-timing-l2 make GRADE=l2 flat-timing flat-timing-selftest
     step clock-insertion-l2 make GRADE=l2 clock-insertion clock-insertion-selftest
+    wait
 }
 
 function_top &
@@ -248,11 +252,11 @@ wait "${lanes[@]}"
 # Count the verdicts, a step without one as failed
 STEPS="function-top function-1100 reset-xcheck-1100 bench-1100 equivalence-rtl-1100 function-l2 bench-l2 model-test function-part reset-xcheck eco-bench
     flow-part flow-top release-defs bump-points route census floorplan selftest
-    eco-layout release-1.1-def eco2-layout release-1.6-def eco-frozen eco-equivalence eco-gate-sim handoff
+    eco-layout release-1.1-def eco2-layout release-1.6-def eco-frozen eco-equivalence eco-gate-sim settle handoff
     flow-1100-part layout-1100-part flow-1100-top layout-1100-top-timing layout-1100-top-layout bump-points-1100
-    release-1.7-defs route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
+    release-1.7-defs settle-1100 route-1100 census-1100 floorplan-1100 scan-1100 flat-timing-1100 early-1100 equivalence-1100
     power-1100 sum-gate-1100 sum-gate-l2 equivalence-rtl-top-1100
-    flow-l2-part flow-l2-top release-1.8-defs early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 scan-l2
+    flow-l2-part flow-l2-top release-1.8-defs settle-l2 early-l2 bump-points-l2 route-l2 frozen-l2 census-l2 floorplan-l2 scan-l2
     flat-timing-l2 clock-insertion-l2"
 passed=0
 failed=0

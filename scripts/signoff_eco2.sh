@@ -63,6 +63,9 @@ step bench sources make --no-print-directory eco1-sim eco1-bench-selftest
 step gate-sim eco2-layout make --no-print-directory eco2-gate-sim eco2-gate-selftest eco1-gate-selftest
 step equivalence eco2-layout make --no-print-directory eco2-equivalence eco2-equivalence-selftest \
     eco1-equivalence-selftest
+# Sign-off's design, bench and gate-level checks on settle_first_block, which its designs cannot list beside their
+# twelve runs
+step settle eco2-layout make --no-print-directory signoff-settle
 step flat-timing eco2-layout make --no-print-directory flat-timing BUILD=$ECO/tree
 step scan eco2-layout make --no-print-directory scan-sim SCAN_NETLIST_cpe_top=$ECO/cpe_top/cpe_top_eco2.v \
     SCAN_WORK=$ECO/scansim

@@ -57,6 +57,9 @@ step signoff-top layout-top signoff_level cpe_top_l2
 step flat-timing layout-top grade flat-timing
 step equivalence change grade eco2-equivalence eco2-equivalence-selftest
 step gate-sim change grade eco2-gate-sim eco2-gate-selftest ECO2_GATE_RUNS="test=ctrl_reset test=settle_first_block"
+# Sign-off's design, bench and gate-level checks on settle_first_block, which its designs cannot list beside their
+# twelve runs
+step settle change grade signoff-settle
 step bench sources grade l2-sim
 step scan layout-top grade scan-sim
 step reset-xcheck sources grade eco1-reset-xcheck

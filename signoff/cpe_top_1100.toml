@@ -2,7 +2,7 @@
 # patches), synthesized and laid out anew for 0.909 ns in build/g1100 on the grade's partition, with engineering
 # change 2 in metal on release 1.4's top
 include = ["signoff/cpe_top_1100.limits.toml", "signoff/cpe_top_1100.power.toml"]
-design = "designs/cpe_top_1100.json"
+design = "$design"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -18,6 +18,8 @@ report = "build/signoff/cpe_part_1100/report.json"
 
 [vars]
 build = "build/g1100"
+# The design description; make signoff-settle names a copy whose bench lists settle_first_block
+design = "designs/cpe_top_1100.json"
 
 # The patched RTL's netlist, and the finished top with engineering change 2 in metal
 [files]

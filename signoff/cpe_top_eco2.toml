@@ -1,7 +1,7 @@
 # Lukuga-CPE top level after engineering changes 1 (SLOW_EN off after reset) and 2 (the settle's SLOW_EN rise
 # detector resets to 0)
 include = ["signoff/cpe_top.limits.toml", "signoff/cpe_top.power.toml"]
-design = "designs/cpe_top_eco2.json"
+design = "$design"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -15,6 +15,8 @@ lib = { slow = "$build/cpe_part/routed/cpe_part_ss.lib", typical = "$build/cpe_p
 
 [vars]
 build = "build"
+# The design description; make signoff-settle names a copy whose bench lists settle_first_block
+design = "designs/cpe_top_eco2.json"
 
 # The patched RTL's netlist, and the layout that the change script wrote on the routed top of change 1
 [files]

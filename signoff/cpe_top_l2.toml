@@ -2,7 +2,7 @@
 # patches) at LANES = 2 with release 1.4's clock gates, built for 0.952 ns in build/l2 on the derivative's partition,
 # with engineering change 2 in metal on release 1.5's top
 include = ["signoff/cpe_top_l2.limits.toml", "signoff/cpe_top_l2.power.toml"]
-design = "designs/cpe_top_l2.json"
+design = "$design"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -18,6 +18,8 @@ report = "build/signoff/cpe_part_l2/report.json"
 
 [vars]
 build = "build/l2"
+# The design description; make signoff-settle names a copy whose bench lists settle_first_block
+design = "designs/cpe_top_l2.json"
 
 # The patched RTL's netlist, and the finished top with engineering change 2 in metal
 [files]

@@ -286,6 +286,31 @@ them back with one failure, release 1.5's listed miss unchanged::
     FAIL signoff cpe_top: setup 4.7 ps read back (func ss) against 14.0 ps signed off (cpe_top_l2), -9.3 ps, more than 3 ps apart
     signoff cpe_top: hold 10.0 ps read back (func ff) against 9.2 ps signed off (cpe_top_l2), +0.8 ps
 
+Sign-off's checks on settle_first_block
+---------------------------------------
+
+Sign-off's design check admits twelve bench runs, and each design of
+release 1.1's function lists twelve. ``make signoff-settle`` (commit
+a31bd04) writes a copy of the top's design description whose bench lists
+``+test=settle_first_block`` alone (``scripts/bench_listing.py``) and runs
+``signoff run`` on the top's configuration with that copy, ``--only
+design,bench,gatesim``. It passes only when all three pass. Each ran at
+three threads on a build whose DEFs match the release's SHA-256: release
+1.6's release build (commit 8ab68c1) and the CI build of 8ab68c1 for the
+grades::
+
+    cpe_top_eco2   PASS design 14 of 14, bench 5 of 5 (119 s), gatesim 2 of 2 (198 s)
+    cpe_top_1100   PASS design 14 of 14, bench 5 of 5 (72 s), gatesim 2 of 2 (189 s)
+    cpe_top_l2     PASS design 14 of 14, bench 5 of 5 (66 s), gatesim 2 of 2 (178 s)
+    each: synth/test=settle_first_block and final/test=settle_first_block "passes from seed1, seed2, seed3, ones"
+    SIGNOFF PARTIAL cpe_top_eco2 (not signed off): 3 passed; not run: lock, coverage, mutants, ...
+
+With ``SETTLE_RUNS=+test=settle_first_blok`` on release 1.6's build the
+target failed (exit 2), with ``SIGNOFF FAIL cpe_top_eco2 (not signed off):
+1 passed; failed: bench, gatesim`` ("ERROR edge 0: unknown test
+settle_first_blok"). The target was not run on the tops before change 2;
+the project's ``eco2-gate-selftest`` shows the run failing there.
+
 CI
 --
 
@@ -296,10 +321,18 @@ release: not equivalent (exit 1 after 43 s)``), because release 1.2's
 reference of the top lacked change 2's RTL patch. Commit 7f77ec3 applies
 it, and ``make GRADE=1100 equivalence-rtl-top-open
 equivalence-rtl-top-open-selftest solve-gates solve-gates-selftest`` then
-passed on this build. CI has not run again as a whole.
+passed on this build.
+
+Commit 8ab68c1: ``.ci/run`` from a fresh clone with an empty HOME, 15
+cores, alone, ``57 passed, 0 failed, 29 min``. Commit a31bd04, which adds
+the steps ``settle``, ``settle-1100`` and ``settle-l2`` (``make
+signoff-settle``, 207 s, 210 s and 228 s), the same way: ``60 passed, 0
+failed, 32 min``.
 
 Open
 ----
 
-- ``settle_first_block`` stays outside sign-off's bench, gatesim, coverage
-  and mutants checks, which take twelve runs at most.
+- ``settle_first_block`` is outside the sign-off designs' twelve bench
+  runs, so the whole sign-off runs passed without it; sign-off's design,
+  bench and gatesim checks run it only in ``make signoff-settle``, with a
+  PARTIAL verdict, and its coverage and mutants checks not at all.

@@ -64,9 +64,12 @@ before it on every layer from V4 up, V0, the cells, pins and clock tree.
 
 The new bench run `settle_first_block` fails on the unmended RTL at four and two lanes and on the netlists before the
 change, and passes after. Sign-off's design check admits twelve bench runs and each sign-off design lists twelve, so
-the designs keep their released runs and `settle_first_block` runs in the project's steps instead (`eco1-sim`,
-`eco2-sim`, `l2-sim`, `eco2-gate-sim`, `eco2-gate-selftest`), in the sign-off runs and in CI. Sign-off's own bench,
-gatesim, coverage and mutants checks do not run it.
+the designs keep their released runs. `make signoff-settle` (and with `GRADE=1100` and `GRADE=l2`) runs sign-off's
+design, bench and gate-level checks on a copy of the top's design that lists `settle_first_block` alone, on the same
+sources, netlists and layout. On each changed top all three pass, the gate-level run on both netlists from three random
+starts and from all ones (`runs/eco-2.rst`); the verdict is SIGNOFF PARTIAL, since the copy runs only those checks. The
+project's steps run it too (`eco1-sim`, `eco2-sim`, `l2-sim`, `eco2-gate-sim`, `eco2-gate-selftest`), in the sign-off
+runs and in CI. Sign-off's coverage and mutants checks do not run it.
 
 Earlier releases rebuild from their tags. Release 1.1's sign-off run (`make signoff-eco1`, `scripts/signoff_eco1.sh`,
 `signoff/cpe_top_eco1.toml`, `designs/cpe_top_eco1.json`) stays in the tree and runs at `v1.1` (814e57d): on this
@@ -113,8 +116,10 @@ first full pass are `runs/l2-1.rst`; its closure is `runs/l2-2.rst`:
   (`runs/release-1.8.sha256`), whose top before change 2 is release 1.5's.
 
 Open, and weaknesses that stay (detail in the run records and `tb/README.rst`):
-- `settle_first_block` is not among sign-off's bench runs, which take twelve at most, so sign-off's bench, gate-level,
-  coverage and mutant checks do not run it (above). The project's RTL and gate-level steps run it.
+- `settle_first_block` is not among the sign-off designs' bench runs, which take twelve at most, so the whole sign-off
+  runs of releases 1.6, 1.7 and 1.8 passed without it. Sign-off's design, bench and gate-level checks run it only through
+  `make signoff-settle`, whose verdict is SIGNOFF PARTIAL, and its coverage and mutants checks not at all (above). The
+  release runs of 1.6, 1.7 and 1.8 predate that target; it ran afterwards on their layouts.
 - The 1100 MHz grade's top still reaches detailed routing with 8 tracks of global-route overflow at the pass-through's stage
   blocks, and detailed routing then ends with 0 violations. Five of the 8 lie in the gcell rows of the grid's via stacks, the
   cause that the derivative removed (`runs/l2-2.rst`); the released grades were not laid out again. Its ECO matched the
@@ -168,12 +173,12 @@ The test command is `make ci` (`scripts/ci.sh`, called by `.ci/run`). It prints 
   census, bump, scan, flat-timing and clock-insertion checks;
 - the sum gates' own test at both lane counts, and the 1100 MHz grade's top equivalence with the solve's gates held open and the
   gates' formal check;
+- sign-off's design, bench and gate-level checks on `settle_first_block` at each changed top (`make signoff-settle`, with
+  `GRADE=1100` and `GRADE=l2`);
 - the project's checks on bad inputs.
 
-CI has 57 steps. A run of commit d835e43 from a fresh clone with an empty HOME took 32 min on 15 cores beside a sign-off
-run and passed 56: `equivalence-rtl-top-1100` failed, because release 1.2's reference lacked change 2's RTL patch. The
-patch is now applied there, and that step's targets passed alone afterwards (both links EQUIVALENT, the selftest failing as
-it must, `solve-gates` PASS in 144 s); CI has not run again as a whole since.
+CI has 60 steps. A run of commit a31bd04 from a fresh clone with an empty HOME, alone on 15 cores, passed all 60 in
+32 min (`runs/eco-2.rst`).
 
 Sign-off and hand-off, each from an empty build folder:
 - `make signoff-1100 RELEASE=1`: the 1100 MHz grade into `build/g1100`, sign-off of both levels and the own checks (68 minutes in the release 1.4 run alone, 87 in the release 1.7 run beside others).
@@ -184,6 +189,9 @@ Sign-off and hand-off, each from an empty build folder:
   release 1.0 (about 50 minutes).
   `make signoff-eco1 RELEASE=1` is release 1.1's run and belongs to `v1.1`.
 - `RECORD=1` instead of `RELEASE=1` renews `runs/signoff.csv`.
+- `make signoff-settle` (and with `GRADE=1100` or `GRADE=l2`): sign-off's design, bench and gate-level checks on
+  `settle_first_block` at the grade's changed top, which must be built; the three release scripts run it as their step
+  `settle`.
 - `make handoff-1100` and `make handoff` write the grade's and the 1050 MHz change's views with their read-back; no view is committed.
   `make handoff-l2` writes the derivative's, with both levels' routed DEF and a comparison with sign-off's recorded slacks,
   which fails at the top's setup on release 1.5 (listed above).
